@@ -96,7 +96,7 @@ foreach port {core_clk link_clk scan_clk} {
 # The capture gates pass each controller's two capture pulses into its
 # select. The RTL's ICGx1 in RVT drove the wire to the select with 190 ps
 # of slew at SS. An SLVT gate of twice the drive, moved beside the select,
-# takes about 70 ps off the capture insertion delay.
+# takes about 45 ps off the capture insertion delay.
 foreach occ {u_occ_core u_occ_link} {
   set gate [$block findInst $occ.u_capture_gate.u_icg]
   $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]

@@ -16,8 +16,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer \
 # -----------------------------------------------------------------------------
 
 # A fixed seed keeps the router's passes repeatable.
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-  -output_drc $report_dir/7_2_drt_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $report_dir/7_2_drt_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
 

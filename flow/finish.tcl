@@ -14,13 +14,22 @@ set block [ord::get_db_block]
 # Fill
 # -----------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# The placer fills next to each cell with its own threshold voltage, so the
+# fill list takes every Vt that the design uses, as the platform's does.
+set all_fill_cells {}
+foreach vt $vt_all {
+  foreach cell $fill_cells {
+    lappend all_fill_cells [regsub {_L$} $cell _$vt]
+  }
+}
+
+filler_placement $all_fill_cells
 global_connect
 check_placement -verbose
 
 set fillers 0
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+  if {[lsearch -exact $all_fill_cells [[$inst getMaster] getName]] >= 0} {
     incr fillers
   }
 }
@@ -33,7 +42,7 @@ foreach inst [$block getInsts] {
 # router's patches.
 write_db  $flow_dir/final.odb
 write_def $flow_dir/final.def
-write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $flow_dir/final.v
+write_verilog -remove_cells [concat $all_fill_cells [list $tap_cell]] $flow_dir/final.v
 
 # -----------------------------------------------------------------------------
 # Parasitics

@@ -51,8 +51,13 @@ set hold_before  [sta::worst_slack_cmd min]
 # -----------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# Extraction read the worst func path 57 ps slower than global routing did,
+# on long buffered wires, so setup is repaired with that margin.
+repair_timing -setup -setup_margin 50 -repair_tns 100
+# Sessions with one corner loaded read hold up to 13 ps worse than this
+# one with two, since each picks its port reference register at its own
+# corner. The margin covers that.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 
 global_route -start_incremental
 detailed_placement

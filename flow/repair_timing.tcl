@@ -43,14 +43,23 @@ if {$mode eq "func"} {
   repair_design
 }
 
+# In capture the resets reach the registers through their test bypass, a
+# wire-bound tree that lost 65 ps from here to extraction, and no later
+# stage repairs capture. This session bounds them 100 ps tighter.
+if {$mode eq "capture"} {
+  set_max_delay 900.0 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n hresetn}]
+}
+
 # Shift runs at 100 MHz and has no setup to repair.
 if {$mode ne "shift"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
 
-# The hold margin covers the difference between placement and routed
-# parasitics.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# Only func is repaired again after global routing. Shift lost 21 ps of
+# hold to routing between the trees, but a margin of 25 ps there put hold
+# buffers on 6,000 scan hops, so shift keeps 15 ps and the rest stays open.
+set hold_margin [dict get {func 10 shift 15 capture 10} $mode]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
 global_connect
 detailed_placement

@@ -25,7 +25,6 @@ set chain_count  16
 set chain_limit  800
 set and_master   [$db findMaster AND2x2_ASAP7_75t_L]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-set plain_flop   DFFHQNx1_ASAP7_75t_L
 set scan_enable  [[$block findBTerm scan_en] getNet]
 set si_tie       [$block findNet scan_si_tie]
 
@@ -104,8 +103,9 @@ foreach inst $unshifted {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set plain [string map {SDFH DFFHQN} [[$inst getMaster] getName]]
   odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block [$db findMaster $plain_flop] $name]
+  set flop [odb::dbInst_create $block [$db findMaster $plain] $name]
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       odb::dbITerm_connect [$flop findITerm $pin] $net

@@ -118,7 +118,14 @@ if {[dict exists $slews all]} {
   lassign [lindex [lsort -real -decreasing -index 0 [dict get $slews all]] 0] slew pin
   puts $report [format "%-26s %9.1f ps at %s" clock_pin_slew_max $slew $pin]
 }
-puts $report [format "%-26s %9d" placed_cells [llength [$block getInsts]]]
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    incr placed
+  }
+}
+puts $report [format "%-26s %9d" placed_cells $placed]
 puts $report ""
 close $report
 
