@@ -36,7 +36,8 @@ include flow/flow.mk
 # Own checks of targets that signoff does not measure
 # ----------------------------------------------------------------------------
 
-CHECK_DB ?= $(BUILD)/flow/final.odb
+CHECK_DB   ?= $(BUILD)/flow/final.odb
+CHECK_SPEF ?= $(BUILD)/flow/final.spef
 MODES    := func shift capture
 CORNERS  := slow fast
 
@@ -45,14 +46,14 @@ CORNERS  := slow fast
 # Skew and insertion of every clock in every mode and corner
 check-clocks:
 	@misses=0; for mode in $(MODES); do for corner in $(CORNERS); do \
-	  MODE=$$mode CORNER=$$corner CLOCK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit \
+	  MODE=$$mode CORNER=$$corner CLOCK_DB=$(CHECK_DB) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) openroad -no_init -no_splash -exit \
 	    scripts/clock_report.tcl > $(BUILD)/flow/logs/clocks_$${mode}_$${corner}.log 2>&1 || misses=$$((misses + 1)); \
 	  grep -E '^(pass|FAIL)' $(BUILD)/flow/logs/clocks_$${mode}_$${corner}.log || misses=$$((misses + 1)); \
 	done; done; echo "check-clocks: $$misses misses"; [ $$misses -eq 0 ]
 
 # The same check must fail on the placed database, which has no clock tree.
 check-clocks-bad:
-	! $(MAKE) --no-print-directory check-clocks CHECK_DB=$(BUILD)/flow/5_place.odb MODES=func CORNERS=slow
+	! $(MAKE) --no-print-directory check-clocks CHECK_DB=$(BUILD)/flow/5_place.odb CHECK_SPEF= MODES=func CORNERS=slow
 
 # SLVT share, and the same check on a copy with a third of the cells on SLVT
 check-vt:
@@ -70,9 +71,9 @@ check-vt-bad:
 
 OWN_CHECKS := check-clocks check-vt check-x check-occ check-scan
 
-signoff: finish
+signoff: finish views
 	@misses=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/flow/final.odb \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF=$(BUILD)/flow/final.spef \
 	    CHECK_NETLIST=$(BUILD)/flow/final.v || misses=$$((misses + 1)); done; \
 	signoff run $(SIGNOFF_CFG) -j $(NUM_THREADS) || misses=$$((misses + 1)); \
 	echo "make signoff: $$misses of the own checks and the sign-off run failed"; [ $$misses -eq 0 ]

@@ -604,17 +604,31 @@ foreach select [lrange $selects 1 end] {
   puts [format "%s shift arrival %.1f ps, core tree %.1f ps" $select [shift_arrival $select] $core_arrival]
 }
 
+# Each select latch opens on its own select's scan_clk leg. The delay
+# buffers hold the link leg about 80 ps behind the latch's clock, so a
+# scan_en rise while scan_clk was high raised the select while the leg was
+# still high, and the netlist check saw an extra link edge.
+foreach occ {u_occ_core u_occ_link} {
+  set latch_clock [[$block findInst $occ.ctrl_scan_en_latch] findITerm CLK]
+  set leg [[[$block findInst $occ.u_clock_select.u_select] findITerm B1] getNet]
+  $latch_clock disconnect
+  $latch_clock connect $leg
+}
+estimate_parasitics -placement
+
 # -----------------------------------------------------------------------------
 # Leaf slew
 # -----------------------------------------------------------------------------
 
 # A few leaves in the bank channels drive long wires, and their registers
 # saw 61 ps of clock slew at TT against a limit of 60. A leaf whose
-# register slew exceeds 52 ps at SS, about 48 ps at TT, is upsized.
+# register slew exceeds 52 ps at SS, about 48 ps at TT, is upsized. The
+# clock port buffers count as leaves too, since they drive the clock
+# controllers' own flops directly.
 set upsized 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match clkbuf_* [$inst getName]] || $master ni [list $clock_buffer $clock_root_buffer]} {
+  if {![regexp {^clkbuf_|_port_buffer\d*$} [$inst getName]] || $master ni [list $clock_buffer $clock_root_buffer]} {
     continue
   }
   set worst 0.0

@@ -114,15 +114,18 @@ set template_lx    [expr {$core_ux - $template_width}]
 place_macro -macro_name [$template getName] \
   -location [list $template_lx $core_ly] -orientation MX
 
-# Ready queue on top of the bank west of the central channel
+# Ready queue on top of the bank west of the central channel. Two rows
+# clear of the bank, since the bank's top read data pin ends flush with its
+# north-east corner, and a queue standing on the bank broke M4 spacing there.
 set ready_queue [insts_of_master fakeram7_64x28]
 if {[llength $ready_queue] != 1} {
   error "expected one fakeram7_64x28, found [llength $ready_queue]"
 }
 set queue_width [um [[$ready_queue getMaster] getWidth]]
 set queue_x     [expr {$core_mid_x - $channel / 2 - $queue_width}]
+set queue_y     [expr {$field_uy + 2 * $row_height}]
 place_macro -macro_name [$ready_queue getName] \
-  -location [list $queue_x $field_uy] -orientation MX
+  -location [list $queue_x $queue_y] -orientation MX
 
 foreach inst [concat $banks $template $ready_queue] {
   $inst setPlacementStatus FIRM

@@ -194,3 +194,23 @@ picture: $(PICTURE_DB)
 	  $(OPENROAD) scripts/layout_dump.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	klayout -b -r scripts/layout_picture.py -rd boxes=$(FLOW_DIR)/reports/picture_boxes.txt \
 	  -rd out=$(FLOW_DIR)/reports/layout.png -rd width=800 >> $(FLOW_DIR)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR  := $(BUILD)/views
+VIEW_RUNS  := func_slow func_fast shift_slow capture_slow
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/griffin_xae.,gds v spef def)
+
+.PHONY: views
+views: $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/$(run).done) $(VIEW_FILES)
+
+$(VIEWS_DIR)/%.done: $(FLOW_DIR)/final.gds flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,flow/views.tcl,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)),views_$*)
+	touch $@
+
+$(VIEWS_DIR)/griffin_xae.%: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.$* $@

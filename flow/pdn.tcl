@@ -121,9 +121,12 @@ foreach side {-1 1} {
 
 # M5 and M7 both run north-south, so each reaches the M8 straps on its
 # own. pdngen's default via arrays above M5 break the cut spacing rules.
+# A stack from M5 to M8 lands on M6 pads as tall as its array, and M6 may
+# be at most 0.64 um wide across its direction, so the arrays stop at
+# seven rows.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -132,11 +135,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # -----------------------------------------------------------------------------
 
 # Extra M5 straps over each SRAM pick up its M4 supply rails at twice the
-# density of the core grid.
-define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# density of the core grid. The halo is kept small, because the core straps
+# stop at its edge, and with 1 um the first row above the banks lost its
+# only vias to M5 (3.7% drop at the clock buffers there).
+define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE -halo {0.3 0.3 0.3 0.3}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 pdngen
 

@@ -360,6 +360,70 @@ odb::dbInst_destroy $tie
 odb::dbNet_destroy $si_tie
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every data port meets exactly one buffer, so that the chip sees one known
+# load and drive at each port. Synthesis left inputs straight on logic where
+# they fan out little, and outputs that the block also reads. The clock ports
+# get theirs with the trees.
+set port_buffer_master [$db findMaster [lindex $min_buffer 0]]
+set clock_ports        {core_clk link_clk hclk scan_clk}
+
+proc is_buffer {iterm} {
+  return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+# The port keeps its net, so that the net and the port share a name in
+# every netlist. The cells move to a new net behind the buffer.
+proc buffer_port {bterm} {
+  global block port_buffer_master min_buffer
+  set net    [$bterm getNet]
+  set name   [$bterm getName]
+  set inside [odb::dbNet_create $block ${name}_core]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port_buffer]
+  lassign [lrange $min_buffer 1 2] input output
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm $input] connect $net
+    [$buffer findITerm $output] connect $inside
+  } else {
+    [$buffer findITerm $input] connect $inside
+    [$buffer findITerm $output] connect $net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core    [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![is_buffer $iterm]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && ([$iterm isInputSignal] || ![is_buffer $iterm])} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    buffer_port $bterm
+    incr port_buffers
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Scan enable tree and legalization
 # -----------------------------------------------------------------------------
 
@@ -376,6 +440,11 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer \
   -clock $min_clock_route_layer-$max_route_layer
+
+# Synthesis shares one tie cell of each kind across the block, which left
+# one net of 25 port buffers with 1.4 ns of slew. Each load gets its own.
+repair_tie_fanout -separation 0.5 [join [lrange $tie_low 0 1] /]
+repair_tie_fanout -separation 0.5 [join [lrange $tie_high 0 1] /]
 
 set cells_before [llength [$block getInsts]]
 estimate_parasitics -placement
@@ -422,6 +491,7 @@ dict for {domain flops} $domain_flops {
 puts $file [format "%-28s %8d" lockup_latches $latches]
 puts $file [format "%-28s %8d" port_gates [llength $gates]]
 puts $file [format "%-28s %8d" scan_enable_buffers $repair_buffers]
+puts $file [format "%-28s %8d" port_buffers $port_buffers]
 puts $file [format "%-28s %8d" flops_restored_plain [llength $restored]]
 foreach name $restored {
   puts $file [format "  %s" $name]

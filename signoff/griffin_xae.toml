@@ -6,15 +6,16 @@ include = "signoff/griffin_xae.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The database under judgement; an earlier stage can be named for a partial
-# run, e.g. -D stage=5_place.
+# The database under judgement; an earlier stage or another build folder can
+# be named for a partial run, e.g. -D stage=5_place or -D flow=build/r05.
 [vars]
+flow  = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/$stage.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
