@@ -33,11 +33,35 @@ hierarchy -check -top $design_name
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
+# Every register keeps its RTL encoding, place and name for the comparison
+# with the RTL, so the coarse steps of synth run here by hand to give the
+# memory pass its options. No FSM recoding: the AHB bus state has no reset
+# that would tie a one-hot code to the RTL's. No flop merged into a read
+# port: memory_dff moves the slot state and frame address registers past
+# their arrays. No widened words: memory_share joins the two ready queue
+# heads into one.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nordff -nowiden
+opt_clean
+
 # No full-adder cell map and no ABC pass inside synth: the stock FAx1 and
 # HAxp5 map was slow on large ASAP7 blocks, and ABC maps for delay below.
 # Carries use Yosys's Kogge-Stone lookahead, since the default ripple
 # carry of the 32-bit counters left the core_clk paths short of slack.
-synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
+synth -top $design_name -noabc -extra-map +/choices/kogge-stone.v -run fine:
 opt_clean -purge
 
 # Name each flop after the register that it drives, so that equivalence and
