@@ -12,7 +12,8 @@ ideal clocks before the clock tree and propagated clocks after it; hold is
 at the fast corner. WNS and TNS are in ns, for the worst of
 the three modes. Hold, overflow and DRC are measured from global routing on,
 so they are not yet available (n/a). Area is the standard-cell area in um2,
-taps aside.
+taps aside. From run r05 on, the routed figures are those of the sign-off
+run, DRC counts the deck's markers, and area is the sign-off figure.
 
 ===== ========== ======= ========= ========= ====== ========== ===== ======== ================================
 Run    Stage       Entries WNS       TNS       Hold   Overflow   DRC   Area     Record
@@ -21,4 +22,5 @@ r01    placement   16      -0.041    -0.663    n/a    n/a        n/a   6,013.9  
 r02    placement   18      -0.014    -0.076    n/a    n/a        n/a   6,234.2  r02_place_18.rst
 r03    clock tree  18      -0.017    n/a       +0.010 n/a        n/a   n/a      r03_stitch_cts.rst
 r04    global rt   18      +0.001    0.000     +0.005 0          n/a   n/a      r04_global_route.rst
+r05    routed      18      -0.007    -0.043    -0.007 0          304   7,222.3  r05_route_signoff.rst
 ===== ========== ======= ========= ========= ====== ========== ===== ======== ================================

@@ -12,9 +12,13 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 set core [$block getCoreArea]
 puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 
-# Cells by kind
+# Cells by kind. Filler and decap cells cover every free site once the
+# design is finished, so they are left out.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set name   [$inst getName]
   set box    [$inst getBBox]
   if {[$master isBlock]} {
