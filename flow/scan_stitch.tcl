@@ -375,11 +375,14 @@ proc is_buffer {iterm} {
 }
 
 # The port keeps its net, so that the net and the port share a name in
-# every netlist. The cells move to a new net behind the buffer.
+# every netlist. The cells move to a new net behind the buffer. A bus
+# bit's brackets are escaped in the new names, as in the names read from
+# the netlist; unescaped, the parasitics of both nets are lost on their
+# way through SPEF.
 proc buffer_port {bterm} {
   global block port_buffer_master min_buffer
   set net    [$bterm getNet]
-  set name   [$bterm getName]
+  set name   [string map {[ \\[ ] \\]} [$bterm getName]]
   set inside [odb::dbNet_create $block ${name}_core]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -430,12 +433,15 @@ foreach bterm [$block getBTerms] {
 # Every mode's SDC holds scan_en constant, which hides its load of 8,500
 # SE pins from repair, yet it switches between shift and capture. It is
 # buffered here with the case analysis lifted, together with the new scan
-# wires from the ports.
+# wires from the ports. The same holds for the other test ports and the
+# clock select latches, whose nets reach the clock controllers and the
+# test bypasses across the block.
 foreach lib $slow_libs {
   read_liberty $lib
 }
 read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode test_occ_core_en test_occ_link_en}]
+unset_case_analysis [get_pins {u_occ_core.ctrl_scan_en_latch/Q u_occ_link.ctrl_scan_en_latch/Q}]
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer \
