@@ -2245,18 +2245,110 @@ module griffin_xae_tb;
   logic [575:0] scan_words[$];
   bit           scan_valids[$];
 
+  // Scan chains, found by the flush at the first entry into shift
+  localparam int CHAIN_LIMIT  = 800;
+  localparam int FLUSH_CYCLES = CHAIN_LIMIT + 64;
+
+  bit chains_checked = 1'b0;
+  bit chains_present = 1'b0;
+  int chain_length[16];
+  bit chain_inverts[16];
+
+  // Random bits on every scan_in for FLUSH_CYCLES scan_clk cycles. scan_out
+  // is sampled in the low phase before each new input, so a chain of n flops
+  // gives back the input of n cycles before, or its inverse. The RTL has no
+  // chains, and every scan_out must then stay 0. Either all 16 outputs are
+  // chains or none is.
+  task automatic scan_flush();
+    logic [15:0] sent[$];
+    logic [15:0] seen[$];
+    int          quiet;
+    for (int cycle = 0; cycle < FLUSH_CYCLES; cycle++) begin
+      @(negedge scan_clk);
+      #(1.0);
+      seen.push_back(scan_out);
+      sent.push_back(16'($urandom()));
+      scan_in = sent[$];
+    end
+    @(negedge scan_clk);
+    #(1.0);
+    scan_in = '0;
+
+    quiet = 0;
+    for (int chain = 0; chain < 16; chain++) begin
+      bit all_zero;
+      all_zero = 1'b1;
+      foreach (seen[cycle])
+        if (seen[cycle][chain] !== 1'b0)
+          all_zero = 1'b0;
+      chain_length[chain] = 0;
+      if (all_zero) begin
+        quiet++;
+        continue;
+      end
+      for (int lag = 1; lag <= CHAIN_LIMIT && chain_length[chain] == 0; lag++) begin
+        bit inverts;
+        bit match;
+        inverts = seen[lag][chain] ^ sent[0][chain];
+        match   = 1'b1;
+        for (int cycle = lag; cycle < FLUSH_CYCLES && match; cycle++)
+          if (seen[cycle][chain] !== (sent[cycle - lag][chain] ^ inverts))
+            match = 1'b0;
+        if (match) begin
+          chain_length[chain]  = lag;
+          chain_inverts[chain] = inverts;
+        end
+      end
+      if (chain_length[chain] == 0) begin
+        fail($sformatf("scan flush: scan_out[%0d] is not scan_in[%0d] delayed by 1 to %0d cycles",
+                       chain, chain, CHAIN_LIMIT));
+      end else begin
+        string polarity;
+        polarity = chain_inverts[chain] ? "inverting" : "not inverting";
+        note($sformatf("scan chain %0d: %0d flops, %s", chain, chain_length[chain], polarity));
+      end
+    end
+    if (quiet == 16)
+      note($sformatf("scan flush: no scan chains, every scan_out 0 for %0d cycles", FLUSH_CYCLES));
+    else if (quiet != 0)
+      fail($sformatf("scan flush: %0d scan_out bits stay 0 while %0d others are not", quiet,
+                     16 - quiet));
+    chains_present = (quiet != 16);
+    chains_checked = 1'b1;
+    if (chains_present)
+      note({"scan chains present: pld_out and desc_ready are not checked in shift, where the ",
+            "flops take their scan inputs, and the design is reset on leaving test mode"});
+  endtask
+
+  // scan_out is 0 while scan_en is 0. The first sample after a change of
+  // scan_en is skipped, so the gate at the port has settled, and each stretch
+  // with scan_en at 0 gives one error at most.
+  bit scan_en_low_last = 1'b0;
+  bit scan_out_failed  = 1'b0;
+
+  always @(core_sample) begin
+    if (scan_en === 1'b0 && scan_en_low_last && scan_out !== '0 && !scan_out_failed) begin
+      fail($sformatf("scan_out is %04h while scan_en is 0", scan_out));
+      scan_out_failed = 1'b1;
+    end
+    if (scan_en !== 1'b0)
+      scan_out_failed = 1'b0;
+    scan_en_low_last = (scan_en === 1'b0);
+  end
+
   // One shift cycle: a new payload word in the low phase, then the edge. In
   // shift every flop takes scan_clk, so the word of two edges before must be
   // at pld_out.
   task automatic shift_word(logic [575:0] word);
     @(negedge scan_clk);
     #(1.0);
-    if (scan_words.size() >= 2 &&
+    if (!chains_present && scan_words.size() >= 2 &&
         (pld_out_valid !== scan_valids[$ - 1] || pld_out_data !== scan_words[$ - 1]))
       fail($sformatf("shift: pld_out is not the word of two scan_clk edges before (valid %b)",
                      pld_out_valid));
     pld_in_valid = 1'b1;
     pld_in_data  = word;
+    scan_in      = 16'($urandom());
     scan_words.push_back(word);
     scan_valids.push_back(1'b1);
   endtask
@@ -2278,29 +2370,65 @@ module griffin_xae_tb;
     #(2.0);
     scan_en   = 1'b1;
     test_mode = 1'b1;
+    if (!chains_checked)
+      scan_flush();
     scan_words.delete();
     scan_valids.delete();
   endtask
 
+  // With scan chains the flops hold scan data after test mode, so all three
+  // resets are asserted for four scan_clk edges first, which fills the reset
+  // synchronizers, and held across the return to functional mode. The
+  // monitors mark the end of the walk only while they judge, so judging
+  // starts once the resets have acted on the functional clocks.
   task automatic leave_test_mode();
+    if (chains_present) begin
+      @(negedge scan_clk);
+      #(2.0);
+      core_rst_n = 1'b0;
+      link_rst_n = 1'b0;
+      hresetn    = 1'b0;
+      repeat (4) @(negedge scan_clk);
+    end
     @(negedge scan_clk);
     #(2.0);
     test_mode        = 1'b0;
     scan_en          = 1'b0;
     test_occ_core_en = 1'b0;
     test_occ_link_en = 1'b0;
+    if (chains_present) begin
+      #(40.0);
+      judge      = 1'b1;
+      core_rst_n = 1'b1;
+      link_rst_n = 1'b1;
+      hresetn    = 1'b1;
+      wait_walk();
+    end
     wait_core(20);
     test_clocks = 1'b0;
     judge       = 1'b1;
     cpl_stall   = 1'b0;
+    if (chains_present)
+      write_templates(0, rports_used);
+  endtask
+
+  // scan_en changes in the low phase of scan_clk, or 4 ns after its rising edge
+  task automatic scan_en_point(bit high_phase);
+    if (high_phase) begin
+      @(posedge scan_clk);
+      #(4.0);
+    end else begin
+      @(negedge scan_clk);
+      #(1.0);
+    end
   endtask
 
   // One capture with the given controllers enabled. Before it, the payload
   // stages hold words one and two, and word three waits at pld_in. A rejected
   // command waits at the command port and a descriptor of an exchange that is
   // never opened at the descriptor port, so each core pulse takes one command
-  // and each link pulse one descriptor. scan_en falls in the low phase of
-  // scan_clk, or 4 ns after its rising edge, and rises back the same way.
+  // and each link pulse one descriptor. A disabled controller's ready and
+  // valid outputs must hold.
   task automatic capture_round(bit core_on, bit link_on, bit high_phase);
     logic [575:0] first;
     logic [575:0] second;
@@ -2308,6 +2436,8 @@ module griffin_xae_tb;
     logic [575:0] after;
     logic [127:0] command;
     logic [95:0]  descriptor;
+    logic [1:0]   core_outputs;
+    logic [1:0]   link_outputs;
     string        when;
 
     when = high_phase ? "4 ns after the rising edge" : "in the low phase";
@@ -2325,16 +2455,26 @@ module griffin_xae_tb;
     command    = command_word(0, SPARE_XID + 1);
     descriptor = desc_word(SPARE_XID + 2, 0, 1'b0, 16, 0, 16'h0);
 
-    // capture
-    if (high_phase) begin
-      @(posedge scan_clk);
-      #(4.0);
-    end else begin
-      @(negedge scan_clk);
-      #(1.0);
-    end
-    if (pld_out_valid !== 1'b1 || pld_out_data !== first)
+    // With chains the stages hold scan data instead. Shifting goes on until
+    // stage two holds a valid word, so that one stray core edge changes
+    // pld_out whatever stage one holds.
+    scan_en_point(high_phase);
+    if (chains_present) begin
+      for (int extra = 0; pld_out_valid !== 1'b1 && extra < FLUSH_CYCLES; extra++) begin
+        scan_in = 16'($urandom());
+        scan_en_point(high_phase);
+      end
+      if (pld_out_valid !== 1'b1)
+        fail($sformatf("before capture: pld_out_valid still 0 after %0d more shift cycles",
+                       FLUSH_CYCLES));
+      first = pld_out_data;
+    end else if (pld_out_valid !== 1'b1 || pld_out_data !== first) begin
       fail("before capture: pld_out is not the first word");
+    end
+
+    // capture
+    core_outputs = {cmd_ready, cmd_cpl_valid};
+    link_outputs = {desc_ready, tx_valid};
     scan_en      = 1'b0;
     pld_in_valid = 1'b1;
     pld_in_data  = third;
@@ -2344,33 +2484,44 @@ module griffin_xae_tb;
     desc_data    = descriptor;
     #(5.0 * scan_period);
     after = core_on ? third : first;
-    if (pld_out_valid !== 1'b1 || pld_out_data !== after)
-      fail($sformatf("capture: the payload moved by %s, %0d stages expected",
-                     (pld_out_data === first) ? "no stage" : (pld_out_data === second) ? "one stage" :
-                     (pld_out_data === third) ? "two stages" : "an unknown count", core_on ? 2 : 0));
+    if (pld_out_valid !== 1'b1 || pld_out_data !== after) begin
+      string moved;
+      moved = (pld_out_data === first) ? "no stage" :
+              (pld_out_data === second && !chains_present) ? "one stage" :
+              (pld_out_data === third) ? "two stages" : "an unknown count";
+      fail($sformatf("capture: the payload moved by %s, %0d stages expected (valid %b)", moved,
+                     core_on ? 2 : 0, pld_out_valid));
+    end
+    if (!core_on && {cmd_ready, cmd_cpl_valid} !== core_outputs)
+      fail($sformatf("capture: cmd_ready, cmd_cpl_valid went from %b to %b, core controller disabled",
+                     core_outputs, {cmd_ready, cmd_cpl_valid}));
+    if (!link_on && {desc_ready, tx_valid} !== link_outputs)
+      fail($sformatf("capture: desc_ready, tx_valid went from %b to %b, link controller disabled",
+                     link_outputs, {desc_ready, tx_valid}));
     cmd_valid  = 1'b0;
     desc_valid = 1'b0;
 
     // back to shift; the change of scan_en must add no edge
-    if (high_phase) begin
-      @(posedge scan_clk);
-      #(4.0);
-    end else begin
-      @(negedge scan_clk);
-      #(1.0);
-    end
+    scan_en_point(high_phase);
     scan_en = 1'b1;
     if (high_phase)
       @(negedge scan_clk);
     #(1.0);
-    if (pld_out_data !== after)
+    if (pld_out_valid !== 1'b1 || pld_out_data !== after)
       fail("scan_en rising added a clock edge before the next scan_clk edge");
 
-    // what the pulses took, checked in functional mode by the counters
+    // What the pulses took, checked in functional mode by the counters. With
+    // chains the counters hold scan data and are reset on the way out.
     leave_test_mode();
-    if (core_on)
+    if (chains_present && (core_on || link_on)) begin
+      string domains;
+      domains = (core_on && link_on) ? "core and link" : core_on ? "core" : "link";
+      note($sformatf("capture: %s pulses not counted, the counters were reset after test mode",
+                     domains));
+    end
+    if (core_on && !chains_present)
       repeat (2) void'(model.apply_command(command));
-    if (link_on)
+    if (link_on && !chains_present)
       repeat (2) void'(model.apply_desc(descriptor));
     settle();
     check_registers();
@@ -2397,7 +2548,7 @@ module griffin_xae_tb;
     note("link reset in shift");
     @(negedge scan_clk);
     #(1.0);
-    if (desc_ready !== 1'b1)
+    if (!chains_present && desc_ready !== 1'b1)
       fail($sformatf("shift: desc_ready is %b with no reset, 1 expected", desc_ready));
     link_rst_n = 1'b0;
     #(1.0);
@@ -2410,7 +2561,7 @@ module griffin_xae_tb;
       fail("shift: desc_ready rose while link_rst_n is low");
     link_rst_n = 1'b1;
     #(1.0);
-    if (desc_ready !== 1'b1)
+    if (!chains_present && desc_ready !== 1'b1)
       fail($sformatf("shift: desc_ready is %b 1 ns after link_rst_n rose, 1 expected", desc_ready));
     scan_words.delete();
     scan_valids.delete();
