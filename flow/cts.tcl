@@ -103,6 +103,17 @@ foreach occ {u_occ_core u_occ_link} {
   $gate setLocation {*}[[$block findInst $occ.u_clock_select.u_select] getLocation]
 }
 
+# The other gates drive trees of their own, 128 registers wide for each
+# in-flight entry, so their delay adds to those registers' insertion. In
+# run r07 the RVT ICGx1 left them 60 to 80 ps behind the ungated registers
+# at SS. The SLVT ICGx2 took 35 ps off the latest arrival at this stage;
+# the ICGx4 took no more.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+  }
+}
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
