@@ -50,7 +50,19 @@ set hold_before  [sta::worst_slack_cmd min]
 # Repair
 # -----------------------------------------------------------------------------
 
-repair_design
+# The test ports and clock select latches are constant in func, which
+# hides their nets from repair_design, and in run r07 the clock select nets
+# kept up to 0.47 ns of slew at SS. They are lifted for this repair only.
+# Extraction then read slews up to 15% above global routing on long data
+# nets, which the margin covers.
+set held_ports [get_ports {test_mode scan_en test_occ_core_en test_occ_link_en}]
+set held_pins  [get_pins {u_occ_core.ctrl_scan_en_latch/Q u_occ_link.ctrl_scan_en_latch/Q}]
+unset_case_analysis $held_ports
+unset_case_analysis $held_pins
+repair_design -slew_margin 20
+set_case_analysis 0 $held_ports
+set_case_analysis 0 $held_pins
+
 # Extraction read the worst func path 57 ps slower than global routing did,
 # on long buffered wires, so setup is repaired with that margin.
 repair_timing -setup -setup_margin 50 -repair_tns 100
