@@ -10,44 +10,73 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Placed layout, run r02](runs/r02_place.png)
+![Routed layout, run r08](runs/r08_route.png)
 
-The picture shows the placed design of run r02: the eight banks in
-back-to-back pairs along the south edge with their pin channels, the
-template store at the south-east corner, the ready queue on the north edge
-of the bank field, the two payload stages (green) 60 um in from the west and
-east edges, and the clock controllers (red) in the central channel.
+The picture shows the routed design of run r08 with fill left out: the
+eight banks in back-to-back pairs along the south edge with their pin
+channels (brown), the template store at the south-east corner, the ready
+queue on the north edge of the bank field, the two payload stages (green)
+60 um in from the west and east edges, and the clock controllers (red) in
+the central channel.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, Murphi models,
-constraints and flow are complete through placement, scan stitching and the
-clock trees are built (run r03), and global routing finished with no
-overflow (run r04). Detailed routing and the GDS are not built yet,
-so every layout, timing and deck check of `signoff run` is open and listed
-in `signoff/pending`. Placement figures come from run r02 (commit
-`5f3e16e`), tree figures from run r03 (the commit that adds its record), and
-bench figures from commit `11d7452`.
+The design is **not signed off**. It is routed to a GDS, and the whole
+`signoff run` was made on run r07 in every mode (`func`, `shift`,
+`capture`) at the slow, typical and fast corners. Twenty-five checks
+passed, among them the deck, LVS, routing, the RTL and netlist
+comparisons, the gate-level bench of both netlists, crossings, clocks,
+power, coverage and mutants. Three failed: hold in shift, slew, and the
+VSS drop at the ready queue. The flow was changed after run r07 for the
+first two; run r08 and its sign-off run measure those changes. Every miss
+stands in `signoff/pending` with its figure. Sign-off figures below come
+from run r07 (flow at commit `5601111`, checked out at `67339a2`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | after the tree, SS setup WNS +0.4 ps (func), -17.0 ps (capture), +800 ps (shift); before routing | run r03 |
-| Hold | clean at FF | +10 ps worst, all modes, before routing | run r03 |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +9.2 ps (func and capture, SS), +800 ps (shift) | sign-off, run r07 |
+| Hold | clean at every corner | +3.5 ps in func and capture (FF); -72.8 ps in shift (SS), 8 endpoints | sign-off, run r07 |
+| Slew | 320 ps | 70 pins over at SS, worst 467 ps | sign-off, run r07 |
+| Static IR drop | 3% per rail | VDD within it, VSS 4.12% at the ready queue | sign-off, run r07 |
+| Power, workload at SS | | 84.4 mW, 64 mW of it in the SRAMs | sign-off, run r07 |
 | Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge |
 | Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload |
-| Placed cells | about 48,000 | 48,685 after global route and repair (38,182 at placement) | runs r02, r04 |
-| Global route overflow | none | 0 on every layer; func after repair setup +1.0 ps, hold +5.0 ps | run r04 |
-| Cells at synthesis | at most 144,000 (1.5 x 96,000) | 38,374 | run r02 |
-| Starting utilization | 46% | 45.9% at floorplan, 46.1% placed | run r02 |
-| Outline | 1.6:1, long east-west | 251.75 x 157.41 um core | run r02 |
-| SLVT share | at most 25% | 1.6% | run r04, `make check-vt` |
-| Skew, insertion | 80 ps, 350 ps | core_clk 86 ps and 378 ps (func, SS, own script, before routing) | run r03, `make check-clocks` |
-| Static IR drop | 3% per rail | not analysed yet | |
-| Scan chains | 16 of at most 800 flops | 16 chains, longest 586 flops, shift simulation passes | run r03, `make check-scan` |
-| OCC pulses | two per enabled domain, none on a disabled one | pass on the synthesized and stitched netlists | `make check-occ` |
-| Control outputs known after reset | none unknown | pass on the synthesized netlist | `make check-x` |
+| Cells | about 48,000 placed | 38,144 at synthesis, 37,963 placed (taps aside), 53,310 routed (taps included) | run r07 |
+| Outline | 1.6:1, long east-west | core 251.59 x 157.14 um, die 255.91 x 161.46 um | run r07 |
+| Starting utilization | 46% | 45.9% at floorplan, 46.1% placed | run r07, `make check_floorplan` |
+| SLVT share | at most 25% | 2.0% | run r07, `make check-vt` |
+| Skew, insertion | 80 ps, 350 ps | core_clk at SS 113.5 ps and 403.1 ps (func); within both at FF | run r07, `make check-clocks` |
+| Scan chains | 16 of at most 800 flops | 16 chains, longest 585 flops, shift simulation passes | run r07, `make check-scan` |
+| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r07, `make check-occ` |
+| Control outputs known after reset | none unknown | 13 known from 20 ns | run r07, `make check-x` |
+| DRC, LVS | clean | clean | sign-off, run r07 |
 | Coverage | 90% lines and branches | 100% and 100% | CI |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI |
+
+The project's own checks cover what `signoff` does not measure. A miss of
+one of them stands in `signoff/pending` under a key without a colon:
+`scan_chains`, `occ_pulses`, `x_after_reset`, `clock_skew_insertion`,
+`slvt_share` and `utilization`.
+
+The block is flat, so the sign-off timing of the routed layout is already
+the full timing of the block, and no flat timing across a hierarchy of
+hardened blocks is needed.
+
+## RTL freeze
+
+The RTL is frozen as of commit `eb7c021`, the last change to `rtl/`. Later
+RTL changes need a reason from a report, a review or a failing test. At the
+freeze, run r07 measured the figures below.
+
+| Figure | Value |
+|---|---|
+| INFLIGHT_ENTRIES | 18 |
+| Core outline | 251.59 x 157.14 um |
+| Die outline | 255.91 x 161.46 um |
+| Starting utilization | 45.9% at floorplan |
+| Cells at synthesis | 38,144 (34,106 logic cells, buffers and ties aside) |
+| Cells at placement | 37,963, with 5,387 taps besides |
+| Cells at routing | 53,310, taps included, fill aside |
 
 ## Use
 
@@ -61,8 +90,12 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, the early sign-off run on the placed database, and the floorplan check with its bad-input case |
 | `make test` | the bench alone through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement, with timing reports of each mode |
-| `make picture` | the layout picture of the placed database |
 | `make cts` | scan stitching, clock trees and post-tree repair, with timing of every mode and corner |
+| `make route` | global routing with repair, and detailed routing |
+| `make finish` | fill, the final database, DEF, netlist, parasitics and the GDS, with timing of every mode and corner |
+| `make views` | the hand-off views in `build/views`: timing models at the slow and fast corners, abstract LEF, the SDC of each mode, and copies of the GDS, netlist, DEF and SPEF |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then the own checks on the routed netlist and the whole `signoff run`; it runs outside CI |
+| `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
 | `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
 | `make model` | both Murphi models |
 
@@ -81,11 +114,8 @@ changes. `INFLIGHT_ENTRIES` is 18, set from run r01 (see
 | `model/` | Murphi models of the exchange protocol and of the merge pipeline |
 | `constraints/` | SDC of the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
-| `scripts/` | floorplan check, layout picture and CI driver |
+| `scripts/` | own checks, layout picture, worst path excerpts and CI driver |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, design review, protocol models |
 | `runs/` | run table and run records |
 | `tests/cases/` | bad inputs for the project's own checks and model counterexamples |
-
-The block is flat, so no timing across a hierarchy of hardened blocks is
-needed.
