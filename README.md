@@ -10,9 +10,9 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Routed layout, run r08](runs/r08_route.png)
+![Routed layout, run r07](runs/r07_route.png)
 
-The picture shows the routed design of run r08 with fill left out: the
+The picture shows the routed design of run r07 with fill left out: the
 eight banks in back-to-back pairs along the south edge with their pin
 channels (brown), the template store at the south-east corner, the ready
 queue on the north edge of the bank field, the two payload stages (green)
