@@ -10,9 +10,9 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Routed layout, run r07](runs/r07_route.png)
+![Routed layout, run r08](runs/r08_route.png)
 
-The picture shows the routed design of run r07 with fill left out: the
+The picture shows the routed design of run r08 with fill left out: the
 eight banks in back-to-back pairs along the south edge with their pin
 channels (brown), the template store at the south-east corner, the ready
 queue on the north edge of the bank field, the two payload stages (green)
@@ -22,34 +22,34 @@ the central channel.
 ## Status
 
 The design is **not signed off**. It is routed to a GDS, and the whole
-`signoff run` was made on run r07 in every mode (`func`, `shift`,
+`signoff run` was made on run r08 in every mode (`func`, `shift`,
 `capture`) at the slow, typical and fast corners. Twenty-five checks
 passed, among them the deck, LVS, routing, the RTL and netlist
 comparisons, the gate-level bench of both netlists, crossings, clocks,
-power, coverage and mutants. Three failed: hold in shift, slew, and the
-VSS drop at the ready queue. The flow was changed after run r07 for the
-first two; run r08 and its sign-off run measure those changes. Every miss
-stands in `signoff/pending` with its figure. Sign-off figures below come
-from run r07 (flow at commit `5601111`, checked out at `67339a2`).
+power, coverage and mutants. Three items miss: hold in shift by up to
+6.9 ps, slew at one pin by 4.9 ps, and the VSS drop at the ready queue.
+Each stands in `signoff/pending` with its figure, and the records in
+`runs/` give the causes found so far. Sign-off figures below come from run
+r08 (flow at commit `fc7265c`, checked out at `de40f20`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +9.2 ps (func and capture, SS), +800 ps (shift) | sign-off, run r07 |
-| Hold | clean at every corner | +3.5 ps in func and capture (FF); -72.8 ps in shift (SS), 8 endpoints | sign-off, run r07 |
-| Slew | 320 ps | 70 pins over at SS, worst 467 ps | sign-off, run r07 |
-| Static IR drop | 3% per rail | VDD within it, VSS 4.12% at the ready queue | sign-off, run r07 |
-| Power, workload at SS | | 84.4 mW, 64 mW of it in the SRAMs | sign-off, run r07 |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +28.9 ps (func), +27.6 ps (capture), +800 ps (shift), all at SS | sign-off, run r08 |
+| Hold | clean at every corner | +5.8 ps in func and capture (FF); -6.9 ps in shift (FF), 24 endpoints | sign-off, run r08 |
+| Slew | 320 ps | one pin at 324.9 ps (SS) | sign-off, run r08 |
+| Static IR drop | 3% per rail | VDD 2.71%, VSS 4.12% at the ready queue | sign-off, run r08 |
+| Power, workload at SS | | 84.6 mW, 64.2 mW of it in the SRAMs | sign-off, run r08 |
 | Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge |
 | Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload |
-| Cells | about 48,000 placed | 38,144 at synthesis, 37,963 placed (taps aside), 53,310 routed (taps included) | run r07 |
-| Outline | 1.6:1, long east-west | core 251.59 x 157.14 um, die 255.91 x 161.46 um | run r07 |
+| Cells | about 48,000 placed | 38,144 at synthesis, 37,963 placed (taps aside), 53,056 routed (taps included) | runs r07, r08 |
+| Outline | 1.6:1, long east-west | core 251.59 x 157.14 um, die 255.91 x 161.46 um | run r08 |
 | Starting utilization | 46% | 45.9% at floorplan, 46.1% placed | run r07, `make check_floorplan` |
-| SLVT share | at most 25% | 2.0% | run r07, `make check-vt` |
-| Skew, insertion | 80 ps, 350 ps | core_clk at SS 113.5 ps and 403.1 ps (func); within both at FF | run r07, `make check-clocks` |
-| Scan chains | 16 of at most 800 flops | 16 chains, longest 585 flops, shift simulation passes | run r07, `make check-scan` |
-| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r07, `make check-occ` |
-| Control outputs known after reset | none unknown | 13 known from 20 ns | run r07, `make check-x` |
-| DRC, LVS | clean | clean | sign-off, run r07 |
+| SLVT share | at most 25% | 2.1% | run r08, `make check-vt` |
+| Skew, insertion | 80 ps, 350 ps | core_clk at SS 83.3 ps and 367.9 ps (func); scan_clk in shift 142.3 ps and 409.5 ps; every clock within both at FF but scan_clk in shift | run r08, `make check-clocks` |
+| Scan chains | 16 of at most 800 flops | 16 chains, longest 585 flops, shift simulation passes | run r08, `make check-scan` |
+| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r08, `make check-occ` |
+| Control outputs known after reset | none unknown | 13 known from 20 ns | run r08, `make check-x` |
+| DRC, LVS | clean | clean | sign-off, run r08 |
 | Coverage | 90% lines and branches | 100% and 100% | CI |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI |
 
@@ -66,7 +66,7 @@ hardened blocks is needed.
 
 The RTL is frozen as of commit `eb7c021`, the last change to `rtl/`. Later
 RTL changes need a reason from a report, a review or a failing test. At the
-freeze, run r07 measured the figures below.
+freeze, runs r07 and r08 measured the figures below.
 
 | Figure | Value |
 |---|---|
@@ -76,7 +76,7 @@ freeze, run r07 measured the figures below.
 | Starting utilization | 45.9% at floorplan |
 | Cells at synthesis | 38,144 (34,106 logic cells, buffers and ties aside) |
 | Cells at placement | 37,963, with 5,387 taps besides |
-| Cells at routing | 53,310, taps included, fill aside |
+| Cells at routing | 53,056 in run r08, taps included, fill aside |
 
 ## Use
 
