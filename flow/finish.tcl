@@ -6,7 +6,7 @@ source flow/settings.tcl
 
 set start [clock seconds]
 
-read_db $flow_dir/7_2_drt.odb
+read_db $flow_dir/$::env(FINISH_DB).odb
 
 set block [ord::get_db_block]
 

@@ -110,11 +110,12 @@ check_floorplan_bad: $(FLOW_DIR)/5_1_global_place.odb
 # Scan, clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch check_stitch cts route finish
+.PHONY: stitch check_stitch cts route eco finish
 
 stitch: $(FLOW_DIR)/5_2_stitch.odb
 cts:    $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/reports/6_cts_timing.done
 route:  $(FLOW_DIR)/7_2_drt.odb
+eco:    $(FLOW_DIR)/7_3_eco.odb
 finish: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final_timing.done
 
 # Runs an OpenROAD stage script with its log, and stops on a failure
@@ -169,10 +170,33 @@ $(eval $(call stamp,7_2_drt,$(FLOW_DIR)/7_1_grt.odb flow/settings.tcl flow/detai
 $(FLOW_DIR)/7_2_drt.odb: $(FLOW_DIR)/7_2_drt.inputs
 	$(call run_stage,flow/detail_route.tcl,,7_2_drt)
 
-# Fill, database, DEF, netlist, parasitics and the GDS in one session
-$(eval $(call stamp,final,$(FLOW_DIR)/7_2_drt.odb flow/settings.tcl flow/finish.tcl))
+# Timing ECO on the routed database, one mode a session in the order of the
+# post-tree repair. Each session extracts its result for the next, and the
+# first reads the routed database's parasitics.
+$(eval $(call stamp,7_2_drt_spef,$(FLOW_DIR)/7_2_drt.odb flow/settings.tcl flow/eco_extract.tcl))
+$(FLOW_DIR)/7_2_drt.spef: $(FLOW_DIR)/7_2_drt_spef.inputs
+	$(call run_stage,flow/eco_extract.tcl,SOURCE_DB=7_2_drt.odb,7_2_drt_spef)
+
+$(eval $(call stamp,7_3_eco_func,$(FLOW_DIR)/7_2_drt.odb $(FLOW_DIR)/7_2_drt.spef flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
+$(FLOW_DIR)/7_3_eco_func.odb: $(FLOW_DIR)/7_3_eco_func.inputs
+	$(call run_stage,flow/eco.tcl,MODE=func SOURCE_DB=7_2_drt.odb TARGET_DB=7_3_eco_func.odb REPORT=7_3_eco_func.rpt,7_3_eco_func)
+
+$(eval $(call stamp,7_3_eco_shift,$(FLOW_DIR)/7_3_eco_func.odb flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
+$(FLOW_DIR)/7_3_eco_shift.odb: $(FLOW_DIR)/7_3_eco_shift.inputs
+	$(call run_stage,flow/eco.tcl,MODE=shift SOURCE_DB=7_3_eco_func.odb TARGET_DB=7_3_eco_shift.odb REPORT=7_3_eco_shift.rpt,7_3_eco_shift)
+
+$(eval $(call stamp,7_3_eco,$(FLOW_DIR)/7_3_eco_shift.odb flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/7_3_eco.inputs
+	$(call run_stage,flow/eco.tcl,MODE=capture SOURCE_DB=7_3_eco_shift.odb TARGET_DB=7_3_eco.odb REPORT=7_3_eco_capture.rpt,7_3_eco)
+
+# Fill, database, DEF, netlist, parasitics and the GDS in one session. With
+# ECO=1 they take the ECO's database in place of the routed one.
+ECO       ?= 0
+FINISH_DB := $(if $(filter 1,$(ECO)),7_3_eco,7_2_drt)
+
+$(eval $(call stamp,final,$(FLOW_DIR)/$(FINISH_DB).odb flow/settings.tcl flow/finish.tcl))
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.inputs
-	$(call run_stage,flow/finish.tcl,,final)
+	$(call run_stage,flow/finish.tcl,FINISH_DB=$(FINISH_DB),final)
 
 FINAL_TIMING := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FLOW_DIR)/reports/final_timing_$(mode)_$(corner).rpt))
 

@@ -1,0 +1,312 @@
+# =============================================================================
+# eco.tcl   Timing ECO of one mode on the routed database
+# =============================================================================
+
+source flow/settings.tcl
+
+set start     [clock seconds]
+set mode      $::env(MODE)
+set source_db $::env(SOURCE_DB)
+set target_db $::env(TARGET_DB)
+
+read_db $flow_dir/$source_db
+
+define_corners {*}$corners
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+
+# The parasitics are read ahead of the SDC too, so that the port budgets
+# take their reference registers from the routed clock arrivals.
+proc read_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_parasitics $flow_dir/[file rootname $source_db].spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_parasitics $flow_dir/[file rootname $source_db].spef
+source $rc_script
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+  -clock $min_clock_route_layer-$max_route_layer
+
+set block [ord::get_db_block]
+
+proc worst {corner side} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+
+proc figures {} {
+  set values {}
+  foreach corner $::corners {
+    dict set values setup_$corner [worst $corner max]
+    dict set values hold_$corner  [worst $corner min]
+  }
+  dict set values max_slew_violations [sta::max_slew_violation_count]
+  dict set values max_cap_violations  [sta::max_capacitance_violation_count]
+  return $values
+}
+
+set before [figures]
+
+# -----------------------------------------------------------------------------
+# Netlist before repair
+# -----------------------------------------------------------------------------
+
+set db  [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_nets [$net getName] [connections $net]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Nets whose pins span more than 50 um keep their routing. In r05 one hold
+# buffer on the cmd_valid port net (about 100 um) had the net rerouted, and
+# its far loads then arrived 16 ps earlier at FF, more than any margin. The
+# repair works on the short nets instead.
+set long_net 50
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] > $long_net * $dbu} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# Both corners are loaded, so each port budget takes one reference register
+# for the two. On r05 that read hold 1 to 2 ps worse than sign-off's
+# one-corner sessions and setup the same. The margins cover that and the
+# global route estimate of the changed nets until they are routed.
+set setup_margin [dict get {func 5 shift 0 capture 5} $mode]
+set hold_margin  5
+
+global_route -start_incremental
+
+# Shift runs at 100 MHz and has no setup to repair.
+if {$mode ne "shift"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set estimated [figures]
+
+# -----------------------------------------------------------------------------
+# Legalisation
+# -----------------------------------------------------------------------------
+
+# Only new and resized cells move. Every other placed cell is locked for
+# the legaliser and placed again afterwards. A cell swapped to another Vt
+# has the same pins, so it stays in place and keeps its wires.
+set locked        {}
+set changed_cells [dict create]
+set added         0
+set resized       0
+set swapped       0
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $old_masters $name]} {
+    incr added
+    dict set changed_cells $name 1
+    continue
+  }
+  set old_master [dict get $old_masters $name]
+  if {$old_master ne [$master getName]} {
+    if {[pin_shapes [$db findMaster $old_master]] ne [pin_shapes $master]} {
+      incr resized
+      dict set changed_cells $name 1
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set removed 0
+foreach name [dict keys $old_masters] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+if {$added + $resized > 0} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+# A net is rerouted when it is new, its pins changed, or one of its cells
+# is new or resized.
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [connections $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    dict set rerouted $name $net
+  }
+}
+
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set violations "not routed"
+if {[dict size $rerouted] > 0} {
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $report_dir/[file rootname $target_db]_congestion.rpt
+
+  # On a routed block the router can stop with DRT-1231, a pin without an
+  # access point, on a net that was not touched. That net's wire is
+  # destroyed too and the route run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report_dir/[file rootname $target_db]_drc.rpt \
+        -droute_end_iter 64 -or_seed 1 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message$log] || $pins eq "" || $attempt == 3} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "DRT-1231 at $pin: rerouting [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] $net
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+}
+
+write_db $flow_dir/$target_db
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# As in eco_extract.tcl, after the database is written, since extraction
+# drops the router's patches.
+set target_spef $flow_dir/[file rootname $target_db].spef
+if {[dict size $rerouted] > 0} {
+  set rc_file [open $rc_script]
+  set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]]
+  close $rc_file
+  if {![llength $vias]} {
+    error "no via resistance found in $rc_script"
+  }
+  foreach {line via kohms} $vias {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $target_spef
+  read_parasitics $target_spef
+} else {
+  file copy -force $flow_dir/[file rootname $source_db].spef $target_spef
+}
+
+set after [figures]
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set report [open $report_dir/$::env(REPORT) w]
+puts $report [format "%-24s %s" mode $mode]
+foreach key [dict keys $before] {
+  if {[string match *violations $key]} {
+    puts $report [format "%-24s %10d before, %d after" $key [dict get $before $key] [dict get $after $key]]
+  } else {
+    puts $report [format "%-24s %10.1f ps before, %.1f ps estimated, %.1f ps after" ${key}_wns \
+      [dict get $before $key] [dict get $estimated $key] [dict get $after $key]]
+  }
+}
+puts $report [format "%-24s %10d" cells_added $added]
+puts $report [format "%-24s %10d" cells_resized $resized]
+puts $report [format "%-24s %10d" cells_vt_swapped $swapped]
+puts $report [format "%-24s %10d" cells_removed $removed]
+puts $report [format "%-24s %10d" nets_rerouted [dict size $rerouted]]
+puts $report [format "%-24s %10s" drc_violations $violations]
+puts $report [format "%-24s %10d s" runtime [expr {[clock seconds] - $start}]]
+close $report
