@@ -15,7 +15,8 @@ then capture. Each session extracts the routed database, repairs setup and
 hold with both corners loaded and margins of 5 ps, legalises only the new
 and resized cells, and routes only the changed nets. Nets longer than
 50 um keep their wires. Each session took about 28 minutes, most of it in
-the detailed router. ``signoff run --only slack`` then judged the result.
+the detailed router. ``signoff run --only slack,electrical`` and ``--only
+routing`` then judged the result.
 
 2. Results
 ==========
@@ -43,8 +44,13 @@ Hold WNS, capture               -6.8 ps (FF)         +3.1 ps (FF)
 3. Not checked
 ==============
 
-Only the slack check ran on the result; slew, the deck and the rest were
-not run, and the slew count in OpenROAD's reports rose from 134 to 138.
+Slew pins over the limit at SS rose from 134 to 138 in sign-off: four
+loads of one long net that the ECO did not touch (net7751), at about 319 ps
+before and 321 to 323 ps after, from the coupling of new neighbouring
+wires. The other 134 are the r05 tie net, since fixed earlier in the flow.
+The routing check found only r05's own M4 spacing marker. The deck, LVS,
+clocks and the rest were not run, nor ``make finish ECO=1``. The retry on
+DRT-1231 never triggered and is untested.
 The ECO has not run on runs r06 to r08. Its shift session keeps scan_en
 held, so, like the flow's shift repair before run r08, it does not time
 registers behind clock gates.
