@@ -26,6 +26,19 @@ set_case_analysis 0 [get_pins u_occ_core.ctrl_scan_en_latch/Q]
 set_case_analysis 0 [get_pins u_occ_link.ctrl_scan_en_latch/Q]
 
 # -----------------------------------------------------------------------------
+# Clock select legs
+# -----------------------------------------------------------------------------
+
+# Case analysis closes the PLL and scan legs of each controller's select,
+# but OpenSTA finds its clock network through constants, so without these
+# cuts every register would also count scan_clk as one of its clocks.
+set_disable_timing [get_pins {u_occ_core.u_clock_select.u_select/A1 u_occ_core.u_clock_select.u_select/B1}]
+# Link select: only the capture gate's leg drives the link registers here.
+set_disable_timing [get_pins {u_occ_link.u_clock_select.u_select/A1 u_occ_link.u_clock_select.u_select/B1}]
+# hclk select: the AHB registers capture on scan_clk here.
+set_disable_timing [get_pins u_hclk_mux.u_select/A1]
+
+# -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
 
@@ -95,16 +108,10 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks scan_clk]
 
 # -----------------------------------------------------------------------------
-# Asynchronous inputs
+# Resets
 # -----------------------------------------------------------------------------
 
-# Resets bypass their synchronizers in test modes and are static through
-# the capture window, set by the tester during shift.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n hresetn}]
-# Static through capture, so there is no hold relation.
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n hresetn}]
-
-# With their synchronizers bypassed in test modes the resets reach some
-# outputs through logic only. They are static through the capture window,
-# so no edge of them is strobed at an output.
-set_false_path -from [get_ports {core_rst_n link_rst_n hresetn}] -to [all_outputs]
+# The tester holds every reset deasserted through shift and capture, as the
+# test procedure requires. The resets bypass their synchronizers in test
+# modes, so without this they would reach most registers at speed.
+set_case_analysis 1 [get_ports {core_rst_n link_rst_n hresetn}]

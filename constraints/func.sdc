@@ -24,6 +24,19 @@ set_case_analysis 0 [get_pins u_occ_core.ctrl_scan_en_latch/Q]
 set_case_analysis 0 [get_pins u_occ_link.ctrl_scan_en_latch/Q]
 
 # -----------------------------------------------------------------------------
+# Clock select legs
+# -----------------------------------------------------------------------------
+
+# Case analysis closes the scan and capture legs of each select, but
+# OpenSTA finds its clock network through constants, so without these cuts
+# every register would also count scan_clk as one of its clocks.
+set_disable_timing [get_pins {u_occ_core.u_clock_select.u_select/B1 u_occ_core.u_clock_select.u_select/C1}]
+# Link select: only the PLL leg drives the link registers here.
+set_disable_timing [get_pins {u_occ_link.u_clock_select.u_select/B1 u_occ_link.u_clock_select.u_select/C1}]
+# hclk select: only the hclk leg drives the AHB registers here.
+set_disable_timing [get_pins u_hclk_mux.u_select/B1]
+
+# -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
 

@@ -26,6 +26,19 @@ set_case_analysis 1 [get_pins u_occ_core.ctrl_scan_en_latch/Q]
 set_case_analysis 1 [get_pins u_occ_link.ctrl_scan_en_latch/Q]
 
 # -----------------------------------------------------------------------------
+# Clock select legs
+# -----------------------------------------------------------------------------
+
+# Case analysis closes the PLL and capture legs of each select, but
+# OpenSTA finds its clock network through constants, so without these cuts
+# every register would also count its PLL clock as one of its clocks.
+set_disable_timing [get_pins {u_occ_core.u_clock_select.u_select/A1 u_occ_core.u_clock_select.u_select/C1}]
+# Link select: only the scan_clk leg drives the link registers here.
+set_disable_timing [get_pins {u_occ_link.u_clock_select.u_select/A1 u_occ_link.u_clock_select.u_select/C1}]
+# hclk select: only the scan_clk leg drives the AHB registers here.
+set_disable_timing [get_pins u_hclk_mux.u_select/A1]
+
+# -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
 

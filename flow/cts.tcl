@@ -103,16 +103,85 @@ foreach occ {u_occ_core u_occ_link} {
   $gate setLocation {*}[[$block findInst $occ.u_clock_select.u_select] getLocation]
 }
 
-# The other gates drive trees of their own, 128 registers wide for each
-# in-flight entry, so their delay adds to those registers' insertion. In
-# run r07 the RVT ICGx1 left them 60 to 80 ps behind the ungated registers
-# at SS. The SLVT ICGx2 took 35 ps off the latest arrival at this stage;
-# the ICGx4 took no more.
+# -----------------------------------------------------------------------------
+# Clock gates at the leaves
+# -----------------------------------------------------------------------------
+
+# A gate that drives a tree of its own adds that tree's levels to its
+# registers' insertion: in run r08 the in-flight entries' registers, 128 to
+# a gate and spread over 180 um, were the latest sinks at SS. Each gate is
+# cloned down to its register clusters instead, so that every clone drives
+# at most 16 registers within 20 um directly, where a leaf buffer would,
+# and the enable is fanned out instead of the clock. The clones are hung up
+# the tree below like any other gate.
+set gate_cell     ICGx5_ASAP7_75t_SL
+set cluster_size  16
+set cluster_span  20
+set gates_cloned  0
+set gate_clones   0
+
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
+    continue
   }
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[location $iterm] $iterm]
+    }
+  }
+
+  # Clusters by area first, then cut to size along y
+  set buckets [dict create]
+  foreach sink $sinks {
+    lassign $sink x y iterm
+    dict lappend buckets [list [expr {$x / ($cluster_span * $dbu)}] [expr {$y / ($cluster_span * $dbu)}]] $sink
+  }
+  set clusters {}
+  foreach key [lsort [dict keys $buckets]] {
+    set members [lsort -integer -index 1 [dict get $buckets $key]]
+    for {set first 0} {$first < [llength $members]} {incr first $cluster_size} {
+      lappend clusters [lrange $members $first [expr {$first + $cluster_size - 1}]]
+    }
+  }
+
+  set index 0
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    if {$index == 0} {
+      set gate $inst
+      $gate swapMaster [$db findMaster $gate_cell]
+      set net $gclk
+    } else {
+      set gate [odb::dbInst_create $block [$db findMaster $gate_cell] [$inst getName]_leaf_$index]
+      set net  [odb::dbNet_create $block [$gclk getName]_leaf_$index]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        odb::dbITerm_connect [$gate findITerm $pin] [[$inst findITerm $pin] getNet]
+      }
+      odb::dbITerm_connect [$gate findITerm GCLK] $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 2]
+        odb::dbITerm_disconnect $iterm
+        odb::dbITerm_connect $iterm $net
+      }
+      incr gate_clones
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  incr gates_cloned
 }
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins
@@ -134,10 +203,10 @@ foreach inst [$block getInsts] {
 # Tree synthesis
 # -----------------------------------------------------------------------------
 
-# Trees are built below the three clock selects and below every clock gate
-# except the controllers' capture gates, which feed a select. The latency
-# balancer is off: it padded the ungated registers by 100 ps at SS to meet
-# the gated ones, which are instead moved up the tree below.
+# Trees are built below the three clock selects only, since every gate
+# clone drives its registers directly. The latency balancer is off: it
+# padded the ungated registers by 100 ps at SS to meet the gated ones,
+# which are instead moved up the tree below.
 set clock_nets {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -145,8 +214,6 @@ foreach inst [$block getInsts] {
     lappend clock_nets [[$inst findITerm Y] getNet]
   } elseif {[string match AO222* $master] && [string match u_hclk_mux* [$inst getName]]} {
     lappend clock_nets [[$inst findITerm Y] getNet]
-  } elseif {[string match ICG* $master] && ![string match u_occ_* [$inst getName]]} {
-    lappend clock_nets [[$inst findITerm GCLK] getNet]
   }
 }
 set clock_net_names [join [lmap net $clock_nets {$net getName}] " "]
@@ -160,6 +227,36 @@ clock_tree_synthesis -clk_nets $clock_net_names \
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# The AO222 select is a weak driver. The builder hung its root buffer
+# beside the core select and a second root 30 um away on the select too,
+# which left the select at 90 ps and 83 ps of slew at SS. The far root is
+# moved behind the near one, so that the select drives one pin.
+foreach select {u_occ_core.u_clock_select.u_select u_occ_link.u_clock_select.u_select} {
+  set inst [$block findInst $select]
+  lassign [$inst getLocation] select_x select_y
+  set root   NULL
+  set others {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {$root eq "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]] \
+        && abs($x - $select_x) + abs($y - $select_y) < 2 * $dbu} {
+      set root [$iterm getInst]
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {$root ne "NULL"} {
+    foreach iterm $others {
+      odb::dbITerm_disconnect $iterm
+      odb::dbITerm_connect $iterm [[$root findITerm Y] getNet]
+    }
+  }
+}
+estimate_parasitics -placement
 
 # The builder's H-tree spans the SRAM field, so branch points that fall on
 # a macro are pushed into a bank channel, up to 80 um from the registers
@@ -594,6 +691,13 @@ proc shift_arrival {select} {
 }
 
 set selects {u_occ_core.u_clock_select.u_select u_occ_link.u_clock_select.u_select u_hclk_mux.u_select}
+
+# The functional SDC cuts the selects' scan legs, whose arrivals are read
+# here.
+foreach select $selects {
+  unset_disable_timing [get_pins $select/B1]
+}
+
 set scan_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
 set scan_net    [[[$scan_buffer findITerm Y] getNet] getName]
 insert_buffer -buffer_cell $clock_buffer -net $scan_net -load_pins [list [lindex $selects 1]/B1] \
@@ -670,6 +774,8 @@ set report [open $report_dir/6_1_cts.rpt w]
 puts $report [format "%-28s %8d" clock_cells_added [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $report [format "%-28s %8d" buffers_moved_to_loads $relocated]
 puts $report [format "%-28s %8d" split_buffers $split_nets]
+puts $report [format "%-28s %8d" gates_cloned $gates_cloned]
+puts $report [format "%-28s %8d" gate_clones_added $gate_clones]
 puts $report [format "%-28s %8d" gate_groups [llength $groups]]
 puts $report [format "%-28s %8d" subtrees_moved $subtrees_moved]
 puts $report [format "%-28s %8d" sram_tree_buffers $sram_buffers]

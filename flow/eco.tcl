@@ -30,6 +30,13 @@ proc read_parasitics {spef} {
 read_parasitics $flow_dir/[file rootname $source_db].spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# With scan_en held at 1 OpenSTA passes no clock edge through the clock
+# gates, so in shift the registers behind them would go untimed here while
+# sign-off times them. The case analysis is lifted, as in the shift repair.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 read_parasitics $flow_dir/[file rootname $source_db].spef
 source $rc_script
 set_wire_rc -clock -layer M5

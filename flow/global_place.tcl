@@ -57,6 +57,62 @@ set density  [format %.2f [expr {min(0.70, $row_util + 0.20)}]]
 puts [format "row utilization %.3f, target density %s" $row_util $density]
 
 # -----------------------------------------------------------------------------
+# Payload repeaters
+# -----------------------------------------------------------------------------
+
+# Each stage two flop is fed through an inverter from its stage one flop,
+# about 125 um away across the north band. Every bit gets the same wire:
+# the inverter beside the stage one flop, and two repeaters a third and two
+# thirds of the way across at the bit's height, all held in place like the
+# stages. No bit is then left to post-route repair, which in run r08 left
+# one of them over the slew limit.
+set payload_inverter INVx3_ASAP7_75t_L
+set payload_repeater BUFx4f_ASAP7_75t_L
+set payload_bits     0
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+foreach stage_two [$block getInsts] {
+  set name [$stage_two getName]
+  if {[$stage_two getPlacementStatus] ne "FIRM" || ![string match SDF* [[$stage_two getMaster] getName]] \
+      || !([string match {pld_out_*_reg} $name] || [string match {u_payload_pipe.*stage2*} $name])} {
+    continue
+  }
+  set inverter [[driver_of [[$stage_two findITerm D] getNet]] getInst]
+  set source   [driver_of [[$inverter findITerm A] getNet]]
+  if {![string match INV* [[$inverter getMaster] getName]] || $source eq "NULL" \
+      || [[$source getInst] getPlacementStatus] ne "FIRM"} {
+    error "payload bit $name is not fed by an inverter from a stage one flop"
+  }
+  set stage_one [$source getInst]
+  lassign [$stage_one getLocation] x_start y
+  set x_start [expr {$x_start + [[$stage_one getMaster] getWidth]}]
+  set x_end   [lindex [$stage_two getLocation] 0]
+
+  $inverter swapMaster [[ord::get_db] findMaster $payload_inverter]
+  $inverter setLocation $x_start $y
+  $inverter setPlacementStatus FIRM
+
+  set load [$stage_two findITerm D]
+  incr payload_bits
+  foreach third {2 1} {
+    set x [expr {($x_start + ($x_end - $x_start) * $third / 3.0) / $dbu}]
+    insert_buffer -buffer_cell $payload_repeater -load_pins [list "[[$load getInst] getName]/[[$load getMTerm] getName]"] -buffer_name payload_repeater_${third}_$payload_bits -location [list $x [expr {$y / double($dbu)}]]
+    set repeater [[driver_of [$load getNet]] getInst]
+    $repeater setPlacementStatus FIRM
+    set load [$repeater findITerm A]
+  }
+}
+puts "payload bits repeated: $payload_bits"
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
