@@ -464,11 +464,50 @@ mode it passes the port's clock. In shift mode (``test_mode`` = 1,
 ``scan_en`` = 1) every flop of the block is clocked by ``scan_clk``. In
 capture mode (``test_mode`` = 1, ``scan_en`` = 0) each enabled controller
 gives exactly two pulses of its port's clock, counted after ``scan_en`` has
-fallen, and a disabled one gives none. The link controller starts only after
-the core controller has finished when both are enabled. hclk flops are
-clocked by ``scan_clk`` in both test modes. ``scan_en`` must change only while
-``scan_clk`` is low; the controllers retime it on ``scan_clk`` so that a
-change at another time adds no clock edge.
+fallen, and a disabled one gives none. When both are enabled, the link
+controller starts only after the core controller has finished. hclk flops
+are clocked by ``scan_clk`` in both test modes, so in capture they take every
+rising edge of ``scan_clk`` while ``scan_en`` is 0.
+
+The controllers count edges of core_clk and link_clk, so both clocks must run
+at their specified periods through shift and capture. hclk is not used in
+the test modes. Through the shift and capture of every pattern the tester
+must keep to the rules below.
+
+#. ``test_mode`` is 1, and ``core_rst_n``, ``link_rst_n`` and ``hresetn``
+   are held high. In the test modes each reset port acts on its domain
+   directly, without its synchronizer.
+#. ``scan_en`` changes only while ``scan_clk`` is low. The controllers retime
+   it through a latch that is open while ``scan_clk`` is low, so a change at
+   another time takes effect at the next falling edge of ``scan_clk`` and
+   adds no clock edge.
+#. ``test_occ_core_en`` and ``test_occ_link_en`` are set to the domains of
+   the next capture at least one ``scan_clk`` cycle before ``scan_en`` falls,
+   and are held until ``scan_en`` has risen again. Earlier in shift they may
+   change at any time, because shift holds both controllers cleared.
+#. ``scan_en`` stays low across at least two rising edges of ``scan_clk``.
+
+Each controller reads its enable at the third edge of its own clock after
+the retimed ``scan_en`` has fallen. The core enable also holds back the link
+controller's start through a two-flop synchronizer on link_clk, whose output
+is read from the fourth link_clk edge on. Both reads are safe once the
+enables have settled before ``scan_en`` falls, so the lead of one
+``scan_clk`` cycle is margin. It also keeps the enables static through
+capture, as the capture constraints assume.
+
+With ``scan_en`` low across two rising edges of ``scan_clk``, the retimed
+``scan_en`` is low for at least one and a half ``scan_clk`` periods (15 ns). The core controller needs six core_clk
+cycles from the fall of the retimed ``scan_en`` to its second pulse, and the
+link controller five and a half link_clk cycles from the core done flag to
+the end of its second pulse. That is 6 x 1.0 + 5.5 x 1.111 = 12.1 ns at the
+specified periods, or 14.2 ns when each of the two synchronizers on the way
+takes one more cycle to resolve. A shorter window cuts the link pulses.
+
+To return to functional mode, the three resets are asserted while
+``test_mode`` is still 1 and held for at least four ``scan_clk`` cycles, which
+fills the reset synchronizers. Then ``test_mode``, ``scan_en`` and both
+enables are set to 0, and the resets are released no sooner than their
+minimum lengths (section 6) later.
 
 6. Resets
 =========

@@ -65,22 +65,32 @@ check-x-bad: $(NETLIST_MODELS)
 # Clock controller pulses
 # ----------------------------------------------------------------------------
 
+OCC_BENCH ?= tests/netlist/check_occ_tb.sv
+
 check-occ: $(NETLIST_MODELS)
 	@mkdir -p $(CHECK_DIR)/logs
-	CHECK_NETLIST=$(CHECK_NETLIST) CHECK_WORK=$(CHECK_DIR)/occ NETLIST_MODELS="$(NETLIST_MODELS)" \
+	CHECK_NETLIST=$(CHECK_NETLIST) CHECK_WORK=$(CHECK_DIR)/occ NETLIST_MODELS="$(NETLIST_MODELS)" OCC_BENCH=$(OCC_BENCH) \
 	  tclsh scripts/check_occ.tcl 2>&1 | tee $(CHECK_DIR)/logs/check_occ.log; exit $${PIPESTATUS[0]}
 
-# The core controller's scan_en latch is left open, so a change of scan_en
-# while scan_clk is high reaches the select at once and adds an edge.
+# Two bad inputs. The core controller's scan_en latch is left open, so a
+# change of scan_en while scan_clk is high reaches the select at once and
+# adds an edge. Then the good netlist with scan_en low across one rising
+# edge of scan_clk instead of two, which cuts the link controller's pulses.
 check-occ-bad: $(NETLIST_MODELS)
 	@mkdir -p $(CHECK_DIR)/bad $(CHECK_DIR)/logs
 	tclsh tests/netlist/rewire_pin.tcl $(CHECK_NETLIST) $(CHECK_DIR)/bad/occ_latch_open.v \
 	  u_occ_core.ctrl_scan_en_latch CLK "1'b0"
-	if CHECK_NETLIST=$(CHECK_DIR)/bad/occ_latch_open.v CHECK_WORK=$(CHECK_DIR)/bad/occ \
+	if CHECK_NETLIST=$(CHECK_DIR)/bad/occ_latch_open.v CHECK_WORK=$(CHECK_DIR)/bad/occ OCC_BENCH=$(OCC_BENCH) \
 	  NETLIST_MODELS="$(NETLIST_MODELS)" tclsh scripts/check_occ.tcl > $(CHECK_DIR)/logs/check_occ_bad.log 2>&1; then \
 	  echo "check-occ passed an open scan_en latch"; exit 1; fi
 	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/logs/check_occ_bad.log
 	grep -q '^FAIL capture .*rises high' $(CHECK_DIR)/logs/check_occ_bad.log
+	if CHECK_NETLIST=$(CHECK_NETLIST) CHECK_WORK=$(CHECK_DIR)/bad/occ_short OCC_BENCH=$(OCC_BENCH) \
+	  OCC_DEFINES=-DCAPTURE_SCAN_EDGES=1 NETLIST_MODELS="$(NETLIST_MODELS)" \
+	  tclsh scripts/check_occ.tcl > $(CHECK_DIR)/logs/check_occ_short.log 2>&1; then \
+	  echo "check-occ passed a capture window of one scan_clk edge"; exit 1; fi
+	grep -E '^(FAIL|CHECK)' $(CHECK_DIR)/logs/check_occ_short.log
+	grep -q '^FAIL capture .*core on , link on .* link [01] pulses' $(CHECK_DIR)/logs/check_occ_short.log
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -11,6 +11,14 @@ proc setting {name} {
   return $::env($name)
 }
 
+# An optional setting is empty when it is not set.
+proc optional_setting {name} {
+  if {![info exists ::env($name)]} {
+    return ""
+  }
+  return $::env($name)
+}
+
 proc need_file {path} {
   if {![file readable $path]} {
     puts "CHECK FAIL: $path does not exist"

@@ -13,6 +13,12 @@
 `define LINK_SELECT_Y dut.\u_occ_link.u_clock_select.u_select .Y
 `endif
 
+// Rising edges of scan_clk while scan_en is low in capture. Two is the
+// shortest window that the interface allows. The bad-input run sets one.
+`ifndef CAPTURE_SCAN_EDGES
+`define CAPTURE_SCAN_EDGES 2
+`endif
+
 module check_occ_tb;
 
   // ==========================================================================
@@ -215,8 +221,10 @@ module check_occ_tb;
     int      rises;
     int      expected;
     @(negedge scan_clk);
-    test_mode = 1'b0;
-    scan_en   = 1'b0;
+    test_mode        = 1'b0;
+    scan_en          = 1'b0;
+    test_occ_core_en = 1'b0;
+    test_occ_link_en = 1'b0;
     #(3.0);
     clear_records();
     from = $realtime + 0.2;
@@ -300,31 +308,44 @@ module check_occ_tb;
     bit      good;
     string   label;
 
-    label = $sformatf("capture   core %s, link %s, scan_en falls %s, rises %s:", core_on ? "on " : "off",
-                      link_on ? "on " : "off", fall_high ? "high" : "low ", rise_high ? "high" : "low ");
-
-    // shift, which also clears the controllers
+    // shift, which also clears the controllers. The enables hold the other
+    // values until one scan_clk cycle before scan_en falls, the shortest lead
+    // that the interface allows.
     @(negedge scan_clk);
     #(1.0);
     test_mode        = 1'b1;
     scan_en          = 1'b1;
-    test_occ_core_en = core_on;
-    test_occ_link_en = link_on;
-    repeat (4) @(negedge scan_clk);
+    test_occ_core_en = !core_on;
+    test_occ_link_en = !link_on;
+    repeat (3) @(negedge scan_clk);
     clear_records();
     shift_from = $realtime + 0.2;
 
-    // capture, then back to shift
     scan_en_point(fall_high);
+    test_occ_core_en = core_on;
+    test_occ_link_en = link_on;
+    #(SCAN_PERIOD);
+
+    // capture for the shortest window, then back to shift; the enables
+    // change again as soon as scan_en is 1
     scan_en   = 1'b0;
     fall_time = $realtime;
-    #(6.0 * SCAN_PERIOD);
-    scan_en_point(rise_high);
-    scan_en   = 1'b1;
-    rise_time = $realtime;
+    repeat (`CAPTURE_SCAN_EDGES) @(posedge scan_clk);
+    if (rise_high)
+      #(4.0);
+    else
+      scan_en_point(1'b0);
+    scan_en          = 1'b1;
+    rise_time        = $realtime;
+    test_occ_core_en = !core_on;
+    test_occ_link_en = !link_on;
     @(posedge scan_clk);
     next_scan = $realtime;
     repeat (4) @(negedge scan_clk);
+
+    label = $sformatf("capture   core %s, link %s, scan_en falls %s, rises %s, low %4.1f ns:", core_on ? "on " : "off",
+                      link_on ? "on " : "off", fall_high ? "high" : "low ", rise_high ? "high" : "low ",
+                      rise_time - fall_time);
 
     // shift up to the fall of scan_en; a high scan_clk then ends its pulse
     stray_total = 0;
