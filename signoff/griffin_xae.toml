@@ -73,12 +73,6 @@ modes  = ["func"]
 reason = "the AHB reset, synchronized on both edges in hclk and core_clk"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "link_rst_n", "hresetn"]
-modes  = ["capture"]
-reason = "in test modes the reset ports bypass the synchronizers and are held static by the tester while the capture pulses run"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress.read_gray[*]_reg", "u_ingress.read_binary[3]_reg", "u_ingress.u_write_sync.d[*]_reg",
           "u_tx.free_gray[*]_reg", "u_tx.free_binary[3]_reg", "u_tx.u_write_sync.d[*]_reg",
