@@ -79,10 +79,10 @@
       "+test=review",
       "+test=full",
       "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_ahb",
-      "+test=reset_min",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_ahb +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+6",
       "+test=random +seed=1",
       "+test=random +seed=2 +link_ns=0.95",
       "+test=capture"

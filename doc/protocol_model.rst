@@ -105,6 +105,13 @@ operation of its exchange is in D0 to D4, then reads the table on a hit
 (holding the entry until the data cycle ends) or the bank on a miss. The
 register stage refills from the SRAM only in a cycle without a D5 push.
 
+``D1_NEVER_STALLS`` = 1 gives the RTL's admission instead. D0 takes an
+operation straight into D1, and only while the table has a free entry for it
+beyond the misses already in D1 to D4. A D1 read then always wins the bank
+port, and the model stops if an operation ever stays in D1. No accepted
+operation waits ahead of D1, so the stage D0 of the rows above holds nothing
+in these runs.
+
 The sizes below are those of the run.
 
 =================== ======= ==============================================
@@ -116,6 +123,7 @@ Constant             Value   Meaning
 ``RQ_SRAM``          4       ready-queue SRAM places
 ``DRAIN_FREE``       1       free entries at which drains win the port
 ``VALUES``           8       context counter modulus
+``D1_NEVER_STALLS``  0       1 for the RTL's admission (``pipeline_rtl``)
 =================== ======= ==============================================
 
 2.2 Checks
@@ -146,17 +154,19 @@ and runs the verifier under a 290 s limit. The design configurations run on
 two threads and must pass. Each configuration that puts back a replaced rule
 runs on one thread, for the shortest trace, and must stop with its recorded
 error. Rumur was 2025.02.02 from the distribution package, and the whole
-run took 2 min 16 s of wall time.
+run took 3 min 2 s of wall time.
 
 The design configurations gave the figures below.
 
-=================== ========== ============ ======= =========================
-Run                  States     Rules fired  Time    Result
-=================== ========== ============ ======= =========================
-``exchange``         81,733     220,536      1 s     no error
-``pipeline``         267,611    1,634,397    52 s    no error
-``pipeline_full``    68,987     393,117      11 s    no error
-=================== ========== ============ ======= =========================
+====================== ========== ============ ======= ======================
+Run                     States     Rules fired  Time    Result
+====================== ========== ============ ======= ======================
+``exchange``            81,733     220,536      1 s     no error
+``pipeline``            267,611    1,634,397    52 s    no error
+``pipeline_full``       68,987     393,117      11 s    no error
+``pipeline_rtl``        64,665     377,985      14 s    no error
+``pipeline_rtl_full``   2,609      11,757       1 s     no error
+====================== ========== ============ ======= ======================
 
 The replaced rules gave the errors below, each within 20 s.
 
@@ -172,6 +182,7 @@ Run                       First error
 ``pipeline_overflow``     ready queue overflow
 ``pipeline_framewait``    frame misses an operation queued before it
 ``pipeline_d1reserve``    liveness "pipeline and table empty" violated
+``pipeline_rtl_nowait``   frame misses an operation queued before it
 ======================== =================================================
 
 4. Decisions and findings
@@ -246,6 +257,19 @@ it in D0. The builder reads A's context without it. The builder waits while
 A is anywhere in D0 to D4, which keeps the promise of interface section 3.3,
 and the reservation at D0 keeps this wait from deadlocking.
 
+The RTL holds the frame read only while its exchange is in D1 to D4, and
+``pipeline_rtl`` shows that this is enough for its admission. D0 takes an
+operation only with a free entry left for it, and a D1 read never loses the
+bank port, so D1 never stalls and an operation taken at D0 is in D1 one
+cycle later. An operation in D0 in the cycle of the frame's request was
+therefore taken after the frame's entry was pushed, and the frame may carry
+it or not. Both RTL configurations pass with the wait on D1 to D4, and the
+model never finds D1 stalled. With no wait at all the same admission stops
+with "frame misses an operation queued before it" (``pipeline_rtl_nowait``),
+so the check is live in these runs. The counterexample of
+``pipeline_framewait`` needs an operation that D0 has taken and D1 cannot
+pass, which the RTL's admission does not allow.
+
 4.6 Message rules
 -----------------
 
@@ -269,7 +293,8 @@ The findings need these changes, which the models already contain:
 * An entry is held by every operation of its exchange in D2 to D4 and by a
   frame read, from the D1 lookup, and is freed whenever it is clean and
   unheld.
-* The frame builder waits while its exchange is in D0 to D4.
+* The frame builder waits while its exchange is in D0 to D4, or in D1 to D4
+  where D0 takes only what D1 can pass at once, as in the RTL.
 
 5. What the models leave out
 ============================
@@ -294,6 +319,10 @@ The models leave out the following:
   too close to the five-minute limit to keep. ``DRAIN_FREE`` is 1 because
   the plan's value of 2 would make drains always win in a table of 2.
 * Counter aliasing: a value wrong by a multiple of 8 would pass.
+* In the RTL configurations, entries are still allocated at the D4 write and
+  drains still win the port over frame reads only by ``DRAIN_FREE``, as in
+  the plan, while the RTL allocates at the D1 lookup. Only the admission and
+  the D1 priority follow the RTL.
 
 6. Counterexamples in the testbench
 ===================================
@@ -324,8 +353,11 @@ full_queue_with_frame_waiting       full
 ================================== ================================ ================================
 
 The RTL holds a frame read back while its exchange is in D1 to D4, not D0
-to D4 as the model's fix has it. Its admission reserves the queue place and
-the entry when D0 takes an operation, so the deadlock that the model found
-with a reservation at D1 cannot form, and an operation still in D0 entered
-after the one that queued the frame, so the frame may carry it or not. No
-run or model has checked this difference directly.
+to D4 as the model's fix has it. ``pipeline_rtl`` and ``pipeline_rtl_full``
+check that difference (section 4.5). The review run adds the case at the
+ports. An OPEN is taken one to four cycles after a REQUEUE of the same
+exchange, before the REQUEUE's entry reaches D5, and both transfer-ready
+frames must carry the reopened context. The builder reads that context late
+enough for the OPEN to have passed D4 even without the wait, so this case
+still passes with the wait removed from the RTL. The full run fails then, in
+its streams over 24 exchanges of one bank.

@@ -224,7 +224,24 @@ capture    1           0         1                  1                  core_clk 
 
 ``scan_in`` and ``scan_out`` are gated by ``scan_en`` at the ports. Every
 scan and test port is therefore constant in ``func`` and ``capture``, and is
-timed only in ``shift``.
+timed only in ``shift``. In ``capture`` the SDC also holds ``core_rst_n``,
+``link_rst_n`` and ``hresetn`` at 1, since the tester keeps them deasserted
+through every pattern (Interface Specification 5) and in the test modes they
+bypass their synchronizers.
+
+Case analysis alone leaves every register with two clocks in OpenSTA's clock
+network, which is traced through constants. Each mode's SDC therefore also
+cuts the select legs that the mode does not use, so that a register sees
+only the clock listed above.
+
+========= ================================================= ==================
+Mode       Legs cut by ``set_disable_timing``                 Live leg
+========= ================================================= ==================
+func       OCC selects B1 and C1, hclk select B1              PLL clock, hclk
+shift      OCC selects A1 and C1, hclk select A1              scan_clk
+capture    OCC selects A1 and B1, hclk select A1              capture gate,
+                                                              scan_clk for hclk
+========= ================================================= ==================
 
 5.3 Corners
 -----------
@@ -321,6 +338,30 @@ In ``capture`` the core-to-link paths keep the same bound, with the reason
 that the OCC windows never overlap. Scan chain hops between domains pass a
 lockup latch and are bounded the same way in ``func`` and ``capture``, with
 the reason that the scan input is not selected there.
+
+Every path exception of the three modes is listed below with the number of
+endpoints that it covers, as the sign-off audit counted them on the layout of
+run r08 with the constraints of this revision (run r08c, ``runs/README.rst``).
+Each ``set_max_delay`` of 1.0 ns is paired with a ``set_false_path -hold``
+over the same clocks, which covers the same endpoints. ``shift`` has no path
+exception.
+
+========= ======================================= ========== ==================================================
+Mode       Exception                               Endpoints  Reason
+========= ======================================= ========== ==================================================
+func       link_clk to core_clk, 1.0 ns, no hold   252        descriptor FIFO and transmit FIFO return path,
+                                                              Gray pointers and qualified words
+func       core_clk to link_clk, 1.0 ns, no hold   105        transmit FIFO and descriptor FIFO read pointer
+func       hclk to core_clk, 1.0 ns, no hold       44         AHB request flag and held request
+func       core_clk to hclk, 1.0 ns, no hold       34         AHB acknowledge flag, read data, contexts ready
+func       reset ports, 1.0 ns, no hold            11         first stages of the reset synchronizers
+func       hresetn to ahb_hreadyout, false path    1          HREADYOUT is forced high by hresetn itself
+capture    core_clk to link_clk, 1.0 ns, no hold   106        the OCC windows never overlap
+capture    link_clk to core_clk, 1.0 ns, no hold   252        synchronized as in func, windows apart
+capture    scan_clk to core_clk, 1.0 ns, no hold   44         AHB request on the hclk flops, which run on
+                                                              scan_clk in capture
+capture    core_clk to scan_clk, 1.0 ns, no hold   34         AHB response, synchronized as in func
+========= ======================================= ========== ==================================================
 
 9. Interfaces
 =============
@@ -457,6 +498,16 @@ it. Clock gates are ``ICGx*`` cells with SE on ``scan_en``. The scan flops are
 estimated at 7,600 to 8,700 with 16 in-flight entries, and each further entry
 adds 139. With 24 entries that is about 9,800 flops, 77% of the places or 613 a
 chain.
+
+The link controller's select reads the retimed ``scan_en`` while its
+capture gate is open. Under the capture procedure of Interface
+Specification 5, ``scan_en`` stays low until both controllers have given
+their pulses, so that input never changes while the gate is open and a fault
+that holds it at 0 cannot be seen at the ports. The mutant run lists this
+fault (``u_occ_link``, ``scan_en_retimed`` stuck at 0 in ``select_capture``)
+as its one survivor for that reason. It shows only with ``scan_en`` rising
+9 to 10 ns after its fall, which the procedure forbids: the design then
+gives 0 or 1 link pulses and the faulty one 2.
 
 13. Budgets
 ===========

@@ -14,10 +14,11 @@ SRC      := $(abspath .)
 # Runs: design rules must pass, each replaced rule must fail as recorded
 # ----------------------------------------------------------------------------
 
-PASSES := exchange pipeline pipeline_full
+PASSES := exchange pipeline pipeline_full pipeline_rtl pipeline_rtl_full
 FAULTS := exchange_status exchange_cutxfer \
           pipeline_leak pipeline_d1hold pipeline_stagehold pipeline_command \
-          pipeline_overflow pipeline_framewait pipeline_d1reserve
+          pipeline_overflow pipeline_framewait pipeline_d1reserve \
+          pipeline_rtl_nowait
 
 exchange.src            := exchange.m
 exchange.set            :=
@@ -27,6 +28,13 @@ pipeline.set            :=
 
 pipeline_full.src       := pipeline.m
 pipeline_full.set       := ENTRIES=1
+
+# The RTL's admission, with the frame read held while its exchange is in D1 to D4
+pipeline_rtl.src        := pipeline.m
+pipeline_rtl.set        := D1_NEVER_STALLS=1 FRAME_WAITS_D0=0
+
+pipeline_rtl_full.src   := pipeline.m
+pipeline_rtl_full.set   := D1_NEVER_STALLS=1 FRAME_WAITS_D0=0 ENTRIES=1
 
 exchange_status.src     := exchange.m
 exchange_status.set     := STATUS_WAITS_BURST=0
@@ -63,6 +71,10 @@ pipeline_framewait.expect := frame misses an operation queued before it
 pipeline_d1reserve.src    := pipeline.m
 pipeline_d1reserve.set    := RQ_SRAM=2 RESERVE_AT_D0=0
 pipeline_d1reserve.expect := liveness property "pipeline and table empty" violated
+
+pipeline_rtl_nowait.src    := pipeline.m
+pipeline_rtl_nowait.set    := D1_NEVER_STALLS=1 FRAME_WAITS_D0=0 FRAME_WAITS=0
+pipeline_rtl_nowait.expect := frame misses an operation queued before it
 
 .PHONY: all check-tool $(PASSES) $(FAULTS)
 .SECONDARY:

@@ -18,7 +18,12 @@ const
   COMMANDS_IN_PIPE   : 1;
   RESERVE_SRAM_ONLY  : 1;
   FRAME_WAITS_D0     : 1;
+  FRAME_WAITS        : 1;
   RESERVE_AT_D0      : 1;
+
+  -- 1 for the RTL's admission: D0 takes an operation straight into D1, and
+  -- only with a free entry left for it, and D1 reads always win the port
+  D1_NEVER_STALLS    : 0;
 
 type
   xid_t     : 0..EXCHANGES-1;
@@ -296,6 +301,7 @@ var
   port      : port_t;
   pushed    : boolean;
   written   : slot_t;
+  take_ok   : boolean;
 begin
   n := s;
 
@@ -322,7 +328,9 @@ begin
   frame_rd := false;
   frame_e := ENTRIES;
   if s.frame.state = FB_READ then
-    if FRAME_WAITS_D0 = 1 then
+    if FRAME_WAITS = 0 then
+      frame_ok := true;
+    elsif FRAME_WAITS_D0 = 1 then
       frame_ok := busy(s, s.frame.xid, 0, 4) = 0;
     else
       frame_ok := busy(s, s.frame.xid, 1, 4) = 0;
@@ -332,7 +340,9 @@ begin
   endif;
 
   -- Bank port: reads first until the table runs short of free entries
-  if any_dirty(s.table) & free_count(s.table) <= DRAIN_FREE then
+  if D1_NEVER_STALLS = 1 & merge_rd then
+    port := PORT_MERGE;
+  elsif any_dirty(s.table) & free_count(s.table) <= DRAIN_FREE then
     port := PORT_DRAIN;
   elsif merge_rd then
     port := PORT_MERGE;
@@ -345,6 +355,9 @@ begin
   endif;
   if port = PORT_MERGE then
     merge_go := true;
+  endif;
+  if D1_NEVER_STALLS = 1 & s.stage[1].valid then
+    assert merge_go "D1 stalls";
   endif;
 
   -- Entries that D4 passes lower the pending count of queued frames
@@ -538,8 +551,16 @@ begin
     clear_op(n.stage[0]);
   endif;
 
-  -- D0 takes a descriptor or a command
-  if arrive != 0 & !n.stage[0].valid
+  -- D0 takes a descriptor or a command. With the RTL's admission a free
+  -- entry must be left over for it after every miss in D1 to D4.
+  if D1_NEVER_STALLS = 1 & merge_rd & port = PORT_MERGE then
+    take_ok := free_count(s.table) > misses(s) + 1;
+  elsif D1_NEVER_STALLS = 1 then
+    take_ok := free_count(s.table) > misses(s);
+  else
+    take_ok := !n.stage[0].valid;
+  endif;
+  if arrive != 0 & take_ok
      & (RESERVE_AT_D0 = 0 | places(s) > in_flight(s, 0, 5)) then
     x := arrive - 1;
     if command & COMMANDS_IN_PIPE = 0 then
@@ -553,6 +574,11 @@ begin
       endif;
       n.committed[x] := (n.committed[x] + 1) % VALUES;
       n.golden[x] := (n.golden[x] + 1) % VALUES;
+    elsif D1_NEVER_STALLS = 1 then
+      n.stage[1].valid := true;
+      n.stage[1].xid := x;
+      n.stage[1].expect := s.golden[x];
+      n.golden[x] := (s.golden[x] + 1) % VALUES;
     else
       n.stage[0].valid := true;
       n.stage[0].xid := x;

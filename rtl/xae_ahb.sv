@@ -250,10 +250,12 @@ module xae_ahb (
   // Handshake checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk_h) disable iff (reset_entry)
+  // The port resets also stop the checks, because the synchronized resets
+  // are unknown until their synchronizers have filled.
+  assert property (@(posedge clk_h) disable iff (reset_entry || !griffin_xae.hresetn)
     !$past(ahb_hresp && !ahb_hreadyout) || (ahb_hresp && ahb_hreadyout));
 
-  assert property (@(posedge clk_core) disable iff (rst_core)
+  assert property (@(posedge clk_core) disable iff (rst_core || !griffin_xae.core_rst_n)
     !req_valid || !$past(request_pending));
 
 endmodule

@@ -143,10 +143,12 @@ module xae_bank_xbar (
   // Assertions
   // --------------------------------------------------------------------------
 
-  no_load_while_busy: assert property (@(posedge clk) disable iff (rst)
+  // The port reset also stops the checks, because rst is unknown until
+  // the reset synchronizer has filled.
+  no_load_while_busy: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     (drain_load & ~wb_free) == 8'd0);
 
-  one_access_per_bank: assert property (@(posedge clk) disable iff (rst)
+  one_access_per_bank: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     (bank_read & bank_write) == 8'd0 && (bank_read & bank_frame) == 8'd0
     && (bank_write & bank_frame) == 8'd0);
 

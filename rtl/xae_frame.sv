@@ -198,10 +198,12 @@ module xae_frame (
 
   assign ctx_waiting = (slot_state[ctx_slot] == SLOT_WAIT);
 
-  assert property (@(posedge clk) disable iff (rst)
+  // The port reset also stops the checks, because rst is unknown until
+  // the reset synchronizer has filled.
+  assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !ctx_rsp_valid || ctx_waiting);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !pop || (rq_entry[12:11] != 2'd3));
 
   // ==========================================================================

@@ -410,17 +410,19 @@ module xae_inflight #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The port reset also stops the checks, because rst is unknown until
+  // the reset synchronizer has filled.
   for (genvar a = 0; a < ENTRIES; a++) begin : check_entry
 
     for (genvar b = a + 1; b < ENTRIES; b++) begin : check_pair
-      unique_xid: assert property (@(posedge clk) disable iff (rst)
+      unique_xid: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
         !(entry_valid[a] && entry_valid[b] && entry_xid[a] == entry_xid[b]));
     end
 
-    no_idle_entry: assert property (@(posedge clk) disable iff (rst)
+    no_idle_entry: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
       !entry_valid[a] || entry_dirty[a] || entry_draining[a] || entry_held[a]);
 
-    no_state_when_free: assert property (@(posedge clk) disable iff (rst)
+    no_state_when_free: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
       entry_valid[a] || !(entry_dirty[a] || entry_draining[a] || entry_held[a]));
 
   end
@@ -430,15 +432,15 @@ module xae_inflight #(
     for (genvar e = 0; e < ENTRIES; e++) begin : member
       assign draining_here[e] = entry_draining[e] && entry_xid[e][2:0] == 3'(k);
     end
-    one_drain_per_bank: assert property (@(posedge clk) disable iff (rst)
+    one_drain_per_bank: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
       $countones(draining_here) == ((!wb_free[k] || copy_bank[k]) ? 1 : 0));
   end
 
   // Allocation happens in D1, so this is where a full table would show.
-  table_never_full: assert property (@(posedge clk) disable iff (rst)
+  table_never_full: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !(d1_valid && !lookup_hit) || free_count != 2'd0);
 
-  stages_agree: assert property (@(posedge clk) disable iff (rst)
+  stages_agree: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     d4_valid == i4_valid);
 
 endmodule

@@ -136,13 +136,16 @@ module xae_occ #(
   // Pulse counter checks
   // --------------------------------------------------------------------------
 
+  // The controller has no reset and shift clears it only once scan_en has
+  // passed the synchronizer, so scan_en itself also stops the checks.
+
   // The gate stays open for exactly two cycles.
-  assert property (@(posedge pll_clk) disable iff (scan_en_sync || !test_mode)
+  assert property (@(posedge pll_clk) disable iff (scan_en || scan_en_sync || !test_mode)
     !($past(ctrl_gate_enable) && !ctrl_gate_enable)
     || ($past(ctrl_gate_enable, 2) && !$past(ctrl_gate_enable, 3)));
 
   // The counter never passes two, and done follows the second pulse.
-  assert property (@(posedge pll_clk) disable iff (scan_en_sync || !test_mode)
+  assert property (@(posedge pll_clk) disable iff (scan_en || scan_en_sync || !test_mode)
     ctrl_pulse_count != 2'd3 && ctrl_done == (ctrl_pulse_count == 2'd2));
 
 endmodule

@@ -203,8 +203,9 @@ module xae_regs (
   // Request checks
   // --------------------------------------------------------------------------
 
-  // The bridge sends one request at a time.
-  assert property (@(posedge clk) disable iff (rst)
+  // The bridge sends one request at a time. The port reset also stops the
+  // check, because rst is unknown until the reset synchronizer has filled.
+  assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !req_valid || (!tpl_valid && !read_pending));
 
 endmodule

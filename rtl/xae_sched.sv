@@ -222,19 +222,32 @@ module xae_sched (
   // Assertions
   // --------------------------------------------------------------------------
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  // The port reset also stops the checks, because rst is unknown until
+  // the reset synchronizer has filled.
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !sram_write || queue_count < 7'(QUEUE_ROWS));
 
-  head_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  head_no_overflow: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !(head_count == 2'd2 && head_in && !head_pop));
 
-  cpl_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  cpl_no_overflow: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !cpl_write || cpl_count < 4'(CPL_DEPTH) || cpl_pop);
 
-  one_take: assert property (@(posedge clk) disable iff (rst)
+  one_take: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !(take_desc && take_cmd));
 
-  reject_is_command: assert property (@(posedge clk) disable iff (rst)
+  reject_is_command: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !d5_reject || d5_cmd);
+
+  // A descriptor reaches the ready queue at most seven cycles after its pop
+  // from the crossing FIFO. Ops leave D5 in order, so the one pushing there
+  // is that recent when the takes of the last seven cycles cover every op
+  // in flight.
+  desc_latency: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
+    !(d5_push && !d5_cmd)
+    || $countones({$past(take_desc | take_cmd, 1), $past(take_desc | take_cmd, 2),
+                   $past(take_desc | take_cmd, 3), $past(take_desc | take_cmd, 4),
+                   $past(take_desc | take_cmd, 5), $past(take_desc | take_cmd, 6),
+                   $past(take_desc | take_cmd, 7)}) >= ops_in_flight);
 
 endmodule

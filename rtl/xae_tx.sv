@@ -140,8 +140,10 @@ module xae_tx (
   end
 
   // A frame's result is written only after its beats have crossed, and its
-  // entry was queued with its first beat.
-  assert property (@(posedge clk_core) disable iff (rst_core)
+  // entry was queued with its first beat. The port reset also stops the
+  // check, because rst_core is unknown until the reset synchronizer has
+  // filled.
+  assert property (@(posedge clk_core) disable iff (rst_core || !griffin_xae.core_rst_n)
     !done_valid || (frame_head != frame_tail));
 
   // ==========================================================================

@@ -218,6 +218,10 @@ module griffin_xae_tb;
   int          records_seen  = 0;
   longint      sof_cycles[$];
   int          sof_kinds[$];
+  bit          xfer_logging  = 1'b0;
+  int          xfer_log_xid[$];
+  logic [63:0] xfer_log_beat[$];
+  longint      cmd_log_cycle[$];
 
   // ==========================================================================
   // Payload pass-through
@@ -708,6 +712,10 @@ module griffin_xae_tb;
     if (kind == KIND_XFER)
       frames_xfer++;
     engine_on_frame(xid, kind, frame_seen);
+    if (kind == KIND_XFER && xfer_logging) begin
+      xfer_log_xid.push_back(xid);
+      xfer_log_beat.push_back(frame_seen[3].data);
+    end
   endfunction
 
   always @(link_sample) begin
@@ -867,6 +875,8 @@ module griffin_xae_tb;
       if (cmd_valid && cmd_ready === 1'b1) begin
         cmd_taken = 1'b1;
         cmd_accepted++;
+        if (xfer_logging)
+          cmd_log_cycle.push_back(core_cycles);
         if (core_rst_n && !core_window)
           void'(model.apply_command(cmd_data));
       end
@@ -1680,6 +1690,47 @@ module griffin_xae_tb;
     cmd_queue.push_back(requeue_word(800, 1'b0));
     drain(10000.0);
 
+    // An OPEN taken one to four cycles after a REQUEUE of the same exchange
+    // reaches D0 before the REQUEUE's entry is pushed at D5, so the frame of
+    // that entry must carry the new context. Rejected commands set the gap.
+    // The OPEN keeps the port and remote port, because the frame takes those
+    // from its ready-queue entry, which the REQUEUE filled.
+    note("OPEN right behind a REQUEUE of the same exchange");
+    engine_data = 1'b0;
+    for (int gap = 0; gap < 4; gap++) begin
+      int x;
+      x = 900 + gap;
+      open_exchange(x, 1'b0, 16'(x), 1, 1'b0, 1'b1, 3000);
+      wait_state_leaves(x, X_WAIT_XFER);
+      desc_direct.push_back(desc_word(x, 0, 1'b0, 1000, 0, 16'(x)));
+      wait_desc_sent();
+      wait_core(100);
+      xfer_log_xid.delete();
+      xfer_log_beat.delete();
+      cmd_log_cycle.delete();
+      xfer_logging = 1'b1;
+      cmd_queue.push_back(requeue_word(x, 1'b0));
+      for (int k = 0; k < gap; k++)
+        cmd_queue.push_back(command_word(0, SPARE_XID));
+      engine_active--;
+      open_exchange(x, 1'b0, 16'(x + 1), 1, 1'b0, 1'b1, 2500);
+      settle();
+      xfer_logging = 1'b0;
+      if (cmd_log_cycle.size() != gap + 2 || cmd_log_cycle[$] - cmd_log_cycle[0] != gap + 1)
+        fail($sformatf("gap %0d: the OPEN was not taken %0d cycles after the REQUEUE", gap, gap + 1));
+      if (xfer_log_xid.size() != 2)
+        fail($sformatf("gap %0d: %0d transfer-ready frames after REQUEUE and OPEN, 2 expected", gap,
+                       xfer_log_xid.size()));
+      foreach (xfer_log_beat[i])
+        if (xfer_log_xid[i] != x || xfer_log_beat[i] != {32'd0, 32'd2500})
+          fail($sformatf("gap %0d: transfer-ready %0d of xid %0d carries offset %0d and burst %0d, not the reopened context",
+                         gap, i, xfer_log_xid[i], xfer_log_beat[i][63:32], xfer_log_beat[i][31:0]));
+      x_state[x] = X_FREE;
+      engine_active--;
+    end
+    drain(10000.0);
+    engine_data = 1'b1;
+
     // then random traffic with every kind of fault
     note("mixed traffic");
     engine_defaults();
@@ -1955,6 +2006,103 @@ module griffin_xae_tb;
     reg_write(REG_TEMPLATE + 12'(8 * 201) + 4, 32'h5A5A_0002);
     reg_check(REG_TEMPLATE + 12'(8 * 201));
     reg_check(REG_TEMPLATE + 12'(8 * 201) + 4);
+
+    // two writes to one register in one pipelined burst land in bus order
+    note("two pipelined writes to one register");
+    requests.delete();
+    requests.push_back(ahb_single(1'b1, REG_MAX_BURST, 32'h0000_0123));
+    requests.push_back(ahb_single(1'b1, REG_MAX_BURST, 32'h0000_0456));
+    requests.push_back(ahb_single(1'b1, REG_TEMPLATE + 12'(8 * 210), 32'h1111_0001));
+    requests.push_back(ahb_single(1'b1, REG_TEMPLATE + 12'(8 * 210) + 4, 32'h2222_0002));
+    requests.push_back(ahb_single(1'b1, REG_TEMPLATE + 12'(8 * 210), 32'h3333_0003));
+    requests.push_back(ahb_single(1'b1, REG_TEMPLATE + 12'(8 * 210) + 4, 32'h4444_0004));
+    for (int i = 1; i < requests.size(); i++)
+      requests[i].trans = HTRANS_SEQ;
+    ahb_run(requests, responses);
+    foreach (responses[i])
+      if (responses[i].error)
+        fail("pipelined write to one register ended with ERROR");
+    ahb_access(1'b0, REG_MAX_BURST, '0, 3'b010, response);
+    if (response.error || response.rdata !== 32'h0000_0456)
+      fail($sformatf("MAX_BURST reads 0x%08h after two pipelined writes, 0x00000456 expected",
+                     response.rdata));
+    ahb_access(1'b0, REG_TEMPLATE + 12'(8 * 210), '0, 3'b010, response);
+    if (response.error || response.rdata !== 32'h3333_0003)
+      fail($sformatf("template 210 lower half reads 0x%08h, 0x33330003 expected", response.rdata));
+    ahb_access(1'b0, REG_TEMPLATE + 12'(8 * 210) + 4, '0, 3'b010, response);
+    if (response.error || response.rdata !== 32'h4444_0004)
+      fail($sformatf("template 210 upper half reads 0x%08h, 0x44440004 expected", response.rdata));
+
+    // A frame queued by a command taken after a template write has ended
+    // must carry the new word, so the model takes no old word here.
+    note("frames queued after a template write");
+    engine_data = 1'b0;
+    open_exchange(1700, 1'b0, 16'h1700, 5, 1'b0, 1'b1, 4000);
+    open_exchange(1708, 1'b1, 16'h1708, 5, 1'b1, 1'b1, 4000);
+    wait_state_leaves(1700, X_WAIT_XFER);
+    wait_state_leaves(1708, X_WAIT_XFER);
+    for (int w = 0; w < 4; w++) begin
+      reg_write(REG_TEMPLATE + 12'(8 * (4 * 5 + w)), $urandom());
+      reg_write(REG_TEMPLATE + 12'(8 * (4 * 5 + w)) + 4, $urandom());
+      cmd_queue.push_back(requeue_word(1700, 1'b0));
+      cmd_queue.push_back(requeue_word(1708, 1'b0));
+      settle();
+    end
+    x_state[1700] = X_FREE;
+    x_state[1708] = X_FREE;
+    engine_active -= 2;
+    drain(5000.0);
+    engine_data = 1'b1;
+
+    // DESC_MERGED cleared while descriptors merge about once a cycle. The
+    // clear wins over a merge in its cycle, so the count read afterwards is
+    // at least the merges accepted after the write ended and at most those
+    // accepted after it began, plus the 8 in the crossing FIFO, the 5 in D1
+    // to D5 and the counter's event register.
+    note("DESC_MERGED cleared during a merge stream");
+    reg_write(REG_MAX_BURST, LENGTH_MAX);
+    engine_data = 1'b0;
+    open_exchange(1800, 1'b0, 16'h1800, 1, 1'b0, 1'b1, 3 * 700 * 16 + 16);
+    wait_state_leaves(1800, X_WAIT_XFER);
+    for (int round = 0; round < 3; round++) begin
+      realtime     write_start;
+      realtime     write_end;
+      int          after_start;
+      int          after_end;
+      desc_times.delete();
+      desc_measure = 1'b1;
+      for (int k = 0; k < 700; k++)
+        desc_direct.push_back(desc_word(1800, 0, 1'b0, 16, 16 * (700 * round + k), 16'h1800));
+      wait_link(150 + 150 * round);
+      write_start = $realtime;
+      ahb_access(1'b1, REG_DESC_MERGED, $urandom(), 3'b010, response);
+      write_end = $realtime;
+      wait_desc_sent();
+      wait_core(50);
+      desc_measure = 1'b0;
+      after_start = 0;
+      after_end   = 0;
+      foreach (desc_times[i]) begin
+        if (desc_times[i] > write_start)
+          after_start++;
+        if (desc_times[i] > write_end)
+          after_end++;
+      end
+      ahb_access(1'b0, REG_DESC_MERGED, '0, 3'b010, response);
+      if (response.error || response.rdata < after_end || response.rdata > after_start + 14)
+        fail($sformatf("DESC_MERGED reads %0d after a clear during merges, %0d to %0d expected",
+                       response.rdata, after_end, after_start + 14));
+      else
+        note($sformatf("DESC_MERGED reads %0d, %0d merges after the write began and %0d after it ended",
+                       response.rdata, after_start, after_end));
+    end
+    reg_write(REG_DESC_MERGED, 32'h0);
+    x_state[1800] = X_DATA;
+    desc_direct.push_back(desc_word(1800, 1, 1'b0, 16, 16 * 2100, 16'h1800));
+    drain(10000.0);
+    engine_data = 1'b1;
+    reg_write(REG_MAX_BURST, 32'h0000_0300);
+    check_registers();
 
     // every template entry
     note("all 256 template entries");

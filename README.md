@@ -117,6 +117,6 @@ changes. `INFLIGHT_ENTRIES` is 18, set from run r01 (see
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
 | `scripts/` | own checks, layout picture, worst path excerpts and CI driver |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface specification, design review, protocol models |
+| `doc/` | specification, interface specification, integration notes, design review, protocol models |
 | `runs/` | run table and run records |
 | `tests/cases/` | bad inputs for the project's own checks and model counterexamples |
