@@ -402,9 +402,9 @@ set core_root [[[$block findInst u_occ_core.u_clock_select.u_select] findITerm Y
 # -----------------------------------------------------------------------------
 
 # The builder hangs each clock gate as a leaf of the core tree, so its
-# registers arrive a gate and a subtree later than the ungated ones. Gates
-# within 20 um of each other are grouped, and each group gets a buffer of
-# its own, first fed from the nearest leaf.
+# registers arrive a gate later than the ungated ones. Nearby gates are
+# grouped, and each group gets a buffer of its own, first fed from the
+# nearest leaf.
 lassign [walk_tree $core_root] tree_nets registers gates
 set leaves [lsort -unique [lmap iterm $registers {$iterm getNet}]]
 
@@ -437,21 +437,27 @@ proc branch_buffer {name loads x y} {
   return $buffer
 }
 
+# A group is held to 12 gates within 10 um of its first one: in run r09 a
+# group measured from its running centre grew to 69 gate clones and 196 fF,
+# and its farthest clones saw 87 ps of clock slew at FF.
+set group_size   12
+set group_radius 10
 set groups {}
 foreach gate $gates {
   lassign [location [$gate findITerm CLK]] x y
   set joined 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] members sum_x sum_y
+    lassign [lindex $groups $index] members sum_x sum_y first_x first_y
     set count [llength $members]
-    if {abs($sum_x / $count - $x) + abs($sum_y / $count - $y) < 20 * $dbu} {
-      lset groups $index [list [concat $members [list $gate]] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    if {$count < $group_size && abs($first_x - $x) + abs($first_y - $y) < $group_radius * $dbu} {
+      lset groups $index [list [concat $members [list $gate]] [expr {$sum_x + $x}] [expr {$sum_y + $y}] \
+        $first_x $first_y]
       set joined 1
       break
     }
   }
   if {!$joined} {
-    lappend groups [list [list $gate] $x $y]
+    lappend groups [list [list $gate] $x $y $x $y]
   }
 }
 

@@ -64,8 +64,12 @@ hardened blocks is needed.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `eb7c021`, the last change to `rtl/`. Later
-RTL changes need a reason from a report, a review or a failing test. At the
+The RTL logic is frozen as of commit `eb7c021`. Later RTL changes need a
+reason from a report, a review or a failing test. Since then only assertion
+lines have changed (commit `3fb1def`): the reset tests now start from a
+random state, and the assertions stop while their domain's port reset is
+low, and `desc_latency` checks the seven-cycle limit from the crossing FIFO
+to the ready queue. At the
 freeze, runs r07 and r08 measured the figures below.
 
 | Figure | Value |
