@@ -147,6 +147,29 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
+# Endpoints still short of hold sit mostly behind the held nets, where the
+# repair above cannot buffer (RSZ-0064 in run r09: -0.6 ps at FF on an
+# in-flight scan input). Each gets a hold buffer right at its pin, and its
+# net is rerouted with the others below.
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+  set short [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 1.0] {
+    set pin [get_property $path endpoint]
+    dict set short [get_full_name $pin] $pin
+  }
+  if {[dict size $short] == 0} {
+    break
+  }
+  dict for {name pin} $short {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name eco_hold_[incr mended] \
+      -location $location
+  }
+}
+puts "hold endpoints mended at the pin: $mended"
+
 set estimated [figures]
 
 # -----------------------------------------------------------------------------
@@ -301,6 +324,7 @@ set after [figures]
 
 set report [open $report_dir/$::env(REPORT) w]
 puts $report [format "%-24s %s" mode $mode]
+puts $report [format "%-24s %d" hold_buffers_at_pins $mended]
 foreach key [dict keys $before] {
   if {[string match *violations $key]} {
     puts $report [format "%-24s %10d before, %d after" $key [dict get $before $key] [dict get $after $key]]
