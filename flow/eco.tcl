@@ -111,6 +111,38 @@ foreach net [$block getNets] {
 # Repair
 # -----------------------------------------------------------------------------
 
+# The clock controllers' own flops hang on the port buffers' 80 um wire
+# from the north edge, and in run r09 two of them saw 60.4 ps of clock slew
+# at TT against 60. In the first session they are moved behind a buffer of
+# their own beside them; the select and the capture gate stay on the wire,
+# so the trees keep their insertion.
+set occ_buffers 0
+if {$mode eq "func"} {
+  foreach port {core_clk link_clk} {
+    set net   [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+    set net   [[[$net getInst] findITerm Y] getNet]
+    set flops {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend flops "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set location [list [expr {$sum_x / [llength $flops] / double($dbu)}] [expr {$sum_y / [llength $flops] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $flops -buffer_name ${port}_occ_flops \
+      -location $location
+    incr occ_buffers
+  }
+}
+
 # Nets whose pins span more than 50 um keep their routing. In r05 one hold
 # buffer on the cmd_valid port net (about 100 um) had the net rerouted, and
 # its far loads then arrived 16 ps earlier at FF, more than any margin. The
@@ -325,6 +357,7 @@ set after [figures]
 set report [open $report_dir/$::env(REPORT) w]
 puts $report [format "%-24s %s" mode $mode]
 puts $report [format "%-24s %d" hold_buffers_at_pins $mended]
+puts $report [format "%-24s %d" occ_clock_buffers $occ_buffers]
 foreach key [dict keys $before] {
   if {[string match *violations $key]} {
     puts $report [format "%-24s %10d before, %d after" $key [dict get $before $key] [dict get $after $key]]
