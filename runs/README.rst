@@ -27,4 +27,6 @@ r05e   ECO         18      +0.005    0.000     +0.003 0          n/a   n/a      
 r06    routed      18      -0.001    -0.001    -0.041 0          0     7,359.4  r06_route_signoff.rst
 r07    routed      18      +0.009    0.000     -0.073 0          0     7,450.7  r07_route_signoff.rst
 r08    routed      18      +0.028    0.000     -0.007 0          0     7,451.7  r08_route_signoff.rst
+r08c   constraints 18      n/a       n/a       n/a    n/a        n/a   n/a      r09_route_signoff.rst
+r09    routed      18      +0.015    0.000     -0.014 0          0     7,407.4  r09_route_signoff.rst
 ===== ========== ======= ========= ========= ====== ========== ===== ======== ================================
