@@ -189,9 +189,9 @@ $(eval $(call stamp,7_3_eco,$(FLOW_DIR)/7_3_eco_shift.odb flow/settings.tcl flow
 $(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/7_3_eco.inputs
 	$(call run_stage,flow/eco.tcl,MODE=capture SOURCE_DB=7_3_eco_shift.odb TARGET_DB=7_3_eco.odb REPORT=7_3_eco_capture.rpt,7_3_eco)
 
-# Fill, database, DEF, netlist, parasitics and the GDS in one session. With
-# ECO=1 they take the ECO's database in place of the routed one.
-ECO       ?= 0
+# Fill, database, DEF, netlist, parasitics and the GDS in one session, from
+# the ECO's database. ECO=0 takes the routed one instead, for a trial.
+ECO       ?= 1
 FINISH_DB := $(if $(filter 1,$(ECO)),7_3_eco,7_2_drt)
 
 $(eval $(call stamp,final,$(FLOW_DIR)/$(FINISH_DB).odb flow/settings.tcl flow/finish.tcl))

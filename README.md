@@ -96,8 +96,8 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement, with timing reports of each mode |
 | `make cts` | scan stitching, clock trees and post-tree repair, with timing of every mode and corner |
 | `make route` | global routing with repair, and detailed routing |
-| `make eco` | the timing ECO on the routed database, one mode a session: setup and hold repair of the new and resized cells only, then incremental routing; `make finish ECO=1` then finishes from its result |
-| `make finish` | fill, the final database, DEF, netlist, parasitics and the GDS, with timing of every mode and corner |
+| `make eco` | the timing ECO on the routed database, one mode a session: a buffer for the clock controllers' own flops, setup and hold repair, hold buffers at the pins still short, then incremental routing |
+| `make finish` | the ECO, then fill, the final database, DEF, netlist, parasitics and the GDS, with timing of every mode and corner; `make finish ECO=0` finishes from the routed database without the ECO |
 | `make views` | the hand-off views in `build/views`: timing models at the slow and fast corners, abstract LEF, the SDC of each mode, and copies of the GDS, netlist, DEF and SPEF |
 | `make signoff` | everything from a clean checkout to the GDS and the views, then the own checks on the routed netlist and the whole `signoff run`; it runs outside CI |
 | `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
