@@ -17,9 +17,12 @@ netlist, DEF, SPEF and the SDC of its three modes (``func``, ``shift`` and
 ``capture``). Ports, formats, registers and reset behaviour are specified in
 the Griffin-XAE Interface Specification.
 
-Figures measured on the routed design of run r08 stand in the tables of
-sections 2.2, 3.1, 3.2, 3.3, 4.2 and 7.1, which the closure run will replace.
-The outline is fixed.
+The figures of sections 3.3 and 4.2 were measured on run r09e, the
+hand-off layout. The pins, straps, bumps and chains of sections 2.2, 3.1,
+3.2 and 7.1 were read on run r08, whose floorplan, pins and chains run r09e
+keeps. Its grid differs only over the ready queue, which has M5 straps of
+its own at a 0.432 um pitch. The outline is fixed. The kit's extraction
+rules have one corner, so one SPEF serves both timing corners.
 
 2. Outline and pins
 ===================
@@ -129,15 +132,16 @@ share held back for a level above it. Any drop in the package, the bumps or a
 chip grid above M9 must therefore be budgeted from what the chip's own limit
 leaves beyond the block's 3%.
 
-The sign-off figures of run r08 are given below. Power is from the sustained
-workload at SS.
+The sign-off figures of run r09e are given below. Power is from the
+sustained workload at SS. The SRAM share rests on the typical-only SRAM
+models, with the specified estimates added, and is an estimate.
 
 ========================= ================ ================================================
-Figure                     Run r08          Where
+Figure                     Run r09e         Where
 ========================= ================ ================================================
-Power                      84.6 mW          64.2 mW of it in the SRAMs
+Power                      85.9 mW          64.1 mW of it in the SRAMs
 VDD drop                   17.1 mV, 2.71%   template store, (245.4, 23.0) um
-VSS drop                   26.0 mV, 4.12%   ready queue, (115.6, 90.0) um, over the limit
+VSS drop                   17.6 mV, 2.80%   ready queue, (115.6, 90.0) um
 ========================= ================ ================================================
 
 4. Clocks
@@ -172,27 +176,28 @@ modes.
 
 The insertion delay of each clock, counted from the block's clock pin to
 every register and SRAM clock pin with the controller included, is listed
-below as measured on run r08. Latest and skew come from the project's own
+below as measured on run r09e. Latest and skew come from the project's own
 clock report, and the mean from the sign-off's clock arrival figures. The
-controllers' own control flops are not sinks.
+controllers' own control flops are not sinks. In shift the skew of 110.1 ps
+at SS and 88.0 ps at FF is over the 80 ps target (section 9).
 
 =========== ========= ======== ======= ============= =========== ===========
 Clock        Mode      Corner   Sinks   Latest (ps)   Skew (ps)   Mean (ps)
 =========== ========= ======== ======= ============= =========== ===========
-core_clk     func      SS       7620    367.9         83.3        293.2
-core_clk     func      FF       7620    250.4         57.8        199.3
-core_clk     capture   SS       7620    378.8         83.3        302.4
-core_clk     capture   FF       7620    255.9         57.8        203.8
-link_clk     func      SS       752     227.1         37.7        180.9
-link_clk     func      FF       752     156.3         34.5        120.6
-link_clk     capture   SS       752     271.0         37.7        220.5
-link_clk     capture   FF       752     183.2         34.5        144.5
-hclk         func      SS       91      146.8         12.4        130.8
-hclk         func      FF       91      91.7          9.6         81.3
-scan_clk     shift     SS       8463    409.5         142.3       299.7
-scan_clk     shift     FF       8463    273.1         86.6        200.1
-scan_clk     capture   SS       91      279.6         12.4        251.5
-scan_clk     capture   FF       91      196.1         9.6         176.6
+core_clk     func      SS       7620    338.3         75.2        280.3
+core_clk     func      FF       7620    244.3         63.2        193.9
+core_clk     capture   SS       7620    348.2         75.2        288.8
+core_clk     capture   FF       7620    247.9         63.2        196.6
+link_clk     func      SS       752     259.7         65.8        193.7
+link_clk     func      FF       752     176.4         51.2        128.7
+link_clk     capture   SS       752     321.1         65.8        250.1
+link_clk     capture   FF       752     214.0         51.2        162.8
+hclk         func      SS       91      144.5         10.6        128.1
+hclk         func      FF       91      90.7          8.6         79.7
+scan_clk     shift     SS       8463    374.0         110.1       282.2
+scan_clk     shift     FF       8463    264.3         88.0        189.9
+scan_clk     capture   SS       91      283.0         10.6        254.2
+scan_clk     capture   FF       91      199.3         8.6         179.0
 =========== ========= ======== ======= ============= =========== ===========
 
 The port budgets of section 6 are counted from the clock at the block's
@@ -370,10 +375,12 @@ Power and static IR drop (section 3.3)            the SRAM power is taken from t
 9. Open items
 =============
 
-The items below were open at run r08.
+The items below are open at run r09e.
 
-- core_clk misses the 350 ps insertion and 80 ps skew limits at SS, and
-  scan_clk misses both in shift.
-- The VSS drop is over its limit at the ready queue.
-- Hold in shift misses by up to 6.9 ps at FF.
+- scan_clk reaches its registers in shift with 110.1 ps of skew at SS and
+  88.0 ps at FF, against 80 ps. Shift runs at 100 MHz, and sign-off finds
+  hold met in shift with 5.0 ps to spare at FF, but the skew target is
+  missed.
+- The block has not yet been rebuilt and signed off by ``make signoff`` from
+  a clean checkout.
 - The SRAMs have no test of their own in the scan patterns.

@@ -15,18 +15,20 @@ so they are not yet available (n/a). Area is the standard-cell area in um2,
 taps aside. From run r05 on, the routed figures are those of the sign-off
 run, DRC counts the deck's markers, and area is the sign-off figure.
 
-===== ========== ======= ========= ========= ====== ========== ===== ======== ================================
-Run    Stage       Entries WNS       TNS       Hold   Overflow   DRC   Area     Record
-===== ========== ======= ========= ========= ====== ========== ===== ======== ================================
-r01    placement   16      -0.041    -0.663    n/a    n/a        n/a   6,013.9  r01_trial_place_16.rst
-r02    placement   18      -0.014    -0.076    n/a    n/a        n/a   6,234.2  r02_place_18.rst
-r03    clock tree  18      -0.017    n/a       +0.010 n/a        n/a   n/a      r03_stitch_cts.rst
-r04    global rt   18      +0.001    0.000     +0.005 0          n/a   n/a      r04_global_route.rst
-r05    routed      18      -0.007    -0.043    -0.007 0          304   7,222.3  r05_route_signoff.rst
-r05e   ECO         18      +0.005    0.000     +0.003 0          n/a   n/a      r05e_eco_trial.rst
-r06    routed      18      -0.001    -0.001    -0.041 0          0     7,359.4  r06_route_signoff.rst
-r07    routed      18      +0.009    0.000     -0.073 0          0     7,450.7  r07_route_signoff.rst
-r08    routed      18      +0.028    0.000     -0.007 0          0     7,451.7  r08_route_signoff.rst
-r08c   constraints 18      n/a       n/a       n/a    n/a        n/a   n/a      r09_route_signoff.rst
-r09    routed      18      +0.015    0.000     -0.014 0          0     7,407.4  r09_route_signoff.rst
-===== ========== ======= ========= ========= ====== ========== ===== ======== ================================
+==== ============ ======= ====== ====== ====== ======== === ======= ======================
+Run  Stage        Entries WNS    TNS    Hold   Overflow DRC Area    Record
+==== ============ ======= ====== ====== ====== ======== === ======= ======================
+r01  placement    16      -0.041 -0.663 n/a    n/a      n/a 6,013.9 r01_trial_place_16.rst
+r02  placement    18      -0.014 -0.076 n/a    n/a      n/a 6,234.2 r02_place_18.rst
+r03  clock tree   18      -0.017 n/a    +0.010 n/a      n/a n/a     r03_stitch_cts.rst
+r04  global route 18      +0.001 0.000  +0.005 0        n/a n/a     r04_global_route.rst
+r05  routed       18      -0.007 -0.043 -0.007 0        304 7,222.3 r05_route_signoff.rst
+r05e ECO          18      +0.005 0.000  +0.003 0        n/a n/a     r05e_eco_trial.rst
+r06  routed       18      -0.001 -0.001 -0.041 0        0   7,359.4 r06_route_signoff.rst
+r07  routed       18      +0.009 0.000  -0.073 0        0   7,450.7 r07_route_signoff.rst
+r08  routed       18      +0.028 0.000  -0.007 0        0   7,451.7 r08_route_signoff.rst
+r08c constraints  18      n/a    n/a    n/a    n/a      n/a n/a     r09_route_signoff.rst
+r09  routed       18      +0.015 0.000  -0.014 0        0   7,407.4 r09_route_signoff.rst
+r09e ECO          18      +0.015 0.000  +0.005 0        0   7,417.5 r09e_eco_signoff.rst
+r10  routed       18      +0.024 0.000  -0.007 0        0   n/a     r10_route.rst
+==== ============ ======= ====== ====== ====== ======== === ======= ======================

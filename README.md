@@ -10,9 +10,9 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Routed layout, run r08](runs/r08_route.png)
+![Routed layout, run r09e](runs/r09e_route.png)
 
-The picture shows the routed design of run r08 with fill left out: the
+The picture shows the routed design of run r09e with fill left out: the
 eight banks in back-to-back pairs along the south edge with their pin
 channels (brown), the template store at the south-east corner, the ready
 queue on the north edge of the bank field, the two payload stages (green)
@@ -21,37 +21,39 @@ the central channel.
 
 ## Status
 
-The design is **not signed off**. It is routed to a GDS, and the whole
-`signoff run` was made on run r08 in every mode (`func`, `shift`,
-`capture`) at the slow, typical and fast corners. Twenty-five checks
-passed, among them the deck, LVS, routing, the RTL and netlist
-comparisons, the gate-level bench of both netlists, crossings, clocks,
-power, coverage and mutants. Three items miss: hold in shift by up to
-6.9 ps, slew at one pin by 4.9 ps, and the VSS drop at the ready queue.
-Each stands in `signoff/pending` with its figure, and the records in
-`runs/` give the causes found so far. Sign-off figures below come from run
-r08 (flow at commit `fc7265c`, checked out at `de40f20`).
+The design is **not signed off**. The whole `signoff run` on run r09e gave
+SIGNOFF PASS in every mode (`func`, `shift`, `capture`) at the slow,
+typical and fast corners, with 28 checks passed and none open. One of the
+project's own checks still misses: in shift, scan_clk reaches its
+registers with 110.1 ps of skew at SS and 88.0 ps at FF, against 80 ps.
+It stands in `signoff/pending` with its cause, after three different fixes
+(runs r08, r09 and r10). The sign-off run was made from a clean checkout of
+commit `0e193c2` on the database that the flow built; `make signoff`, which
+rebuilds everything from a clean checkout, has not yet been run. Figures
+below come from run r09e (routing with the flow of commit `701cc68`, ECO
+with that of `f7cca7d`), recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +28.9 ps (func), +27.6 ps (capture), +800 ps (shift), all at SS | sign-off, run r08 |
-| Hold | clean at every corner | +5.8 ps in func and capture (FF); -6.9 ps in shift (FF), 24 endpoints | sign-off, run r08 |
-| Slew | 320 ps | one pin at 324.9 ps (SS) | sign-off, run r08 |
-| Static IR drop | 3% per rail | VDD 2.71%, VSS 4.12% at the ready queue | sign-off, run r08 |
-| Power, workload at SS | | 84.6 mW, 64.2 mW of it in the SRAMs | sign-off, run r08 |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +15.3 ps (func and capture), +796.5 ps (shift), all at SS | sign-off, run r09e |
+| Hold | clean at every corner | +5.0 ps at FF in every mode | sign-off, run r09e |
+| Slew | 320 ps | 315 ps worst (SS), no pin over | sign-off, run r09e |
+| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.80% at the ready queue | sign-off, run r09e |
+| Power, workload at SS | | 85.9 mW, 64.1 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r09e |
 | Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge |
 | Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload |
-| Cells | about 48,000 placed | 38,144 at synthesis, 37,963 placed (taps aside), 53,056 routed (taps included) | runs r07, r08 |
-| Outline | 1.6:1, long east-west | core 251.59 x 157.14 um, die 255.91 x 161.46 um | run r08 |
-| Starting utilization | 46% | 45.9% at floorplan, 46.1% placed | run r07, `make check_floorplan` |
-| SLVT share | at most 25% | 2.1% | run r08, `make check-vt` |
-| Skew, insertion | 80 ps, 350 ps | core_clk at SS 83.3 ps and 367.9 ps (func); scan_clk in shift 142.3 ps and 409.5 ps; every clock within both at FF but scan_clk in shift | run r08, `make check-clocks` |
-| Scan chains | 16 of at most 800 flops | 16 chains, longest 585 flops, shift simulation passes | run r08, `make check-scan` |
-| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r08, `make check-occ` |
-| Control outputs known after reset | none unknown | 13 known from 20 ns | run r08, `make check-x` |
-| DRC, LVS | clean | clean | sign-off, run r08 |
-| Coverage | 90% lines and branches | 100% and 100% | CI |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI |
+| Descriptor to ready queue | at most 7 core cycles | 5 cycles; `desc_latency` assertion in every bench run | bench |
+| Cells | about 48,000 placed | 38,144 at synthesis, 51,691 routed (taps included) | run r09e |
+| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2) | run r09e |
+| Starting utilization | 46% | 45.9% at floorplan, 46.4% placed | run r09, `make check_floorplan` |
+| SLVT share | at most 25% | 2.0% | run r09e, `make check-vt` |
+| Skew, insertion | 80 ps, 350 ps | core_clk 338.3 ps, 75.2 ps (func) and 348.2 ps (capture); link_clk 259.7 ps, 65.8 ps; scan_clk in shift **110.1 ps** and 374.0 ps at SS, **88.0 ps** at FF | run r09e, `make check-clocks` |
+| Scan chains | 16 of at most 800 flops | 16 chains, longest 585 flops, shift simulation passes | run r09e, `make check-scan` |
+| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist, scan_en windows of 15 to 25 ns | run r09e, `make check-occ` |
+| Control outputs known after reset | none unknown | 13 known from 20 ns | run r09e, `make check-x` |
+| DRC, LVS | clean | clean | sign-off, run r09e |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r09e |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r09e |
 
 The project's own checks cover what `signoff` does not measure. A miss of
 one of them stands in `signoff/pending` under a key without a colon:
