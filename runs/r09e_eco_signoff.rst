@@ -90,3 +90,27 @@ link trees each spread over 60 to 75 ps at SS, so the earliest sink (the
 clock pin of bank 0) and the latest (``u_tx.results[4]``) stand about 105 ps
 apart. Narrowing each tree, or joining the link tree to scan_clk behind the
 core tree's root rather than at its own select, is left for the next run.
+
+5. Hand-off views
+=================
+
+``make views`` wrote the views of run r09e after ``make finish ECO=1`` had
+rebuilt the final database; it came out byte for byte equal to the one that
+the sign-off run judged. Each view was then opened once in the installed
+tools.
+
+============================ =================== =====================================================
+View                          Opened in           What was read
+============================ =================== =====================================================
+``griffin_xae.lef``           OpenROAD            with the platform's technology, LVT cell and SRAM
+                                                  LEFs: one macro, 255.906 x 161.46 um, 1,618 pins
+``griffin_xae_slow.lib``,     OpenROAD            one cell each, 1,631 pin and bus objects
+``griffin_xae_fast.lib``
+``griffin_xae.gds``           KLayout (Python)    top cell ``griffin_xae``, 255.906 x 161.46 um, 135
+                                                  cells, 43 layers
+============================ =================== =====================================================
+
+The netlist, DEF, SPEF and the three SDC files were copied and not opened
+again; the sign-off run had read the same database. The
+Liberty port arcs were not compared with the port budgets, and no timing
+was run against the views.
