@@ -143,6 +143,157 @@ if {$mode eq "func"} {
   }
 }
 
+# In shift the core, link and hclk trees all run on scan_clk and must meet
+# within one skew budget. cts.tcl brings the link and hclk trees to the
+# core tree's mean register arrival with delay buffers on their scan_clk
+# legs, but the trees' spreads are not alike: on run r10e the core tree's
+# sinks arrived from 261.5 to 335.7 ps at SS (the SRAM clock pins
+# earliest), the link tree's from 293.3 to 352.6 ps (the transmit
+# registers latest), so together they spread over 91.2 ps. Here, on the
+# routed and extracted tree, each leg's delay buffers are taken off, or
+# more put on, so that the leg's tree lands where the spread of all three
+# trees is least. Only the scan_clk legs change, which no other mode times.
+set leg_changes {}
+proc tree_sinks {select} {
+  set nets [list [[[$::block findInst $select] findITerm Y] getNet]]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {([$master isBlock] || [$master isSequential]) && ![string match u_occ_* [$inst getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tree_range {select} {
+  set arrivals {}
+  foreach name [tree_sinks $select] {
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      error "no rising scan_clk arrival at $name"
+    }
+    lappend arrivals $value
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+}
+
+proc spread {ranges} {
+  set low  [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]]
+  set high [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
+  return [list [expr {$high - $low}] $high]
+}
+
+# The delay buffers that drive a select's scan_clk leg, nearest the select
+# first.
+proc leg_buffers {select} {
+  set buffers {}
+  set net [[[$::block findInst $select] findITerm B1] getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_align_* [$driver getName]]} {
+      break
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+proc pin_rise {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set tree_selects {core u_occ_core.u_clock_select.u_select link u_occ_link.u_clock_select.u_select \
+  hclk u_hclk_mux.u_select}
+proc tree_ranges {} {
+  set ranges [dict create]
+  foreach {tree select} $::tree_selects {
+    dict set ranges $tree [tree_range $select]
+  }
+  return $ranges
+}
+
+if {$mode eq "shift"} {
+  set ranges [tree_ranges]
+  set leg_before [spread [dict values $ranges]]
+  foreach {tree select} [lrange $tree_selects 2 end] {
+    set buffers [leg_buffers $select]
+    if {[llength $buffers] == 0} {
+      error "no delay buffer found on the scan_clk leg of $select"
+    }
+    set delays [lmap buffer $buffers {expr {[pin_rise $buffer Y] - [pin_rise $buffer A]}}]
+    set step [expr {[tcl::mathfunc::max {*}$delays]}]
+    set others [dict values [dict remove $ranges $tree]]
+    lassign [dict get $ranges $tree] low high count
+    # Whole buffers, from all of the leg's buffers taken off to three more.
+    set best_shift 0
+    set best_delay 0.0
+    set best [spread [concat $others [list [list $low $high]]]]
+    set total 0.0
+    for {set taken 1} {$taken <= [llength $buffers]} {incr taken} {
+      set total [expr {$total + [lindex $delays [expr {$taken - 1}]]}]
+      set try [spread [concat $others [list [list [expr {$low - $total}] [expr {$high - $total}]]]]]
+      if {[lindex $try 0] < [lindex $best 0] - 1.0} {
+        set best $try
+        set best_shift -$taken
+        set best_delay -$total
+      }
+    }
+    for {set added 1} {$added <= 3} {incr added} {
+      set total [expr {$added * $step}]
+      set try [spread [concat $others [list [list [expr {$low + $total}] [expr {$high + $total}]]]]]
+      if {[lindex $try 0] < [lindex $best 0] - 1.0} {
+        set best $try
+        set best_shift $added
+        set best_delay $total
+      }
+    }
+    if {$best_shift < 0} {
+      foreach buffer [lrange $buffers 0 [expr {-$best_shift - 1}]] {
+        set in_net  [[$buffer findITerm A] getNet]
+        set out_net [[$buffer findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            odb::dbITerm_disconnect $iterm
+            odb::dbITerm_connect $iterm $in_net
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+      }
+    } elseif {$best_shift > 0} {
+      set location [lmap value [[$block findInst $select] getLocation] {expr {$value / double($dbu)}}]
+      for {set added 1} {$added <= $best_shift} {incr added} {
+        insert_buffer -buffer_cell [[[lindex $buffers 0] getMaster] getName] \
+          -net [[[$block findInst $select] findITerm B1] getNet] -buffer_name clkbuf_align_eco_$added \
+          -location $location
+      }
+    }
+    # Until the leg is routed and extracted, its tree is taken to move by the
+    # buffers' delay.
+    dict set ranges $tree [list [expr {$low + $best_delay}] [expr {$high + $best_delay}] $count]
+    lappend leg_changes $tree $best_shift
+    puts [format "%s scan_clk leg: %+d delay buffers, %+.1f ps; trees %s" $tree $best_shift $best_delay $ranges]
+  }
+}
+
 # Nets whose pins span more than 50 um keep their routing. In r05 one hold
 # buffer on the cmd_valid port net (about 100 um) had the net rerouted, and
 # its far loads then arrived 16 ps earlier at FF, more than any margin. The
@@ -349,6 +500,9 @@ if {[dict size $rerouted] > 0} {
 }
 
 set after [figures]
+if {$mode eq "shift"} {
+  set leg_after [spread [dict values [tree_ranges]]]
+}
 
 # -----------------------------------------------------------------------------
 # Report
@@ -358,6 +512,16 @@ set report [open $report_dir/$::env(REPORT) w]
 puts $report [format "%-24s %s" mode $mode]
 puts $report [format "%-24s %d" hold_buffers_at_pins $mended]
 puts $report [format "%-24s %d" occ_clock_buffers $occ_buffers]
+if {$mode eq "shift"} {
+  foreach {tree change} $leg_changes {
+    puts $report [format "%-24s %+d" scan_leg_buffers_$tree $change]
+  }
+  puts $report [format "%-24s %10.1f ps before, %.1f ps after (SS, insertion %.1f to %.1f ps)" shift_tree_spread \
+    [lindex $leg_before 0] [lindex $leg_after 0] [lindex $leg_before 1] [lindex $leg_after 1]]
+  dict for {tree range} [tree_ranges] {
+    puts $report [format "%-24s %10.1f to %.1f ps, %d sinks" shift_arrival_$tree {*}$range]
+  }
+}
 foreach key [dict keys $before] {
   if {[string match *violations $key]} {
     puts $report [format "%-24s %10d before, %d after" $key [dict get $before $key] [dict get $after $key]]

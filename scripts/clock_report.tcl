@@ -21,6 +21,22 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 source $rc_script
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# In shift the mode holds scan_en at 1, and with its test enable held at 1
+# an ICG passes no rising edge in OpenSTA, so the registers behind the
+# clock gates would have no rising arrival. In the circuit the gate is then
+# open and passes the rising edge. scan_en reaches only the gates' test
+# enables and the scan multiplexers' selects, and the clock selects are
+# held by their latches' own case analysis, so lifting the case on scan_en
+# for this measurement leaves every clock path as the mode has it and lets
+# OpenSTA time the rising edge through the gates. Until run r10 the check
+# read those registers by their falling edge less half a period, which at
+# SS put the gated registers up to 33 ps later than their rising edge (rise
+# and fall delays of the tree differ); on r10e the ungated sinks' arrivals
+# are the same either way.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -31,10 +47,9 @@ if {[info exists ::env(SPEF)]} {
 set skew_limit      80.0
 set insertion_limit 350.0
 
-# Arrivals by clock. OpenSTA passes no rising edge through an integrated
-# clock gate whose test enable is held at 1, as in shift, so a register
-# behind such a gate is measured on the falling edge, less the time of that
-# edge at the clock pin of the block.
+# Rising-edge arrivals by clock. A clock pin that a clock reaches without a
+# rising arrival is a miss, not a skipped pin.
+set no_rise {}
 foreach pin [get_pins -hierarchical -filter "direction == input" *] {
   set name [get_full_name $pin]
   if {![regexp {/(CLK|clk)$} $name] || [regexp {^(u_occ_|occ_[a-z]+_done)} $name]} {
@@ -46,9 +61,9 @@ foreach pin [get_pins -hierarchical -filter "direction == input" *] {
   }
   foreach clock [get_property $pin clocks] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "-INF" || $arrival eq "INF" || $arrival eq ""} {
-      set fall_edge [expr {[get_property $clock period] / 2.0}]
-      set arrival [expr {[get_property $pin arrival_max_fall] - $fall_edge}]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend no_rise $name
+      continue
     }
     set source [lindex [get_property $clock sources] 0]
     set arrival [expr {$arrival - [get_property $source arrival_max_rise]}]
@@ -57,6 +72,10 @@ foreach pin [get_pins -hierarchical -filter "direction == input" *] {
 }
 
 set misses 0
+if {[llength $no_rise] > 0} {
+  puts "FAIL $mode $corner: [llength $no_rise] clock pins without a rising arrival, first [lindex $no_rise 0]"
+  incr misses
+}
 if {[array size arrivals] == 0} {
   puts "FAIL $mode $corner: no clock pin was measured"
   exit 1
