@@ -65,11 +65,34 @@ check-vt-bad:
 	  openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl > $(BUILD)/flow/logs/slvt_swap.log 2>&1
 	! $(MAKE) --no-print-directory check-vt CHECK_DB=$(BUILD)/flow/bad/slvt.odb
 
+# Hand-off Liberty port arcs against the port budgets of the written SDC
+PORT_CASES := tests/cases/port_arcs
+
+.PHONY: check-ports check-ports-bad
+
+check-ports:
+	python3 scripts/port_arcs.py $(VIEWS_DIR)
+
+# Hand-written models with a setup miss, a hold miss and a budgeted port
+# without an arc, then one with a garbled hold value.
+check-ports-bad:
+	@mkdir -p $(BUILD)/ports
+	! python3 scripts/port_arcs.py --slow $(PORT_CASES)/bad_slow.lib --fast $(PORT_CASES)/bad_fast.lib \
+	  --sdc $(PORT_CASES)/bad_func.sdc --slow-arrivals $(PORT_CASES)/bad_slow.arrivals \
+	  --fast-arrivals $(PORT_CASES)/bad_fast.arrivals > $(BUILD)/ports/bad.log
+	grep -q '^FAIL cmd_valid setup margin' $(BUILD)/ports/bad.log
+	grep -q '^FAIL cmd_ready hold margin' $(BUILD)/ports/bad.log
+	grep -q '^FAIL cmd_cpl_ready: 0 setup_rising arcs' $(BUILD)/ports/bad.log
+	! python3 scripts/port_arcs.py --slow $(PORT_CASES)/bad_slow.lib --fast $(PORT_CASES)/unreadable_fast.lib \
+	  --sdc $(PORT_CASES)/bad_func.sdc --slow-arrivals $(PORT_CASES)/bad_slow.arrivals \
+	  --fast-arrivals $(PORT_CASES)/bad_fast.arrivals > $(BUILD)/ports/unreadable.log
+	grep -q '^FAIL .*not a number list' $(BUILD)/ports/unreadable.log
+
 # ----------------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-clocks check-vt check-x check-occ check-scan
+OWN_CHECKS := check-clocks check-vt check-x check-occ check-scan check-ports
 
 signoff: finish views
 	@misses=0; for check in $(OWN_CHECKS); do \

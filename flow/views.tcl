@@ -35,9 +35,13 @@ foreach sdc [glob constraints/*.sdc] {
   close $out
 }
 
+# The parasitics are read ahead of the SDC too, so that the port budgets
+# take their reference registers from the extracted clock arrivals, as in
+# sign-off.
+source $rc_script
+read_spef $flow_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $views_dir/sdc_source/$mode.sdc
-source $rc_script
 read_spef $flow_dir/final.spef
 
 # -----------------------------------------------------------------------------
@@ -46,8 +50,28 @@ read_spef $flow_dir/final.spef
 
 # The SDC is written with the port budgets resolved against this layout's
 # clock arrivals, so that it reads without the project's scripts.
+# Three digits, since with one the derates of 0.95 and 1.05 were written as
+# 0.9 and 1.0.
 if {$corner eq "slow"} {
-  write_sdc -digits 1 $views_dir/${design_name}_$mode.sdc
+  write_sdc -digits 3 $views_dir/${design_name}_$mode.sdc
+}
+
+# The written budgets count from each clock's reference register, whose
+# arrival is in neither the SDC nor the timing model. It is written beside
+# them for each corner, early and late, so that the chip can place its own
+# registers' clock to match.
+if {$mode eq "func"} {
+  set arrivals [open $views_dir/${design_name}_func_$corner.arrivals w]
+  puts $arrivals "# clock reference_pin early_ps late_ps, rising edge from the clock port"
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin   $::clock_arrival::chosen($key)
+    set port  [lindex [get_property [get_clocks $clock] sources] 0]
+    set early [expr {[get_property $pin arrival_min_rise] - [get_property $port arrival_min_rise]}]
+    set late  [expr {[get_property $pin arrival_max_rise] - [get_property $port arrival_max_rise]}]
+    puts $arrivals [format "%-10s %-48s %8.1f %8.1f" $clock [get_full_name $pin] $early $late]
+  }
+  close $arrivals
 }
 
 if {$mode eq "func"} {

@@ -40,6 +40,9 @@ step early signoff run $config --early ${BUILD:-build}/flow/5_1_global_place.odb
 step check_floorplan make check_floorplan NUM_THREADS="$cores"
 step check_floorplan_bad make check_floorplan_bad NUM_THREADS="$cores"
 
+# The port-arc check of the hand-off views, seen to fail on hand-written models
+step check_ports_bad make check-ports-bad
+
 for name in "${missed[@]}"; do
   echo "failed: $name"
 done
