@@ -88,6 +88,25 @@ check-ports-bad:
 	  --fast-arrivals $(PORT_CASES)/bad_fast.arrivals > $(BUILD)/ports/unreadable.log
 	grep -q '^FAIL .*not a number list' $(BUILD)/ports/unreadable.log
 
+# Each hand-off view read once: the LEF and Liberty in OpenROAD, the GDS in
+# KLayout
+PYTHON_EXE ?= python3
+
+.PHONY: open-views open-views-bad
+
+open-views:
+	@mkdir -p $(BUILD)/flow/logs
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/open_views.tcl > $(BUILD)/flow/logs/open_views.log 2>&1; \
+	  status=$$?; grep -E '^(lef|liberty) ' $(BUILD)/flow/logs/open_views.log; exit $$status
+	$(PYTHON_EXE) scripts/open_gds.py $(VIEWS_DIR)/griffin_xae.gds griffin_xae
+
+# The abstract renamed, so that no block griffin_xae is found
+open-views-bad:
+	@mkdir -p $(BUILD)/bad_views
+	sed 's/^MACRO griffin_xae$$/MACRO griffin_xae_renamed/' $(VIEWS_DIR)/griffin_xae.lef > $(BUILD)/bad_views/griffin_xae.lef
+	cp $(VIEWS_DIR)/griffin_xae_slow.lib $(VIEWS_DIR)/griffin_xae_fast.lib $(VIEWS_DIR)/griffin_xae.gds $(BUILD)/bad_views/
+	! $(MAKE) --no-print-directory open-views VIEWS_DIR=$(BUILD)/bad_views
+
 # ----------------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
