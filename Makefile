@@ -103,7 +103,7 @@ open-views:
 # The abstract renamed, so that no block griffin_xae is found
 open-views-bad:
 	@mkdir -p $(BUILD)/bad_views
-	sed 's/^MACRO griffin_xae$$/MACRO griffin_xae_renamed/' $(VIEWS_DIR)/griffin_xae.lef > $(BUILD)/bad_views/griffin_xae.lef
+	sed -e 's/^MACRO griffin_xae$$/MACRO griffin_xae_renamed/' -e 's/^END griffin_xae$$/END griffin_xae_renamed/' $(VIEWS_DIR)/griffin_xae.lef > $(BUILD)/bad_views/griffin_xae.lef
 	cp $(VIEWS_DIR)/griffin_xae_slow.lib $(VIEWS_DIR)/griffin_xae_fast.lib $(VIEWS_DIR)/griffin_xae.gds $(BUILD)/bad_views/
 	! $(MAKE) --no-print-directory open-views VIEWS_DIR=$(BUILD)/bad_views
 
