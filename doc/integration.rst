@@ -17,12 +17,49 @@ netlist, DEF, SPEF and the SDC of its three modes (``func``, ``shift`` and
 ``capture``). Ports, formats, registers and reset behaviour are specified in
 the Griffin-XAE Interface Specification.
 
-The figures of sections 3.3 and 4.2 were measured on run r09e, the
-hand-off layout. The pins, straps, bumps and chains of sections 2.2, 3.1,
-3.2 and 7.1 were read on run r08, whose floorplan, pins and chains run r09e
-keeps. Its grid differs only over the ready queue, which has M5 straps of
-its own at a 0.432 um pitch. The outline is fixed. The kit's extraction
-rules have one corner, so one SPEF serves both timing corners.
+The figures of sections 3.3, 4.2 and 6 were measured on run r12, the
+release run of release 1.0, which built the hand-off views. The pins,
+straps, bumps and chains of sections 2.2, 3.1, 3.2 and 7.1 were read on run
+r08, whose floorplan, pins and chains run r12 keeps. Its grid differs only
+over the ready queue, which has M5 straps of its own at a 0.432 um pitch.
+The outline is fixed. The kit's extraction rules have one corner, so one
+SPEF serves both timing corners.
+
+1.1 Views
+---------
+
+``make views`` writes the views below into ``build/views`` from the final
+database, after the timing ECO. ``make signoff`` builds them from a clean
+checkout, and ``make open-views`` reads the abstract and both timing models
+in OpenROAD and the GDS in KLayout.
+
+=================================== =========================================================
+File                                 Contents
+=================================== =========================================================
+``griffin_xae.gds``                  layout, fill included
+``griffin_xae.lef``                  abstract, pins on M4 and M5, M1 to M9 obstructed
+``griffin_xae_slow.lib``             timing model at SS, func mode
+``griffin_xae_fast.lib``             timing model at FF, func mode
+``griffin_xae_func.sdc``,            constraints of each mode, with the port budgets resolved
+``griffin_xae_shift.sdc``,           against the layout's clock arrivals
+``griffin_xae_capture.sdc``
+``griffin_xae_func_slow.arrivals``,  each functional clock's reference register and its early
+``griffin_xae_func_fast.arrivals``   and late clock arrival at SS and FF (section 6)
+``griffin_xae.v``                    routed netlist
+``griffin_xae.def``                  routed DEF
+``griffin_xae.spef``                 parasitics of the kit's single extraction corner
+=================================== =========================================================
+
+Each timing model is written in a session that loads its own corner only,
+so the fast model carries no slow arcs. The models are written from
+constraints without the port driving cell, since that cell would enter
+every arc. Three limits of the models must be kept in mind at the chip.
+
+- The models hold no on-chip variation derate. The chip applies its own.
+- A clock-to-output arc is the latest path to the port. No earliest arc is
+  kept, so hold at the chip's receiving registers must be judged with the
+  block's netlist and SPEF, or with the margins of section 6.
+- Input arcs are characterized at an ideal input slew.
 
 2. Outline and pins
 ===================
@@ -132,14 +169,14 @@ share held back for a level above it. Any drop in the package, the bumps or a
 chip grid above M9 must therefore be budgeted from what the chip's own limit
 leaves beyond the block's 3%.
 
-The sign-off figures of run r09e are given below. Power is from the
+The sign-off figures of run r12 are given below. Power is from the
 sustained workload at SS. The SRAM share rests on the typical-only SRAM
 models, with the specified estimates added, and is an estimate.
 
 ========================= ================ ================================================
-Figure                     Run r09e         Where
+Figure                     Run r12          Where
 ========================= ================ ================================================
-Power                      85.9 mW          64.1 mW of it in the SRAMs
+Power                      86.2 mW          64.1 mW of it in the SRAMs
 VDD drop                   17.1 mV, 2.71%   template store, (245.4, 23.0) um
 VSS drop                   17.6 mV, 2.80%   ready queue, (115.6, 90.0) um
 ========================= ================ ================================================
@@ -176,34 +213,55 @@ modes.
 
 The insertion delay of each clock, counted from the block's clock pin to
 every register and SRAM clock pin with the controller included, is listed
-below as measured on run r09e. Latest and skew come from the project's own
-clock report, and the mean from the sign-off's clock arrival figures. The
-controllers' own control flops are not sinks. In shift the skew of 110.1 ps
-at SS and 88.0 ps at FF is over the 80 ps target (section 9).
+below as the project's clock report measured it on run r12, on extracted
+parasitics with the 5% OCV derate of the constraints. Skew is the spread of
+those arrivals within one clock. The controllers' own control flops are not
+sinks. In shift the rising edge is measured through the clock gates, which
+are then open.
 
-=========== ========= ======== ======= ============= =========== ===========
-Clock        Mode      Corner   Sinks   Latest (ps)   Skew (ps)   Mean (ps)
-=========== ========= ======== ======= ============= =========== ===========
-core_clk     func      SS       7620    338.3         75.2        280.3
-core_clk     func      FF       7620    244.3         63.2        193.9
-core_clk     capture   SS       7620    348.2         75.2        288.8
-core_clk     capture   FF       7620    247.9         63.2        196.6
-link_clk     func      SS       752     259.7         65.8        193.7
-link_clk     func      FF       752     176.4         51.2        128.7
-link_clk     capture   SS       752     321.1         65.8        250.1
-link_clk     capture   FF       752     214.0         51.2        162.8
-hclk         func      SS       91      144.5         10.6        128.1
-hclk         func      FF       91      90.7          8.6         79.7
-scan_clk     shift     SS       8463    374.0         110.1       282.2
-scan_clk     shift     FF       8463    264.3         88.0        189.9
-scan_clk     capture   SS       91      283.0         10.6        254.2
-scan_clk     capture   FF       91      199.3         8.6         179.0
-=========== ========= ======== ======= ============= =========== ===========
+=========== ========= ======== ======= ============= ===========
+Clock        Mode      Corner   Sinks   Latest (ps)   Skew (ps)
+=========== ========= ======== ======= ============= ===========
+core_clk     func      SS       7620    336.0         74.3
+core_clk     func      FF       7620    240.1         60.6
+core_clk     capture   SS       7620    345.2         74.3
+core_clk     capture   FF       7620    243.5         60.6
+link_clk     func      SS       752     243.4         59.4
+link_clk     func      FF       752     166.9         50.8
+link_clk     capture   SS       752     293.3         59.4
+link_clk     capture   FF       752     197.4         50.8
+hclk         func      SS       91      148.9         11.6
+hclk         func      FF       91      93.3          9.5
+scan_clk     shift     SS       8463    337.2         75.7
+scan_clk     shift     FF       8463    232.7         60.6
+scan_clk     capture   SS       91      292.4         11.6
+scan_clk     capture   FF       91      206.1         9.5
+=========== ========= ======== ======= ============= ===========
 
-The port budgets of section 6 are counted from the clock at the block's
-register nearest the mean arrival. To balance to the block, the chip gives
-the registers that exchange data with it a clock that arrives the mean
-insertion later than the clock at the block's pin, for each clock and mode.
+The earliest core_clk sinks are SRAM clock pins (bank 0 at SS, the ready
+queue at FF), and the latest is ``u_exchange.u_merge.s3_ctx[106]``. The
+link tree runs from ``u_ingress.entries[0][58]`` (SS) or
+``u_ingress.write_binary[0]`` (FF) to ``u_tx.results[4]``, and the hclk tree
+from ``u_ahb.hold_wdata[14]`` to ``u_rst_core_h.stage[2]``. In shift the three trees run on scan_clk and span bank 0's clock pin
+to ``u_tx.results[4]`` at SS.
+
+The port budgets of section 6 are counted from the clock at one reference
+register of each clock, the one nearest the mean register arrival. The
+views name it and give its early and late arrival (the
+``.arrivals`` files), which are listed below for func. To balance to the
+block, the chip gives the registers that exchange data with it a clock that
+arrives that much later than the clock at the block's pin.
+
+========== ======== =================================================== ============ ===========
+Clock      Corner   Reference register                                  Early (ps)   Late (ps)
+========== ======== =================================================== ============ ===========
+core_clk   SS       ``u_exchange.u_inflight.entry[13].context_q[17]``   249.5        293.8
+core_clk   FF       ``u_frame.template_t0[32]``                         175.3        204.6
+link_clk   SS       ``u_ingress.entries[7][30]``                        158.5        185.8
+link_clk   FF       ``u_ingress.entries[7][70]``                        108.9        126.8
+hclk       SS       ``u_ahb.hold_addr[2]``                              102.0        119.0
+hclk       FF       ``u_ahb.bus_state[0]``                              67.5         78.1
+========== ======== =================================================== ============ ===========
 
 5. Resets
 =========
@@ -243,8 +301,8 @@ holds them high (section 7).
 Each interface may take the part of the period below outside the block. An
 input budget is the time from the launching clock edge to the block's pin,
 and an output budget the time from the block's pin to the capturing register,
-setup included. Both are counted from the clock edge at the block's mean
-register arrival (section 4.2). The minimum external delay is 0 on every
+setup included. Both are counted from the clock edge at the block's
+reference register (section 4.2). The minimum external delay is 0 on every
 port, and the block meets hold against it on its own side.
 
 ============== ==================================== ======= =============== ======== =========
@@ -264,6 +322,30 @@ In capture the AHB ports are timed against scan_clk with the same 1.0 ns,
 because the AHB slave runs on scan_clk there. Scan and test ports are static
 outside shift. Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R``
 and every output as loaded with 10 fF.
+
+The timing models were compared with these budgets on run r12 (``make
+check-ports``). For every port the model's setup or clock-to-output arc at
+SS, and its hold arc at FF, fit the budget with the margins below, counted
+from the reference register's late arrival where it launches an input and
+its early arrival where it captures an output. The output hold margins rest
+on the latest clock-to-output arc and are therefore upper bounds (section
+1.1).
+
+============= =========== ======= ================ =============== ===============================
+Interface     Direction   Ports   Setup, SS (ps)   Hold, FF (ps)   Worst setup port
+============= =========== ======= ================ =============== ===============================
+Payload in    input       577     192.5            31.6            ``pld_in_data[271]``
+Payload out   output      577     59.5             98.4            ``pld_out_data[518]``
+Descriptor    input       79      204.6            50.6            ``desc_valid``
+Descriptor    output      1       200.9            208.5           ``desc_ready``
+Transmit      input       1       111.3            51.3            ``tx_ready``
+Transmit      output      70      182.2            76.4            ``tx_data[29]``
+Command       input       83      103.2            22.7            ``cmd_valid``
+Command       output      21      11.8             195.7           ``cmd_cpl_data[11]``
+AHB-Lite      input       49      945.7            70.0            ``ahb_hsel``
+AHB-Lite      output      34      1137.6           62.8            ``ahb_hreadyout``
+AHB-Lite      through     6       91.0             141.6           ``ahb_hsel`` to ``ahb_hresp``
+============= =========== ======= ================ =============== ===============================
 
 7. Scan and test
 ================
@@ -375,12 +457,13 @@ Power and static IR drop (section 3.3)            the SRAM power is taken from t
 9. Open items
 =============
 
-The items below are open at run r09e.
+At run r12 every sign-off check and every own check of the block passes,
+and the items below remain for the chip.
 
-- scan_clk reaches its registers in shift with 110.1 ps of skew at SS and
-  88.0 ps at FF, against 80 ps. Shift runs at 100 MHz, and sign-off finds
-  hold met in shift with 5.0 ps to spare at FF, but the skew target is
-  missed.
-- The block has not yet been rebuilt and signed off by ``make signoff`` from
-  a clean checkout.
 - The SRAMs have no test of their own in the scan patterns.
+- The figures of section 8 rest on typical-only SRAM models.
+- The timing models keep no earliest clock-to-output arc and no derate
+  (section 1.1). Hold at the chip's registers that receive the block's
+  outputs is best checked with the routed netlist and SPEF.
+- In shift, scan_clk's skew at SS is 75.7 ps, within its 80 ps target by
+  only 4.3 ps.

@@ -31,4 +31,7 @@ r08c constraints  18      n/a    n/a    n/a    n/a      n/a n/a     r09_route_si
 r09  routed       18      +0.015 0.000  -0.014 0        0   7,407.4 r09_route_signoff.rst
 r09e ECO          18      +0.015 0.000  +0.005 0        0   7,417.5 r09e_eco_signoff.rst
 r10  routed       18      +0.024 0.000  -0.007 0        0   n/a     r10_route.rst
+r10e ECO          18      +0.024 0.000  +0.006 0        0   7,348.2 r10_route.rst
+r11  ECO          18      +0.024 0.000  +0.006 0        0   7,349.6 r11_shift_clocks.rst
+r12  release      18      +0.024 0.000  +0.006 0        0   7,349.6 r12_release.rst
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

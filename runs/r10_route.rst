@@ -42,3 +42,16 @@ brought capture insertion within 350 ps and shift skew at FF within 80 ps.
 Shift at SS still misses by 26.5 ps of skew: the core and link trees each
 spread over 60 to 75 ps, and their means are aligned, so the earliest bank
 clock pin and the latest link register stand about 106 ps apart.
+
+3. ECO and sign-off (r10e)
+==========================
+
+Run r10e is the ECO stage of commit ``fbfce93`` (8 threads) on run r10's
+routed database, finished and judged by the whole ``signoff run`` from the
+same commit. Sign-off gave SIGNOFF FAIL with 27 checks passed. Both misses
+were stale rows, not the layout. The slack check found nothing failing
+under the pending row of shift hold, which was then still listed, and the
+record check found the run table's figures still those of run r08
+(excepted endpoints 1,765 against 8,540, exceptions 47 against 40).
+Setup was +24.0 ps at SS and hold +6.1 ps at FF, with 7,348.2 um2 of cells.
+Both rows were brought up to date in commits ``0e193c2`` and ``7a9bf35``.

@@ -98,9 +98,14 @@ queue's at FF, and the latest ``u_tx.results[4]`` at SS and
 limit by 4.3 ps, so the SRAM clock pins of the core tree, 25 ps ahead of
 its registers, remain the place to gain more.
 
-5. Not checked here
-===================
+5. Sign-off
+===========
 
-The whole ``signoff run`` and the other own checks were not made on run r11
-alone. The release run, ``make signoff`` from a clean checkout, builds the
-same flow from the start and is recorded in ``r12_release.rst``.
+The finish stage, the views, the six own checks (``check-ports`` included)
+and the whole ``signoff run`` (6 cores, 35 minutes) then ran on run r11 in
+a checkout of commit ``9d6d2a9``, with the stages up to the ECO taken from
+runs r10 and r11 rather than rebuilt. Sign-off gave **SIGNOFF PASS** with 29
+checks passed: setup +24.0 ps at SS, hold +6.1 ps at FF, VSS drop 2.80%
+(17.6 mV), 50,630 cells, 7,349.6 um2, and every own check passed. The
+release run, ``make signoff`` from a clean checkout, builds the same flow
+from the start and is recorded in ``r12_release.rst``.
