@@ -50,6 +50,11 @@ The run ended with the lines below.
    SIGNOFF PASS griffin_xae: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    make signoff: 0 of the own checks and the sign-off run failed
 
+On the same build, ``signoff run --record`` (05:17 to 05:46 UTC) wrote the
+run's figures to ``runs/signoff.csv``, and ``signoff run --release`` (05:46
+to 06:07 UTC), which applies the release bars and allows nothing open, then
+gave ``SIGNOFF PASS griffin_xae: 28 passed``.
+
 The lock comparison was not applicable because the clone's folder has no
 locked copy beside it. It passed in run r11's sign-off run of the same
 commit. The main figures are below, equal to run r11's.

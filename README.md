@@ -30,9 +30,12 @@ run failed`. The sign-off run gave **SIGNOFF PASS** in every mode (`func`,
 `shift`, `capture`) at the slow, typical and fast corners, with 28 checks
 passed and none failed or open; the lock comparison had no locked copy to
 compare with in that clone's folder and was not applicable there. All six
-own checks passed and `signoff/pending` is empty. The block is signed off.
-Later commits change only documents, run records and the `open-views`
-target. Figures below come from run r12, recorded in
+own checks passed and `signoff/pending` is empty. On the same build,
+`signoff run --record` wrote `runs/signoff.csv`, and `signoff run
+--release`, which applies the release bars, then gave SIGNOFF PASS with the
+same 28 checks. The block is signed off. Later commits change only
+documents, run records, `runs/signoff.csv` and the `open-views` target,
+and the tag `release-1.0` marks commit `9d6d2a9`. Figures below come from run r12, recorded in
 `runs/r12_release.rst` and `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
