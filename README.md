@@ -35,8 +35,8 @@ own checks passed and `signoff/pending` is empty. On the same build,
 --release`, which applies the release bars, then gave SIGNOFF PASS with the
 same 28 checks. The block is signed off. Later commits change only
 documents, run records, `runs/signoff.csv` and the `open-views` target,
-and the tag `release-1.0` marks commit `9d6d2a9`. Figures below come from run r12, recorded in
-`runs/r12_release.rst` and `runs/signoff.csv`.
+and the tag `release-1.0` marks commit `9d6d2a9`. Figures below come from
+run r12, recorded in `runs/r12_release.rst` and `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -67,6 +67,14 @@ start or end at an SRAM, the insertion at the ten SRAM clock pins, and the
 power and IR drop (the SRAM power is that of the views plus the specified
 figures). The hand-off views, their limits and the integration figures are
 in `doc/integration.rst`.
+
+Since commit `c208b1e` the own clock check reads the registers behind the
+clock gates in shift by their rising edge, with the case on `scan_en`
+lifted for the measurement alone. Until then it read them by their falling
+edge less half a period, which at SS put them up to 33 ps late (run r11).
+The shift skew target was met by the ECO's placement of the scan_clk legs
+as well, not by the change of measurement alone: on run r10e's layout the
+rising-edge reading was 91.2 ps.
 
 The project's own checks cover what `signoff` does not measure. A miss of
 one of them stands in `signoff/pending` under a key without a colon:
