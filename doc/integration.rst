@@ -467,3 +467,10 @@ and the items below remain for the chip.
   outputs is best checked with the routed netlist and SPEF.
 - In shift, scan_clk's skew at SS is 75.7 ps, within its 80 ps target by
   only 4.3 ps.
+- Functional defect, open in release 1.0: an entry of the ready queue that
+  was queued before an OPEN replaced its exchange's context gives a frame
+  built from the old entry's port and remote port and the new context's
+  fields, or a response for the exchange that has just opened. The cases
+  are listed in the README's status; none of them has been run on release
+  1.0. Until it is closed, the command processor should not reopen an
+  exchange while a transfer-ready or response of it may still be queued.

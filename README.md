@@ -61,6 +61,34 @@ run r12, recorded in `runs/r12_release.rst` and `runs/signoff.csv`.
 | Coverage | 90% lines and branches | 100% and 100% | sign-off, run r12 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r12 |
 
+### Open defect in release 1.0
+
+Release 1.0 has one known functional defect, open. The frame builder takes
+the port and remote port of a frame from its ready-queue entry, written when
+the entry was queued, and the OX_ID, offsets, burst, status and residual
+from the context that it reads when it builds the frame, without checking
+that the context is still the one the entry was queued for. An OPEN of an
+exchange that is already open replaces its context (interface
+specification, section 3.2), so an entry queued before such an OPEN gives a
+frame of the new exchange built partly or wholly from the old request. The
+cases, read from the RTL and the specification and not yet run:
+
+- REQUEUE of the transfer-ready, then OPEN of the same exchange with another
+  port or remote port, 1 to 4 cycles later or while the entry waits behind a
+  full queue: the frame leaves on the old port, with the old remote port's
+  header template and the new context's OX_ID, offset and burst.
+- REQUEUE of the response, then OPEN of the same exchange with the same port
+  and remote port: an FCP_RSP or ERSP is built from the fresh context (new
+  OX_ID, status 0, residual equal to the new length), so the initiator gets
+  a response for an exchange that has only just opened.
+- A transfer-ready or response queued by a descriptor or a POST_STATUS and
+  still waiting when an OPEN replaces the context: the same two faults
+  without any REQUEUE.
+
+The bench's case of an OPEN right behind a REQUEUE of the same exchange
+keeps the port and remote port equal, and its random traffic does not
+reopen an exchange that has a frame queued, so neither has run these cases.
+
 Figures that rest on the SRAMs' typical-only Liberty views, which the slow
 and fast analyses derate by 10%, are estimates: the timing of paths that
 start or end at an SRAM, the insertion at the ten SRAM clock pins, and the
