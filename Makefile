@@ -108,12 +108,31 @@ open-views-bad:
 	! $(MAKE) --no-print-directory open-views VIEWS_DIR=$(BUILD)/bad_views
 
 # ----------------------------------------------------------------------------
+# Release 1.0 floorplan, the start of the frozen check
+# ----------------------------------------------------------------------------
+
+# Release 1.1 must keep the ports, pins and outline of release 1.0, so the
+# sign-off compares its layout with release 1.0's floorplan, built here from
+# that release's commit.
+RELEASE_1_0   := 9d6d2a9
+RELEASE_BUILD := $(abspath $(BUILD))/release-1.0
+
+.PHONY: release-1.0-floorplan
+
+release-1.0-floorplan: $(RELEASE_BUILD)/flow/3_floorplan.odb
+
+$(RELEASE_BUILD)/flow/3_floorplan.odb:
+	rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)/source
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_BUILD)/source
+	$(MAKE) --no-print-directory -C $(RELEASE_BUILD)/source floorplan BUILD=$(RELEASE_BUILD) NUM_THREADS=$(NUM_THREADS)
+
+# ----------------------------------------------------------------------------
 # Whole sign-off, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS := check-clocks check-vt check-x check-occ check-scan check-ports
 
-signoff: finish views
+signoff: finish views release-1.0-floorplan
 	@misses=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF=$(BUILD)/flow/final.spef \
 	    CHECK_NETLIST=$(BUILD)/flow/final.v || misses=$$((misses + 1)); done; \

@@ -62,8 +62,14 @@ set rows       [expr {sqrt($core_area / $aspect) / $row_height}]
 set taps       [expr {$rows * (2 + sqrt($core_area * $aspect) / 25.0)}]
 set core_area  [expr {($cell_area + $taps * $tap_area + $macro_area) / $target_util}]
 
-set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set derived_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set derived_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+
+# The outline was fixed at the RTL freeze of release 1.0 (4,659 sites by 582
+# rows), so that a later RTL change keeps the die, pins and macro places that
+# the chip has. The size derived above is only reported.
+set core_width  [expr {4659 * $site_width}]
+set core_height [expr {582 * $row_height}]
 set core_lx     $core_margin
 set core_ly     $core_margin
 set core_ux     [expr {$core_lx + $core_width}]
@@ -410,6 +416,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $report_dir/3_floorplan.rpt w]
 puts $report [format "%-22s %10.2f x %.2f um" core $core_width $core_height]
+puts $report [format "%-22s %10.2f x %.2f um" derived_core $derived_width $derived_height]
 puts $report [format "%-22s %10.1f um2" standard_cell_area $cell_area]
 puts $report [format "%-22s %10d" tap_cells $tap_count]
 puts $report [format "%-22s %10.1f um2" macro_area $macro_area]

@@ -18,6 +18,16 @@ odb   = "$flow/$stage.odb"
 gds   = "$flow/final.gds"
 
 # -----------------------------------------------------------------------------
+# Frozen against release 1.0
+# -----------------------------------------------------------------------------
+
+# make release-1.0-floorplan builds the start from release 1.0's commit.
+[frozen]
+start  = "build/release-1.0/flow/3_floorplan.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 changes the logic only, so the chip keeps release 1.0's ports, pin shapes, pin order and outline"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
