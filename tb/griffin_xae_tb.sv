@@ -152,6 +152,7 @@ module griffin_xae_tb;
   // ==========================================================================
 
   int error_count = 0;
+  int error_limit = 40;
 
   function automatic string now_text();
     return $sformatf("%0.3f ns", $realtime);
@@ -159,9 +160,9 @@ module griffin_xae_tb;
 
   function automatic void fail(string text);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= error_limit)
       $display("ERROR %s: %s", now_text(), text);
-    if (error_count == 40) begin
+    if (error_count == error_limit) begin
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
       $finish;
     end
@@ -222,6 +223,160 @@ module griffin_xae_tb;
   int          xfer_log_xid[$];
   logic [63:0] xfer_log_beat[$];
   longint      cmd_log_cycle[$];
+
+  // ==========================================================================
+  // Reopened exchanges
+  // ==========================================================================
+
+  localparam logic [11:0] REG_STALE_DROPPED = 12'h03C;
+  localparam int          IDLE_RESOLVE      = 300;
+
+  typedef struct {
+    bit          port;
+    int          rport;
+    logic [15:0] ox_id;
+    bit          nvme;
+  } identity_t;
+
+  // Accepted OPENs of each exchange number its incarnations. Every owed
+  // entry keeps the incarnation that queued it, by its place in the order.
+  int          x_incarnation[EXCHANGES];
+  identity_t   incarnation_identity[longint];
+  int          entry_incarnation[longint];
+  longint      entries_tagged  = 0;
+  int          stale_drops     = 0;
+  int          tx_idle         = 0;
+  int          x_ignore_records[EXCHANGES];
+
+  // frames and records logged for the directed cases
+  bit          reopen_logging  = 1'b0;
+  int          log_xid[$];
+  int          log_kind[$];
+  int          log_first[$];
+  int          log_count[$];
+  beat_t       log_beats[$];
+  logic [31:0] log_records[$];
+
+  // a descriptor is taken by the model at the D0 slot that the command stream shows
+  bit           desc_defer      = 1'b0;
+  logic [95:0]  desc_deferred[$];
+  logic [127:0] defer_until     = '0;
+  longint       defer_slot      = -1;
+  longint       defer_open      = -1;
+  int           defer_holes     = 0;
+
+  function automatic longint identity_key(int xid, int incarnation);
+    return (longint'(xid) << 32) | longint'(incarnation);
+  endfunction
+
+  function automatic void tag_new_entries();
+    foreach (model.owed[i])
+      if (model.owed[i].order >= entries_tagged)
+        entry_incarnation[model.owed[i].order] = x_incarnation[model.owed[i].xid];
+    entries_tagged = model.order_count;
+  endfunction
+
+  function automatic int incarnation_of(int index);
+    if (entry_incarnation.exists(model.owed[index].order))
+      return entry_incarnation[model.owed[index].order];
+    return x_incarnation[model.owed[index].xid];
+  endfunction
+
+  function automatic bit replaced(int index);
+    return incarnation_of(index) < x_incarnation[model.owed[index].xid];
+  endfunction
+
+  function automatic void note_open(logic [127:0] word);
+    int        xid;
+    identity_t identity;
+    xid = int'(word[14:4]);
+    x_incarnation[xid]++;
+    identity.port  = word[15];
+    identity.rport = int'(word[37:32]);
+    identity.ox_id = word[31:16];
+    identity.nvme  = word[38];
+    incarnation_identity[identity_key(xid, x_incarnation[xid])] = identity;
+  endfunction
+
+  // Port, header template and OX_ID of a frame all belong to the incarnation
+  function automatic bit identity_matches(const ref beat_t seen[$], input int xid,
+                                          input int incarnation);
+    identity_t   identity;
+    int          r;
+    logic [63:0] type_word;
+    if (!incarnation_identity.exists(identity_key(xid, incarnation)))
+      return 1'b0;
+    identity  = incarnation_identity[identity_key(xid, incarnation)];
+    r         = 4 * identity.rport;
+    type_word = identity.nvme ? model.template_word[r + 3] : model.template_word[r + 1];
+    if (seen.size() < 3 || seen[0].port != identity.port || seen[2].data[63:48] != identity.ox_id)
+      return 1'b0;
+    if (model.template_window != 0.0)
+      return 1'b1;
+    return seen[0].data[55:0] == model.template_word[r][55:0] && seen[1].data == type_word &&
+           seen[2].data[31:0] == model.template_word[r + 2][31:0];
+  endfunction
+
+  function automatic int frame_kind(const ref beat_t seen[$]);
+    return (seen.size() == 5) ? KIND_XFER : (seen.size() == 7) ? KIND_RSP : KIND_ERSP;
+  endfunction
+
+  function automatic void drop_entry(int index);
+    int xid;
+    xid = model.owed[index].xid;
+    entry_incarnation.delete(model.owed[index].order);
+    model.owed.delete(index);
+    model.trim(xid);
+    stale_drops++;
+  endfunction
+
+  // Entries of a replaced incarnation that a frame has passed gave no frame
+  function automatic void resolve_stale(const ref beat_t seen[$]);
+    int xid;
+    int kind;
+    int index;
+    if (seen.size() < 3)
+      return;
+    xid  = int'(seen[2].data[42:32]);
+    kind = frame_kind(seen);
+    forever begin
+      index = model.first_owed(xid);
+      if (index < 0 || !replaced(index))
+        break;
+      if (model.owed[index].kind == kind && identity_matches(seen, xid, incarnation_of(index)))
+        break;
+      drop_entry(index);
+    end
+    index = model.first_owed(xid);
+    if (index < 0 || model.owed[index].stream == STREAM_ANY)
+      return;
+    for (int j = index - 1; j >= 0; j--)
+      if (model.owed[j].stream == model.owed[index].stream && replaced(j))
+        drop_entry(j);
+  endfunction
+
+  // The frame of an entry comes from its own incarnation
+  function automatic void check_incarnation(const ref beat_t seen[$]);
+    int xid;
+    int index;
+    if (seen.size() < 3)
+      return;
+    xid   = int'(seen[2].data[42:32]);
+    index = model.first_owed(xid);
+    if (index < 0)
+      return;
+    if (!identity_matches(seen, xid, incarnation_of(index)))
+      fail($sformatf("frame kind %0d for xid %0d on port %0d with OX_ID %04h is not wholly from the incarnation that queued it (%0d of %0d)",
+                     frame_kind(seen), xid, seen[0].port, seen[2].data[63:48], incarnation_of(index),
+                     x_incarnation[xid]));
+  endfunction
+
+  // With the transmit bus idle, entries of replaced incarnations were dropped
+  function automatic void resolve_idle();
+    for (int i = model.owed.size() - 1; i >= 0; i--)
+      if (replaced(i))
+        drop_entry(i);
+  endfunction
 
   // ==========================================================================
   // Payload pass-through
@@ -408,6 +563,8 @@ module griffin_xae_tb;
   int unsigned chunk_max       = 2048;
   int          post_delay_max  = 100;
   bit          engine_data     = 1'b1;
+  int          p_reopen        = 0;
+  int          reopens         = 0;
 
   initial begin
     foreach (x_state[i]) begin
@@ -524,7 +681,7 @@ module griffin_xae_tb;
   endfunction
 
   function automatic void engine_on_frame(int xid, int kind, const ref beat_t beats[$]);
-    if (kind != KIND_XFER)
+    if (kind != KIND_XFER || xid < 0 || beats[2].data[63:48] != x_ox[xid])
       return;
     if (!engine_data) begin
       if (x_state[xid] == X_WAIT_XFER || x_state[xid] == X_WAIT_REQUEUE)
@@ -559,6 +716,10 @@ module griffin_xae_tb;
   function automatic void engine_on_record(logic [31:0] word);
     int xid;
     xid = int'(word[10:0]);
+    if (word[12:11] != KIND_REJECT && !word[13] && x_ignore_records[xid] > 0) begin
+      x_ignore_records[xid]--;
+      return;
+    end
     if (word[12:11] == KIND_REJECT || word[13] || x_state[xid] != X_POSTED)
       return;
     if (x_resends[xid] == 0 && percent(p_requeue_rsp)) begin
@@ -575,6 +736,53 @@ module griffin_xae_tb;
     if (x_state[xid] == X_FREE)
       return;
     cmd_queue.push_back(requeue_word(xid, kind != KIND_XFER));
+  endfunction
+
+  // Leaves an exchange to the directed cases, off the engine's books
+  function automatic void release_exchange(int xid);
+    foreach (done_list[i])
+      if (done_list[i] == xid) begin
+        done_list.delete(i);
+        break;
+      end
+    if (x_state[xid] != X_FREE)
+      engine_active--;
+    x_state[xid]  = X_FREE;
+    x_posted[xid] = 1'b0;
+  endfunction
+
+  function automatic bit command_pending(int xid);
+    if (cmd_valid && int'(cmd_data[14:4]) == xid)
+      return 1'b1;
+    foreach (cmd_queue[i])
+      if (int'(cmd_queue[i][14:4]) == xid)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // OPEN of an exchange with frames still owed. Its descriptors must all
+  // have passed D0, because the model takes them at the link side and an
+  // OPEN that overtakes one at D0 would drop it.
+  function automatic void engine_reopen();
+    int candidates[$];
+    int xid;
+    bit other;
+    foreach (model.owed[i]) begin
+      xid = model.owed[i].xid;
+      if (xid < SPARE_XID && x_state[xid] != X_FREE && desc_stream[xid].size() == 0 &&
+          !(desc_valid && int'(desc_data[10:0]) == xid) && !command_pending(xid) &&
+          $realtime - model.desc_time[xid] > 2000.0)
+        candidates.push_back(xid);
+    end
+    if (candidates.size() == 0)
+      return;
+    xid   = candidates[$urandom_range(candidates.size() - 1, 0)];
+    other = percent(50);
+    release_exchange(xid);
+    reopens++;
+    open_exchange(xid, other ? !x_port[xid] : x_port[xid], x_ox[xid] ^ 16'($urandom_range(65535, 1)),
+                  other ? (x_rport[xid] + 1) % rports_used : x_rport[xid], percent(p_nvme),
+                  percent(p_write), percent(p_zero) ? 0 : $urandom_range(length_max, length_min));
   endfunction
 
   function automatic void inject_bad_command();
@@ -624,6 +832,10 @@ module griffin_xae_tb;
       // rejected commands
       if (engine_opening && percent(p_bad_cmd))
         inject_bad_command();
+
+      // reopened exchanges
+      if (engine_opening && cmd_queue.size() < 8 && percent(p_reopen))
+        engine_reopen();
     end
   endtask
 
@@ -651,7 +863,17 @@ module griffin_xae_tb;
       desc_lost++;
       return;
     end
+    if (desc_defer) begin
+      desc_deferred.push_back(word);
+      return;
+    end
+    apply_desc(word);
+  endfunction
+
+  function automatic void apply_desc(logic [95:0] word);
+    int outcome;
     outcome = model.apply_desc(word);
+    tag_new_entries();
     engine_on_desc(word, outcome);
   endfunction
 
@@ -703,10 +925,22 @@ module griffin_xae_tb;
         stale.delete(found);
       return;
     end
+    resolve_stale(frame_seen);
+    check_incarnation(frame_seen);
     text = model.check_frame(frame_seen, $realtime, xid, kind);
     if (text != "")
       fail(text);
     frames_seen++;
+    if (reopen_logging) begin
+      log_xid.push_back(xid);
+      log_kind.push_back(kind);
+      log_first.push_back(log_beats.size());
+      log_count.push_back(frame_seen.size());
+      foreach (frame_seen[i])
+        log_beats.push_back(frame_seen[i]);
+    end
+    if (xid >= 0 && kind != KIND_XFER && frame_seen[2].data[63:48] != x_ox[xid])
+      x_ignore_records[xid]++;
     sof_cycles.push_back(frame_sof_cycle);
     sof_kinds.push_back(kind);
     if (kind == KIND_XFER)
@@ -793,6 +1027,10 @@ module griffin_xae_tb;
       tx_held   = tx_valid && !tx_ready;
       tx_last   = beat;
 
+      tx_idle = (tx_valid !== 1'b0 || in_frame || core_window) ? 0 : tx_idle + 1;
+      if (tx_idle >= IDLE_RESOLVE && model.owed.size() != 0)
+        resolve_idle();
+
       if (taken) begin
         if (tx_eof && tx_abort) begin
           if (tx_data != 0)
@@ -871,14 +1109,33 @@ module griffin_xae_tb;
           $realtime - core_rise_time < 600.0 * core_period + 1.5 * core_period)
         fail("cmd_ready still 0 600 cycles after the core reset");
 
+      // a command held back while a descriptor waits: the descriptor took D0
+      if (cmd_valid && cmd_ready !== 1'b1 && core_rst_n && !core_window && desc_defer) begin
+        defer_holes++;
+        if (desc_deferred.size() != 0 && defer_slot < 0) begin
+          defer_slot = core_cycles;
+          while (desc_deferred.size() != 0)
+            apply_desc(desc_deferred.pop_front());
+        end
+      end
+
       // commands
       if (cmd_valid && cmd_ready === 1'b1) begin
         cmd_taken = 1'b1;
         cmd_accepted++;
         if (xfer_logging)
           cmd_log_cycle.push_back(core_cycles);
-        if (core_rst_n && !core_window)
-          void'(model.apply_command(cmd_data));
+        if (core_rst_n && !core_window) begin
+          if (!model.apply_command(cmd_data) && cmd_data[3:0] == OP_OPEN)
+            note_open(cmd_data);
+          tag_new_entries();
+        end
+        if (desc_defer && cmd_data == defer_until) begin
+          defer_open = core_cycles;
+          desc_defer = 1'b0;
+          while (desc_deferred.size() != 0)
+            apply_desc(desc_deferred.pop_front());
+        end
       end
 
       // completion records
@@ -894,8 +1151,12 @@ module griffin_xae_tb;
           cut_records.push_back(cmd_cpl_data);
           pair_cuts();
         end else if (!model.take_completion(cmd_cpl_data)) begin
+          if (reopen_logging)
+            log_records.push_back(cmd_cpl_data);
           fail($sformatf("completion record not owed: %s", completion_text(cmd_cpl_data)));
         end else begin
+          if (reopen_logging)
+            log_records.push_back(cmd_cpl_data);
           engine_on_record(cmd_cpl_data);
         end
       end
@@ -911,6 +1172,10 @@ module griffin_xae_tb;
     core_window    = 1'b1;
     stale = model.owed;
     model.core_reset();
+    entry_incarnation.delete();
+    stale_drops = 0;
+    desc_deferred.delete();
+    desc_defer = 1'b0;
     engine_reset();
     cut_beats.delete();
     cut_lengths.delete();
@@ -1126,6 +1391,22 @@ module griffin_xae_tb;
     reg_check(REG_MAX_BURST);
     for (int i = 0; i < COUNTERS; i++)
       reg_check(REG_DESC_MERGED + 12'(4 * i));
+    check_stale(stale_drops, "");
+  endtask
+
+  task automatic read_stale(output logic [31:0] value);
+    ahb_response_t response;
+    ahb_access(1'b0, REG_STALE_DROPPED, '0, 3'b010, response);
+    value = response.rdata;
+    if (response.error)
+      fail("AHB read of STALE_DROPPED ended with ERROR");
+  endtask
+
+  task automatic check_stale(int expected, string label);
+    logic [31:0] value;
+    read_stale(value);
+    if (value != expected)
+      fail($sformatf("%sSTALE_DROPPED reads %0d, %0d entries dropped", label, value, expected));
   endtask
 
   // Templates of remote ports, lower half first
@@ -1434,6 +1715,7 @@ module griffin_xae_tb;
     p_early_post   = 30;
     p_bad_desc     = 5;
     p_bad_cmd      = 2;
+    p_reopen       = 0;
     length_min     = 1;
     length_max     = 20000;
     chunk_min      = 1;
@@ -1731,6 +2013,8 @@ module griffin_xae_tb;
     drain(10000.0);
     engine_data = 1'b1;
 
+    test_reopen();
+
     // then random traffic with every kind of fault
     note("mixed traffic");
     engine_defaults();
@@ -1740,6 +2024,448 @@ module griffin_xae_tb;
       wait_core(100);
     drain(30000.0);
     check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Exchanges reopened while their frames wait
+  // --------------------------------------------------------------------------
+
+  function automatic context_t open_context(logic [127:0] word);
+    context_t c;
+    c          = '{default: '0};
+    c.open     = 1'b1;
+    c.ox_id    = word[31:16];
+    c.rport    = word[37:32];
+    c.port     = word[15];
+    c.nvme     = word[38];
+    c.write    = word[39];
+    c.residual = word[95:64];
+    if (c.write && c.residual != 0)
+      c.burst_remaining = min_u(model.max_burst, c.residual);
+    return c;
+  endfunction
+
+  function automatic string sameness(bit same);
+    if (same)
+      return "same port and rport";
+    return "other port and rport";
+  endfunction
+
+  function automatic string frame_name(int kind);
+    case (kind)
+      KIND_XFER: return "FCP_XFER_RDY";
+      KIND_RSP:  return "FCP_RSP";
+      default:   return "ERSP";
+    endcase
+  endfunction
+
+  function automatic int template_rport(const ref beat_t seen[$]);
+    for (int r = 0; r < 64; r++)
+      if (seen[0].data[55:0] == model.template_word[4 * r][55:0] &&
+          seen[2].data[31:0] == model.template_word[4 * r + 2][31:0])
+        return r;
+    return -1;
+  endfunction
+
+  function automatic string frame_summary(const ref beat_t seen[$]);
+    string text;
+    int    kind;
+    kind = frame_kind(seen);
+    text = $sformatf("%s on port %0d, template of rport %0d, OX_ID %04h", frame_name(kind),
+                     seen[0].port, template_rport(seen), seen[2].data[63:48]);
+    if (kind == KIND_XFER)
+      text = {text, $sformatf(", offset %0d, burst %0d", seen[3].data[63:32], seen[3].data[31:0])};
+    else if (kind == KIND_RSP)
+      text = {text, $sformatf(", status %02h, residual %0d", seen[4].data[39:32], seen[4].data[31:0])};
+    else
+      text = {text, $sformatf(", status %02h, bytes received %0d", seen[6].data[31:24],
+                              seen[4].data[63:32])};
+    return text;
+  endfunction
+
+  task automatic log_start();
+    log_xid.delete();
+    log_kind.delete();
+    log_first.delete();
+    log_count.delete();
+    log_beats.delete();
+    log_records.delete();
+    reopen_logging = 1'b1;
+  endtask
+
+  function automatic void logged_frame(int index, ref beat_t seen[$]);
+    seen.delete();
+    for (int k = 0; k < log_count[index]; k++)
+      seen.push_back(log_beats[log_first[index] + k]);
+  endfunction
+
+  // The frames logged for an exchange are exactly those given, in order
+  function automatic void expect_frames(int xid, context_t contexts[$], int kinds[$], string label);
+    beat_t seen[$];
+    beat_t owed[$];
+    int    found;
+    found = 0;
+    foreach (log_xid[i]) begin
+      if (log_xid[i] != xid)
+        continue;
+      logged_frame(i, seen);
+      if (found >= contexts.size()) begin
+        fail($sformatf("%s: xid %0d sent a frame that is not owed: %s", label, xid,
+                       frame_summary(seen)));
+      end else begin
+        int r;
+        r = 4 * int'(contexts[found].rport);
+        build_frame(kinds[found], xid, contexts[found], model.template_word[r],
+                    model.template_word[r + 1], model.template_word[r + 2],
+                    model.template_word[r + 3], owed);
+        if (frame_diff(seen, owed) != "")
+          fail($sformatf("%s: xid %0d sent %s, owed %s", label, xid, frame_summary(seen),
+                         frame_summary(owed)));
+      end
+      found++;
+    end
+    if (found < contexts.size())
+      fail($sformatf("%s: xid %0d sent %0d frames, %0d owed", label, xid, found, contexts.size()));
+  endfunction
+
+  function automatic void expect_no_records(int xid, string label);
+    foreach (log_records[i])
+      if (int'(log_records[i][10:0]) == xid && log_records[i][12:11] != KIND_REJECT)
+        fail($sformatf("%s: completion record for a dropped frame: %s", label,
+                       completion_text(log_records[i])));
+  endfunction
+
+  task automatic expect_stale(logic [31:0] stale_before, int dropped, string label);
+    logic [31:0] stale_after;
+    read_stale(stale_after);
+    if (stale_after - stale_before != dropped)
+      fail($sformatf("%s: STALE_DROPPED went from %0d to %0d, %0d entries dropped", label, stale_before,
+                     stale_after, dropped));
+  endtask
+
+  // rejected commands as spacers, so the OPEN is taken gap cycles later
+  task automatic push_behind(logic [127:0] first, int gap, logic [127:0] open);
+    cmd_log_cycle.delete();
+    xfer_logging = 1'b1;
+    cmd_queue.push_back(first);
+    for (int k = 1; k < gap; k++)
+      cmd_queue.push_back(command_word(0, SPARE_XID));
+    cmd_queue.push_back(open);
+  endtask
+
+  function automatic void expect_gap(int gap, string label);
+    xfer_logging = 1'b0;
+    if (cmd_log_cycle.size() != gap + 1 || cmd_log_cycle[$] - cmd_log_cycle[0] != gap)
+      fail($sformatf("%s: the OPEN was not taken %0d cycles after the first command", label, gap));
+  endfunction
+
+  task automatic test_reopen();
+    context_t    none[$];
+    int          no_kinds[$];
+    logic [31:0] stale_before;
+    int          slots[3];
+
+    engine_data = 1'b0;
+    hold_status = 1'b1;
+
+    // REQUEUE of a transfer-ready, then OPEN
+    for (int variant = 0; variant < 2; variant++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        int           x;
+        bit           port;
+        int           rport;
+        string        label;
+        logic [127:0] open;
+        context_t     owed[$];
+        int           kinds[$];
+        x     = 1400 + 8 * variant + gap;
+        port  = 1'(gap % 2);
+        rport = gap % rports_used;
+        label = $sformatf("REQUEUE of a transfer-ready, OPEN %0d cycles later, %s", gap,
+                          sameness(variant == 1));
+        note(label);
+        open_exchange(x, port, 16'(x), rport, 1'b0, 1'b1, 3000);
+        wait_state_leaves(x, X_WAIT_XFER);
+        desc_direct.push_back(desc_word(x, 0, port, 1000, 0, 16'(x)));
+        wait_desc_sent();
+        wait_core(100);
+        release_exchange(x);
+        open = open_word(x, (variant == 0) ? !port : port, 16'(x) ^ 16'h8000,
+                         (variant == 0) ? (rport + 3) % rports_used : rport, 1'b0, 1'b1, 2500);
+        read_stale(stale_before);
+        log_start();
+        push_behind(requeue_word(x, 1'b0), gap, open);
+        settle();
+        expect_gap(gap, label);
+        owed.push_back(open_context(open));
+        kinds.push_back(KIND_XFER);
+        expect_frames(x, owed, kinds, label);
+        expect_stale(stale_before, 1, label);
+        reopen_logging = 1'b0;
+      end
+
+    // REQUEUE of a response, then OPEN with no write data
+    for (int variant = 0; variant < 2; variant++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        int           x;
+        bit           port;
+        int           rport;
+        bit           nvme;
+        string        label;
+        logic [127:0] open;
+        x     = 1420 + 8 * variant + gap;
+        port  = 1'(gap % 2);
+        rport = (gap + 1) % rports_used;
+        nvme  = 1'(gap % 2);
+        label = $sformatf("REQUEUE of a response, OPEN %0d cycles later, %s", gap,
+                          sameness(variant == 0));
+        note(label);
+        cmd_queue.push_back(open_word(x, port, 16'(x), rport, nvme, 1'b0, 0));
+        cmd_queue.push_back(post_word(x, 8'(8'h20 + gap)));
+        settle();
+        open = open_word(x, (variant == 0) ? port : !port, 16'(x) ^ 16'h8000,
+                         (variant == 0) ? rport : (rport + 3) % rports_used, nvme, 1'b0, 5000 + gap);
+        read_stale(stale_before);
+        log_start();
+        push_behind(requeue_word(x, 1'b1), gap, open);
+        settle();
+        expect_gap(gap, label);
+        expect_frames(x, none, no_kinds, label);
+        expect_no_records(x, label);
+        expect_stale(stale_before, 1, label);
+        reopen_logging = 1'b0;
+      end
+
+    // POST_STATUS queues the response, then OPEN
+    for (int variant = 0; variant < 2; variant++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        int           x;
+        bit           port;
+        int           rport;
+        bit           nvme;
+        string        label;
+        logic [127:0] open;
+        x     = 1440 + 8 * variant + gap;
+        port  = 1'(gap % 2);
+        rport = (gap + 2) % rports_used;
+        nvme  = 1'(gap / 3);
+        label = $sformatf("POST_STATUS, OPEN %0d cycles later, %s", gap, sameness(variant == 1));
+        note(label);
+        cmd_queue.push_back(open_word(x, port, 16'(x), rport, nvme, 1'b0, 0));
+        settle();
+        open = open_word(x, (variant == 0) ? !port : port, 16'(x) ^ 16'h8000,
+                         (variant == 0) ? (rport + 5) % rports_used : rport, nvme, 1'b0, 600);
+        read_stale(stale_before);
+        log_start();
+        push_behind(post_word(x, 8'(8'h30 + gap)), gap, open);
+        settle();
+        expect_gap(gap, label);
+        expect_frames(x, none, no_kinds, label);
+        expect_no_records(x, label);
+        expect_stale(stale_before, 1, label);
+        reopen_logging = 1'b0;
+      end
+
+    // A descriptor ends a burst and queues a transfer-ready or, with status
+    // posted, the response, while a stream of rejected commands ends in an
+    // OPEN. The descriptor's D0 slot shows as the one cycle in which the
+    // stream is held back, which gives the gap. The descriptor is launched
+    // later each round, so that it passes the OPEN at the end.
+    reg_write(REG_MAX_BURST, 1024);
+    slots = '{0, 0, 0};
+    for (int delay = 0; delay < 18; delay++) begin
+      int           x;
+      int           kind;
+      bit           port;
+      int           rport;
+      int           gap;
+      int           old_frames;
+      string        label;
+      logic [127:0] open;
+      logic [31:0]  stale_after;
+      context_t     old;
+      context_t     owed[$];
+      int           kinds[$];
+      beat_t        seen[$];
+      beat_t        build[$];
+      x     = 1460 + delay;
+      kind  = delay % 2;
+      port  = 1'(delay / 2 % 2);
+      rport = delay % rports_used;
+      cmd_queue.push_back(open_word(x, port, 16'(x), rport, 1'(kind), 1'b1, 3000));
+      settle();
+      if (kind == 1) begin
+        cmd_queue.push_back(post_word(x, 8'h50));
+        settle();
+      end
+      open = open_word(x, (delay % 4 < 2) ? !port : port, 16'(x) ^ 16'h8000,
+                       (delay % 4 < 2) ? (rport + 1) % rports_used : rport, 1'(kind), 1'b1, 2500);
+      read_stale(stale_before);
+      log_start();
+      desc_deferred.delete();
+      defer_slot  = -1;
+      defer_open  = -1;
+      defer_holes = 0;
+      defer_until = open;
+      desc_defer  = 1'b1;
+      @(negedge core_clk);
+      for (int k = 0; k < 12; k++)
+        cmd_queue.push_back(command_word(0, SPARE_XID));
+      cmd_queue.push_back(open);
+      wait_link(delay);
+      desc_direct.push_back(desc_word(x, 1, port, 1024, 0, 16'(x)));
+      settle();
+      gap   = (defer_slot < 0) ? -1 : int'(defer_open - defer_slot);
+      label = $sformatf("descriptor queues %s, OPEN %0d cycles later at D0, %s",
+                        frame_name(kind == 0 ? KIND_XFER : KIND_ERSP), gap, sameness(delay % 4 >= 2));
+      note(label);
+      if (defer_holes > 1)
+        fail($sformatf("%s: the command stream was held back %0d times", label, defer_holes));
+
+      // frames of the old incarnation, then the OPEN's own transfer-ready
+      old                 = open_context(open_word(x, port, 16'(x), rport, 1'(kind), 1'b1, 3000));
+      old.bytes_received  = 1024;
+      old.next_offset     = 1024;
+      old.residual        = 3000 - 1024;
+      old.burst_remaining = (kind == 0) ? 1024 : 0;
+      old.status          = (kind == 0) ? 8'h00 : 8'h50;
+      old.status_posted   = (kind == 1);
+      old.rsp_queued      = (kind == 1);
+      old_frames          = 0;
+      foreach (log_xid[i])
+        if (log_xid[i] == x && log_beats[log_first[i] + 2].data[63:48] == 16'(x))
+          old_frames++;
+      read_stale(stale_after);
+      if (gap < 0) begin
+        slots[0]++;
+        if (old_frames != 0 || stale_after != stale_before)
+          fail($sformatf("%s: the descriptor came after the OPEN, yet %0d old frames and STALE_DROPPED %0d to %0d",
+                         label, old_frames, stale_before, stale_after));
+      end else if (gap <= 4) begin
+        slots[1]++;
+        if (stale_after - stale_before != 1)
+          fail($sformatf("%s: STALE_DROPPED went from %0d to %0d, 1 entry dropped", label, stale_before,
+                         stale_after));
+      end else begin
+        slots[2]++;
+        if (old_frames + (stale_after - stale_before) != 1)
+          fail($sformatf("%s: %0d frames of the old context and STALE_DROPPED %0d to %0d, exactly one of them expected",
+                         label, old_frames, stale_before, stale_after));
+      end
+      if (old_frames != 0 && gap >= 0 && gap <= 4)
+        fail($sformatf("%s: the entry was not dropped", label));
+      if (gap >= 5 && old_frames == 1) begin
+        owed.push_back(old);
+        kinds.push_back((kind == 0) ? KIND_XFER : KIND_ERSP);
+      end
+      owed.push_back(open_context(open));
+      kinds.push_back(KIND_XFER);
+      expect_frames(x, owed, kinds, label);
+      expect_no_records(x, label);
+      reopen_logging = 1'b0;
+    end
+    note($sformatf("descriptor and OPEN: %0d rounds with the OPEN first, %0d with a gap of 1 to 4, %0d with a larger gap",
+                   slots[0], slots[1], slots[2]));
+    if (slots[1] == 0)
+      fail("no round put the OPEN 1 to 4 cycles behind the descriptor at D0");
+
+    // Entries held by a stalled transmit bus, then reopened. In the second
+    // round the ready queue is full, so the OPENs wait at the command port
+    // until the first frames leave, far ahead of the entries.
+    reg_write(REG_MAX_BURST, 512);
+    for (int variant = 0; variant < 2; variant++) begin
+      int           base;
+      int           filler;
+      int           dropped;
+      string        label;
+      logic [127:0] first[7];
+      logic [127:0] open[7];
+      longint       accepted;
+      base    = 1480 + 10 * variant;
+      filler  = 1520 + 120 * variant;
+      label   = "entries behind a stalled transmit bus";
+      if (variant == 1)
+        label = "entries behind a full ready queue";
+      note(label);
+      for (int t = 0; t < 7; t++)
+        first[t] = open_word(base + t, 1'(t % 2), 16'(base + t), (t + 2) % rports_used,
+                             1'(t == 1 || t == 6), 1'(t < 5), (t == 0) ? 2000 : (t == 1) ? 1024 :
+                             (t == 6) ? 100 : (t == 5) ? 0 : 300);
+
+      // two exchanges get their first transfer-ready now and their last
+      // descriptor once the bus is stalled
+      cmd_queue.push_back(first[0]);
+      cmd_queue.push_back(first[1]);
+      cmd_queue.push_back(post_word(base + 1, 8'h44));
+      settle();
+      tx_stall = 1'b1;
+      wait_link(20);
+      for (int k = 0; k < 8; k++)
+        cmd_queue.push_back(open_word(filler++, 1'b0, 16'h0F00, k % rports_used, 1'b0, 1'b1, 200));
+      wait_core(100);
+      desc_direct.push_back(desc_word(base, 1, 1'b0, 512, 0, 16'(base)));
+      desc_direct.push_back(desc_word(base + 1, 1, 1'b1, 512, 0, 16'(base + 1)));
+      for (int t = 2; t < 7; t++)
+        cmd_queue.push_back(first[t]);
+      cmd_queue.push_back(requeue_word(base + 4, 1'b0));
+      cmd_queue.push_back(post_word(base + 5, 8'h02));
+      cmd_queue.push_back(post_word(base + 6, 8'h0A));
+      wait_desc_sent();
+      wait_core(100);
+      if (variant == 0) begin
+        for (int k = 0; k < 10; k++)
+          cmd_queue.push_back(open_word(filler++, 1'b1, 16'h0F01, k % rports_used, 1'b0, 1'b1, 200));
+        wait_core(200);
+      end else begin
+        for (int k = 0; k < 120; k++) begin
+          accepted = cmd_accepted;
+          cmd_queue.push_back(open_word(filler++, 1'(k % 2), 16'h0F02, k % rports_used, 1'b0, 1'b1,
+                                        200));
+          wait_core(2);
+          for (int wait_cycles = 0; wait_cycles < 300 && cmd_accepted == accepted; wait_cycles++)
+            wait_core(1);
+          if (cmd_accepted == accepted)
+            break;
+        end
+        if (cmd_ready !== 1'b0)
+          fail($sformatf("%s: cmd_ready is %b with the ready queue full", label, cmd_ready));
+      end
+
+      read_stale(stale_before);
+      log_start();
+      for (int t = 0; t < 7; t++) begin
+        bit other;
+        other   = (t % 2 == 0);
+        open[t] = open_word(base + t, other ? !first[t][15] : first[t][15], 16'(base + t) ^ 16'h4000,
+                            other ? (int'(first[t][37:32]) + 1) % rports_used : int'(first[t][37:32]),
+                            first[t][38], 1'(t != 1 && t < 5), 300);
+        cmd_queue.push_back(open[t]);
+      end
+      if (variant == 0) begin
+        while (cmd_queue.size() != 0 || cmd_valid)
+          wait_core(1);
+        wait_core(100);
+      end
+      tx_stall = 1'b0;
+      settle();
+      dropped = 0;
+      for (int t = 0; t < 7; t++) begin
+        context_t owed[$];
+        int       kinds[$];
+        if (open[t][39]) begin
+          owed.push_back(open_context(open[t]));
+          kinds.push_back(KIND_XFER);
+        end
+        expect_frames(base + t, owed, kinds, label);
+        expect_no_records(base + t, label);
+      end
+      expect_stale(stale_before, 8, label);
+      reopen_logging = 1'b0;
+    end
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+    hold_status = 1'b0;
+    engine_data = 1'b1;
+    drain(20000.0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2366,6 +3092,7 @@ module griffin_xae_tb;
     cpl_percent    = $urandom_range(100, 50);
     desc_gap       = $urandom_range(30, 0);
     cmd_gap        = $urandom_range(30, 0);
+    p_reopen       = 4;
     ahb_background_on = 1'b1;
     fork ahb_background(); join_none
     engine_opening = 1'b1;
@@ -2748,6 +3475,7 @@ module griffin_xae_tb;
     void'($value$plusargs("limit_ns=%f", time_limit));
     void'($value$plusargs("trace_from=%f", trace_from));
     void'($value$plusargs("trace_to=%f", trace_to));
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($urandom(seed));
     core_phase = 0.05 + 0.001 * $urandom_range(400, 0);
     link_phase = 0.05 + 0.001 * $urandom_range(500, 0);
@@ -2789,9 +3517,9 @@ module griffin_xae_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%s: %0d frames (%0d FCP_XFER_RDY, %0d cut, %0d aborted), %0d records, %0d descriptors (%0d lost in core resets), %0d commands, %0d payload words",
+    $display("%s: %0d frames (%0d FCP_XFER_RDY, %0d cut, %0d aborted), %0d records, %0d descriptors (%0d lost in core resets), %0d commands, %0d payload words, %0d reopens, %0d stale entries dropped",
              test_name, frames_seen, frames_xfer, frames_cut, frames_abort, records_seen,
-             desc_accepted, desc_lost, cmd_accepted, pld_words);
+             desc_accepted, desc_lost, cmd_accepted, pld_words, reopens, stale_drops);
     if (error_count != 0)
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     else
