@@ -204,7 +204,8 @@ Bits        Field                Meaning
 [115]       ``error``            a frame broke the offset, length or sequence rules
 [123:116]   ``status``           status byte from POST_STATUS
 [124]       ``rsp_queued``       the response has been queued
-[127:125]   reserved
+[127:125]   ``tag``              incarnation, advanced by every OPEN that is not
+                                 rejected
 ========== ==================== ==================================================
 
 2.3 Command
@@ -236,7 +237,8 @@ The effect of each command on the exchange's context is given in section 3.2.
 ---------------------
 
 A completion record is sent for every response frame, whether it was sent or
-cut, for every cut transfer-ready frame, and for every rejected command.
+cut, for every cut transfer-ready frame, and for every rejected command. An
+entry dropped because an OPEN replaced its context returns none.
 
 ========== ================ ======================================================
 Bits        Field            Meaning
@@ -247,7 +249,9 @@ Bits        Field            Meaning
 [13]        ``cut``          the frame was cut by a link reset and not sent
 [17:14]     ``opcode``       kind 3: opcode of the rejected command, else 0
 [18]        ``port``         FC port of the frame, or 0 for kind 3
-[31:19]     reserved
+[21:19]     ``tag``          the ``tag`` of the frame's ready-queue entry, or 0 for
+                             kind 3
+[31:22]     reserved
 ========== ================ ======================================================
 
 2.5 Ready-queue entry
@@ -263,7 +267,9 @@ Bits        Field            Meaning
 [12:11]     ``kind``         0 FCP_XFER_RDY, 1 FCP_RSP, 2 FC-NVMe ERSP
 [18:13]     ``rport``        remote-port index
 [19]        ``port``         FC port
-[27:20]     reserved
+[22:20]     ``tag``          the context's ``tag`` after the operation that
+                             queued the entry
+[27:23]     reserved
 ========== ================ ======================================================
 
 3. Operation
@@ -308,11 +314,14 @@ OPEN
    Rejected when ``length`` is over 4,194,303. Otherwise the whole context is
    written: ``open`` set, ``ox_id``, ``rport``, ``port``, ``nvme`` and
    ``write`` from the command, ``bytes_received`` and ``next_offset`` zero,
-   ``residual`` = ``length``, and every flag and ``status`` zero. When
+   ``residual`` = ``length``, every flag and ``status`` zero, and ``tag``
+   one more than before, modulo 8. When
    ``write`` is 1 and ``length`` is not zero, the first burst of
    min(MAX_BURST, ``length``) bytes is written to ``burst_remaining`` and
    the first FCP_XFER_RDY is queued. Otherwise ``burst_remaining`` is zero.
-   OPEN of an exchange that is already open replaces its context.
+   OPEN of an exchange that is already open replaces its context. A frame
+   that the old context still has queued is then sent whole from the old
+   context or not at all (section 3.3).
 POST_STATUS
    Rejected when the exchange is not open or ``status_posted`` is already set.
    Otherwise ``status`` is written and ``status_posted`` set. When
@@ -335,7 +344,30 @@ The frame builder takes ready-queue entries in order, reads the exchange's
 context and the header template of its ``rport``, and sends the frame. It
 reads the context only once every earlier operation on the exchange has
 passed D4, so a frame carries every merge and command accepted before its
-entry was queued. Each frame is a 24-byte header, a payload and the CRC. The
+entry was queued. Every field of a frame, its port and ``rport`` included,
+comes from that one read of the context.
+
+An OPEN that replaces a context ends the frames that the old context still
+has queued. An entry queued before the OPEN gives either its whole frame
+from the old context, when the builder read that context before the OPEN
+took effect, or no frame. Which of the two happens depends on the queue and
+on ``tx_ready``, and cannot be chosen at the ports. An entry that gives no
+frame returns no completion record and is counted in STALE_DROPPED, and the
+entries behind it keep their order. A record of an old frame can still
+arrive after the OPEN. It carries the old ``tag``, by which the command
+processor tells it from the records of the new exchange.
+
+The builder tells the two cases apart by comparing the entry's ``tag`` with
+the ``tag`` of the context that it reads. The tag is three bits wide, so the
+compare is exact while fewer than 8 OPENs of the exchange are applied from
+the operation that queued the entry up to the builder's read. Beyond that,
+an entry can meet its own tag again in a later context, and then gives a
+whole frame from that context. A response entry whose context has no
+response queued (``rsp_queued`` clear) is always dropped. So no frame mixes
+fields of two contexts, and no response is sent for an exchange whose status
+has not been posted.
+
+Each frame is a 24-byte header, a payload and the CRC. The
 header is built from the template words of the exchange's ``rport`` (section
 4.2), as below, where ``T0`` to ``T3`` are the four template words and
 ``W`` is the template word that holds TYPE and F_CTL: ``T1`` for FCP and
@@ -406,6 +438,9 @@ descriptor and command, same cycle  taken in turn at D0, order free; of
                                     the second queues the response, once
 frame read and merge, one exchange  the frame waits until every operation before
                                     its entry has passed D4
+OPEN against a queued frame of the  the frame is sent whole from the old context
+same exchange                       or not at all, and a frame not sent is
+                                    counted in STALE_DROPPED
 merge, frame, write-back, one bank  served one a cycle; none is lost, only
                                     delayed, and merges stay in order
 ready queue full                    D0 takes no operation; nothing is dropped
@@ -440,10 +475,16 @@ Offset   Name             Type   Reset        Function
 0x030    RSP_SENT         RC     0            FCP_RSP and ERSP frames sent whole
 0x034    FRAMES_CUT       RC     0            frames cut by a link reset
 0x038    CMD_REJECTED     RC     0            commands rejected
+0x03C    STALE_DROPPED    RC     0            ready-queue entries that gave no frame
+                                              because an OPEN replaced their context
+                                              (section 3.3)
 ======= ================ ====== ============ ===========================================
 
 RC counters are 32 bits and wrap. A write of any value clears one. A counter
-counts an event only while the core domain is out of reset.
+counts an event only while the core domain is out of reset. Counters are not
+ordered against each other. A dropped entry, for example, can be counted
+before a frame queued ahead of it is counted as sent, since sent frames are
+counted only once the link side has taken them.
 
 4.2 Header templates
 --------------------

@@ -31,6 +31,31 @@ takes a ready-queue entry. The link side takes a frame's first beat, then its
 last beat, and up to two link resets cut the frame whose first beat was taken
 (interface sections 2.4 and 6).
 
+The command processor can also abandon an exchange once its OPEN has been
+sent, before or after the response completion, and give the exchange ID to
+a new initiator. The new initiator's OPEN replaces the context while frames
+of the old incarnation may still wait in the command FIFO, the ready queue
+or the transmit FIFO. The old initiator has gone away. Its descriptors that
+reach D0 after the new OPEN carry the old ``ox_id`` and are dropped by rule
+1 of interface section 3.1, and its frames are discarded on the link once
+they have been sent. Their completions still return to the command
+processor.
+
+Every OPEN adds 1 to the context's ``tag``, modulo ``TAGS``, and every
+ready-queue entry takes the tag of the context after the operation that
+queued it. When the frame builder reads the context for an entry whose tag
+differs, it drops the entry with no frame and no completion, and the entries
+behind it keep their order. Besides the tag, the model counts the OPENs of
+each exchange exactly. This count, the incarnation, is carried on every
+descriptor, entry, frame and completion in place of the fields that tell two
+initiators apart (``ox_id``, ``port`` and ``rport``). The design holds no
+such count, and only the checks read it. A frame carries two of them, one
+for its port and ``rport`` template and one for the fields that it reads from
+the context. The RTL takes both from the context, so they can differ only in
+the configurations that take the port and ``rport`` from the entry, as
+release 1.0 did. A response entry whose context has no response queued is
+dropped as well.
+
 The sizes below are those of the run. Two exchanges share every queue.
 
 =================== ======= ==============================================
@@ -45,24 +70,57 @@ Constant             Value   Meaning
 ``RQ_DEPTH``         2       ready-queue places
 ``TX_DEPTH``         2       frames in the transmit FIFO
 ``LINK_RESETS``      2       link resets in one run
+``REOPENS``          1       exchanges abandoned in one run, exchange 0 only
+``TAGS``             8       tag modulus, as in the RTL
 =================== ======= ==============================================
+
+Only exchange 0 is abandoned. The two exchanges are alike, so with one
+reopen this loses no case. With one reopen, at most one OPEN falls between
+an entry's push and its context read, so the tag never wraps in the run and
+the compare is exact. In the design the compare is exact while fewer than
+``TAGS`` accepted OPENs of one exchange fall between the two
+(``exchange_tagwrap`` shows the aliasing).
+
+Six constants choose a rule, and each is 1 in the design configuration.
+``TAG_COMPARE`` = 0 gives the release 1.0 frame builder, which reads the
+context with no tag compare. ``ROUTE_FROM_CONTEXT`` = 0 takes the frame's
+port and ``rport`` from the entry, as release 1.0 did, and
+``RSP_NEEDS_QUEUED`` = 0 sends a response entry whatever the context's
+``rsp_queued``. ``CPL_TAGGED`` = 1 lets the command processor discard every
+completion of an abandoned incarnation by the tag that the record carries
+(section 4.7). ``STATUS_WAITS_BURST`` and ``CUT_XFER_REPORTED`` are
+described in section 4.6.
 
 1.2 Checks
 ----------
 
 A message that its receiver does not expect stops the run. The checks are:
 
+* Every frame is checked as its first beat leaves, so a cut frame is
+  checked too. Its port and ``rport`` template must belong to the same
+  incarnation as its ``ox_id``, offset, burst, ``bytes_received``,
+  ``residual`` and status. A response must come from an incarnation whose
+  status has been posted.
 * The initiator takes an FCP_XFER_RDY only when it has no burst open, and
   its offset and burst length must be those of the next burst.
 * The initiator takes one response only, after every descriptor it sent has
   been merged: ``bytes_received`` equals the bytes sent and ``residual`` the
   rest (no status overtakes the last descriptor).
+* The initiator's checks apply to frames of the current incarnation. A
+  frame of an abandoned incarnation may still be sent whole if it was built
+  before the OPEN that replaced it, and it must then pass the first check.
 * The command processor takes a completion only for an open exchange, never
   a rejection, and never a completion for a transfer-ready sent whole.
-* At most one response of an exchange is queued or in flight.
-* From every reachable state both exchanges can still end, with the
-  response received and its completion taken (liveness). This covers
-  deadlock and the recovery of every cut frame.
+* At most one response of each incarnation of an exchange is queued or in
+  flight, and none once the current initiator has taken its response.
+* From every reachable state, a state can still be reached in which the
+  current incarnation of both exchanges has ended, with the response
+  received and its completion taken, and the descriptor, command,
+  completion, ready and transmit queues are all empty (liveness, in
+  Rumur's sense). An abandoned incarnation need not end, but each of its
+  entries must be dropped or sent and each of its completions taken. This
+  covers deadlock, the recovery of every cut frame, and stale entries left
+  in the queue.
 
 2. Pipeline cycle model
 =======================
@@ -75,7 +133,7 @@ takes (none, or one for exchange 0 or 1), whether D4 finds a frame owed,
 whether the frame builder takes the next entry, and which dirty entry
 drains. Both exchanges lie in one bank. The context is abstracted to a
 counter that every operation increments, so a forwarding error shows as a
-wrong value. Counters and ready-queue tags are kept relative to the
+wrong value. Counters and the ready queue's order tags are kept relative to the
 committed value and to the next pop, so equal histories give one state, and
 idle fields are undefined.
 
@@ -154,27 +212,31 @@ and runs the verifier under a 290 s limit. The design configurations run on
 two threads and must pass. Each configuration that puts back a replaced rule
 runs on one thread, for the shortest trace, and must stop with its recorded
 error. Rumur was 2025.02.02 from the distribution package, and the whole
-run took 3 min 2 s of wall time.
+run took 4 min 1 s of wall time, compiles included.
 
 The design configurations gave the figures below.
 
 ====================== ========== ============ ======= ======================
 Run                     States     Rules fired  Time    Result
 ====================== ========== ============ ======= ======================
-``exchange``            81,733     220,536      1 s     no error
-``pipeline``            267,611    1,634,397    52 s    no error
+``exchange``            1,348,297  4,485,127    30 s    no error
+``pipeline``            267,611    1,634,397    53 s    no error
 ``pipeline_full``       68,987     393,117      11 s    no error
-``pipeline_rtl``        64,665     377,985      14 s    no error
-``pipeline_rtl_full``   2,609      11,757       1 s     no error
+``pipeline_rtl``        64,665     377,985      12 s    no error
+``pipeline_rtl_full``   2,609      11,757       0 s     no error
 ====================== ========== ============ ======= ======================
 
-The replaced rules gave the errors below, each within 20 s.
+The replaced rules gave the errors below, each within 30 s.
 
 ======================== =================================================
 Run                       First error
 ======================== =================================================
 ``exchange_status``       response overtakes the data
 ``exchange_cutxfer``      liveness "every exchange ends" violated
+``exchange_notag``        frame mixes two incarnations
+``exchange_notag_read``   response without posted status
+``exchange_tagwrap``      frame mixes two incarnations
+``exchange_cpltag``       response completed before status
 ``pipeline_leak``         invariant "no clean unheld entry" failed
 ``pipeline_d1hold``       D2 reads an entry of another exchange
 ``pipeline_stagehold``    D4 finds no free entry
@@ -273,8 +335,9 @@ pass, which the RTL's admission does not allow.
 4.6 Message rules
 -----------------
 
-The message model passes with the rules of interface sections 3.1, 3.2, 2.4
-and 6 as written. Two replaced rules show why they are needed:
+Without reopens, the message model passes with the rules of interface
+sections 3.1, 3.2, 2.4 and 6 as written. Reopens need the rules of section
+4.7 besides. Two replaced rules show why the written rules are needed:
 
 * POST_STATUS that queues the response at once (``exchange_status``). The
   command processor opens A for one unit and posts status before any data.
@@ -284,10 +347,56 @@ and 6 as written. Two replaced rules show why they are needed:
   cuts A's first FCP_XFER_RDY, the command processor never learns of it, and
   A never ends.
 
-4.7 Changes to other documents
+4.7 Replaced contexts
+---------------------
+
+Release 1.0 builds a frame from the port and ``rport`` of its entry and the
+other fields from the context that it reads, with no check that the context
+is still the one that the entry was queued for. The message model without
+the tag compare shows both faults of that release:
+
+* Mixed frame (``exchange_notag``). The command processor opens A for one
+  unit, so A's first FCP_XFER_RDY is queued. It then abandons A and opens
+  it again with no data before the builder takes the entry. The builder
+  reads the new context, and the frame leaves with the port and ``rport``
+  of the first incarnation and the ``ox_id``, offset and burst of the
+  second.
+* Fresh response (``exchange_notag_read``, exchanges without write data).
+  The processor opens A, posts status and abandons A, and the new OPEN is
+  taken after the POST_STATUS has queued the response. The builder reads
+  the new context and sends a response whose status was never posted.
+
+With the tag compare both entries are dropped, and the design configuration
+passes. Temporary assertions showed that its run reaches every case of the
+defect: a stale transfer-ready and a stale response dropped, both also
+after a REQUEUE, a frame of the old incarnation sent whole because the
+builder read the context before the replacing OPEN, an old descriptor
+dropped by rule 1, and the new incarnation ended.
+
+A tag of 1 bit aliases after two OPENs (``exchange_tagwrap``, two reopens,
+port and ``rport`` from the entry). An entry of incarnation 1 waits while A
+is opened twice more with no data, and incarnation 3 has the same tag, so
+the entry gives a mixed frame. The 3-bit tag of the RTL is therefore exact
+only while fewer than 8 accepted OPENs of one exchange fall between an
+entry's push and its context read. The RTL takes port and ``rport`` from the
+context for this reason, so that an aliased entry gives a whole frame of the
+later incarnation and no mixed one. That design was not run with two
+reopens, which the state space does not allow (section 5).
+
+Without a tag in the completion record, the command processor cannot tell a
+completion of the abandoned incarnation from one of the new, except before
+it has sent the new OPEN. With ``CPL_TAGGED`` = 0 (``exchange_cpltag``),
+A's response of the first incarnation is built and sent whole before the
+new OPEN reaches D0. Its completion then arrives after the new OPEN was
+sent, and the processor takes it as the end of the new incarnation before
+that incarnation has posted status. Release 1.1 therefore puts the entry's
+tag into bits [21:19] of the completion record (interface section 2.4), and
+the design configuration discards completions by it.
+
+4.8 Changes to other documents
 ------------------------------
 
-The findings need these changes, which the models already contain:
+The findings need the changes below, which the models contain.
 
 * The plan's D1 reservation moves to D0 and counts SRAM places only.
 * An entry is held by every operation of its exchange in D2 to D4 and by a
@@ -295,6 +404,14 @@ The findings need these changes, which the models already contain:
   unheld.
 * The frame builder waits while its exchange is in D0 to D4, or in D1 to D4
   where D0 takes only what D1 can pass at once, as in the RTL.
+* The context carries a 3-bit ``tag`` in bits [127:125] and the ready-queue
+  entry a copy of it in bits [22:20]. The frame builder drops an entry
+  whose tag differs from the context's.
+* A frame's port and ``rport`` come from the context, and a response entry
+  whose context has no response queued is dropped.
+* The completion record carries the entry's tag in bits [21:19], so that
+  the command processor can tell a completion of an abandoned incarnation
+  (section 4.7).
 
 5. What the models leave out
 ============================
@@ -303,9 +420,22 @@ The models leave out the following:
 
 * Core reset, the context walk and abort beats. The message model has no
   AHB, no counters and no core reset, and link resets only cut frames.
-* Exchange ID reuse after the response completion, ``ox_id`` and ``port``
-  mismatches, reserved ``kind`` values, read exchanges and OPEN of an open
-  exchange.
+* ``ox_id`` and ``port`` mismatches other than those between two
+  incarnations, reserved ``kind`` values, read exchanges, and a rejected
+  OPEN. A new incarnation is assumed to differ from the old one in
+  ``ox_id`` or ``port``, so that rule 1 drops the old initiator's
+  descriptors. The STALE_DROPPED counter is not modelled.
+* Reopens: one a run, of exchange 0 only. The reopen raises the message
+  model from 81,733 states to 1,348,297. Two reopens of exchange 0 reached
+  more than 11 million states, and the liveness proof had not ended when
+  the run was stopped at 150 s on four threads.
+* Timing of the context read. The message model reads the context in one
+  step at any point after the entry's push. The pipeline model checks that
+  the RTL's read sees exactly the operations of its exchange that passed
+  D4, which is a prefix of D0 order holding every operation taken before
+  the entry's push, so the one-step read stands for it. Which outcome
+  occurs in the RTL for a given spacing of REQUEUE and OPEN (a whole old
+  frame or a drop) is not decided by either model.
 * Crossing FIFO timing. Descriptor and command FIFOs are plain queues, and
   the engine applies one operation at a time in the message model.
 * In the pipeline model, the meaning of the context (only an operation
@@ -352,12 +482,17 @@ frame_waits_for_operation_in_d0     full, review                     none
 full_queue_with_frame_waiting       full                             
 ================================== ================================ ================================
 
+The four counterexamples of section 4.7 (``exchange_notag``,
+``exchange_notag_read``, ``exchange_tagwrap`` and ``exchange_cpltag``) are
+not yet written as scenarios, and no testbench run is named for them here.
+
 The RTL holds a frame read back while its exchange is in D1 to D4, not D0
 to D4 as the model's fix has it. ``pipeline_rtl`` and ``pipeline_rtl_full``
 check that difference (section 4.5). The review run adds the case at the
 ports. An OPEN is taken one to four cycles after a REQUEUE of the same
-exchange, before the REQUEUE's entry reaches D5, and both transfer-ready
-frames must carry the reopened context. The builder reads that context late
-enough for the OPEN to have passed D4 even without the wait, so this case
-still passes with the wait removed from the RTL. The full run fails then, in
-its streams over 24 exchanges of one bank.
+exchange, before the REQUEUE's entry reaches D5. The builder reads the
+context for that entry only after the OPEN has passed D4, even without the
+wait, so this case still passes with the wait removed from the RTL. The
+full run fails then, in its streams over 24 exchanges of one bank. With the
+tag compare of release 1.1 the REQUEUE's entry carries the old tag and is
+always dropped, and only the OPEN's own transfer-ready is sent.

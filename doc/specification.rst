@@ -162,6 +162,46 @@ frame, and the reads for the next frame overlap the beats of the current one.
 A frame's beats are written on consecutive core cycles unless the FIFO is
 full, because the link side starts a frame once its first beat is seen.
 
+Each context carries a three-bit incarnation ``tag`` that every OPEN which is
+not rejected advances in D3, and D4 copies it into the ready-queue entry. The
+builder keeps the entry's tag and kind in its frame slot, and takes every
+field of the frame, port and remote port included, from the context as it
+arrives. The slot is marked stale when the two tags differ, or when a
+response entry finds ``rsp_queued`` clear. No frame may mix fields of two
+contexts, so a stale slot starts no template run and no beats. It is freed
+without a frame once both the template run and the emission have reached
+it, because dropping it earlier would let the run step onto a slot that is
+still being emitted. ``ev_stale`` follows the drop by one cycle, and
+STALE_DROPPED shows it one cycle after that. No completion record is
+returned.
+
+The context request waits while an operation of its exchange is in D1 to
+D4, so an OPEN taken at D0 before the request is taken always reaches the
+context first and the entry is dropped. An OPEN taken in the same cycle or
+later is usually missed by the read, but a bank read that waits behind a
+write-back can see it. Either outcome is allowed. The tag is exact while
+fewer than eight OPENs of one exchange are applied at D3 after the
+operation that queued the entry and before the context is sampled for it
+(the table copy, or the bank read's grant). The command processor cannot
+see that window, which the queue and ``tx_ready`` can stretch without limit.
+Beyond it an entry can meet its own tag in a later context. Because every
+field comes from the one context read, it then gives a whole frame of that
+context, and the ``rsp_queued`` test keeps a response entry from being sent
+for an exchange whose status has not been posted. The testbench asserts the
+bound on every entry that it does not take beyond it on purpose, counting
+from the entry's queuing to its frame or drop, which is a longer window.
+
+A stale slot costs the builder four core cycles, because one context read
+is outstanding at a time. A frame between stale entries can start seven or
+eight core cycles after the one before, against five in a stream. The
+transfer-ready rate of Interface Specification 3.4 is for a stream without
+stale entries.
+
+The top parameter ``TAG_CHECK`` holds the tag at zero, takes port and remote
+port from the entry and turns the drop off when it is 0. That setting serves
+only the equivalence check against release 1.0 (``make equiv-release``) and
+is never built.
+
 4. Memories
 ===========
 

@@ -16,6 +16,7 @@ SRC      := $(abspath .)
 
 PASSES := exchange pipeline pipeline_full pipeline_rtl pipeline_rtl_full
 FAULTS := exchange_status exchange_cutxfer \
+          exchange_notag exchange_notag_read exchange_tagwrap exchange_cpltag \
           pipeline_leak pipeline_d1hold pipeline_stagehold pipeline_command \
           pipeline_overflow pipeline_framewait pipeline_d1reserve \
           pipeline_rtl_nowait
@@ -43,6 +44,27 @@ exchange_status.expect  := response overtakes the data
 exchange_cutxfer.src    := exchange.m
 exchange_cutxfer.set    := CUT_XFER_REPORTED=0
 exchange_cutxfer.expect := liveness property "every exchange ends" violated
+
+# The release 1.0 frame builder, which reads the context without a tag compare
+exchange_notag.src      := exchange.m
+exchange_notag.set      := TAG_COMPARE=0 ROUTE_FROM_CONTEXT=0
+exchange_notag.expect   := frame mixes two incarnations
+
+# Exchanges without write data, so that only responses are queued
+exchange_notag_read.src    := exchange.m
+exchange_notag_read.set    := TAG_COMPARE=0 ROUTE_FROM_CONTEXT=0 MAX_LENGTH=0
+exchange_notag_read.expect := response without posted status
+
+# Two OPENs between an entry's push and its read alias a 1-bit tag, and the
+# frame takes its port and rport from the entry as release 1.0 did
+exchange_tagwrap.src    := exchange.m
+exchange_tagwrap.set    := REOPENS=2 TAGS=2 ROUTE_FROM_CONTEXT=0
+exchange_tagwrap.expect := frame mixes two incarnations
+
+# Completions of an abandoned incarnation taken as the new one's
+exchange_cpltag.src     := exchange.m
+exchange_cpltag.set     := CPL_TAGGED=0
+exchange_cpltag.expect  := response completed before status
 
 pipeline_leak.src       := pipeline.m
 pipeline_leak.set       := FREE_CLEAN_UNHELD=0

@@ -12,21 +12,37 @@ const
   RQ_DEPTH       : 2;
   TX_DEPTH       : 2;
   LINK_RESETS    : 2;
+  REOPENS        : 1;
+  TAGS           : 8;
 
   -- rule choices, each 1 in the design and 0 in the rule it replaced
   STATUS_WAITS_BURST : 1;
   CUT_XFER_REPORTED  : 1;
+  TAG_COMPARE        : 1;
+  ROUTE_FROM_CONTEXT : 1;
+  RSP_NEEDS_QUEUED   : 1;
+
+  -- 1 lets the command processor discard every completion of an abandoned
+  -- incarnation by the tag that the record carries. With 0 a completion of
+  -- the old incarnation ends the new one.
+  CPL_TAGGED         : 1;
 
 type
-  xid_t     : 0..EXCHANGES-1;
-  bytes_t   : 0..MAX_LENGTH;
-  burst_t   : 0..MAX_BURST;
-  opcode_t  : enum { OPEN, POST_STATUS, REQUEUE };
-  frame_k   : enum { XFER_RDY, RESPONSE };
-  cpl_k     : enum { CPL_XFER, CPL_RSP, CPL_REJECT };
-  init_k    : enum { I_IDLE, I_WAIT, I_DONE };
-  proc_k    : enum { C_IDLE, C_NEW, C_OPEN, C_DONE };
+  xid_t          : 0..EXCHANGES-1;
+  bytes_t        : 0..MAX_LENGTH;
+  burst_t        : 0..MAX_BURST;
+  tag_t          : 0..TAGS-1;
+  incarnation_t  : 0..REOPENS+1;
+  opcode_t       : enum { OPEN, POST_STATUS, REQUEUE };
+  frame_k        : enum { XFER_RDY, RESPONSE };
+  cpl_k          : enum { CPL_XFER, CPL_RSP, CPL_REJECT };
+  init_k         : enum { I_IDLE, I_WAIT, I_DONE };
+  proc_k         : enum { C_IDLE, C_NEW, C_OPEN, C_DONE };
 
+  -- The incarnation counts the accepted OPENs of an exchange. The design
+  -- holds only its tag. The model carries the count on every message in
+  -- place of the fields that tell two initiators apart (ox_id, port and
+  -- rport), and the checks compare it.
   context_t : record
     open           : boolean;
     bytes_received : bytes_t;
@@ -36,12 +52,15 @@ type
     status_posted  : boolean;
     failed         : boolean;
     rsp_queued     : boolean;
+    tag            : tag_t;
+    incarnation    : incarnation_t;
   end;
 
   desc_t : record
-    xid    : xid_t;
-    offset : bytes_t;
-    last   : boolean;
+    xid         : xid_t;
+    offset      : bytes_t;
+    last        : boolean;
+    incarnation : incarnation_t;
   end;
 
   cmd_t : record
@@ -52,38 +71,49 @@ type
   end;
 
   cpl_t : record
-    xid  : xid_t;
-    kind : cpl_k;
-    cut  : boolean;
+    xid         : xid_t;
+    kind        : cpl_k;
+    cut         : boolean;
+    incarnation : incarnation_t;
   end;
 
+  -- incarnation of the port and rport held in the entry
   entry_t : record
-    xid  : xid_t;
-    kind : frame_k;
+    xid         : xid_t;
+    kind        : frame_k;
+    tag         : tag_t;
+    incarnation : incarnation_t;
   end;
 
+  -- route is the incarnation of the port and rport template, taken from
+  -- the entry, and incarnation that of ox_id and the context fields
   frame_t : record
-    xid    : xid_t;
-    kind   : frame_k;
-    offset : bytes_t;
-    burst  : burst_t;
-    bytes  : bytes_t;
-    residual : bytes_t;
+    xid         : xid_t;
+    kind        : frame_k;
+    route       : incarnation_t;
+    incarnation : incarnation_t;
+    offset      : bytes_t;
+    burst       : burst_t;
+    bytes       : bytes_t;
+    residual    : bytes_t;
+    status      : boolean;
   end;
 
   initiator_t : record
-    phase      : init_k;
-    length     : bytes_t;
-    sent       : bytes_t;
-    burst_left : burst_t;
+    phase       : init_k;
+    incarnation : incarnation_t;
+    length      : bytes_t;
+    sent        : bytes_t;
+    burst_left  : burst_t;
   end;
 
   processor_t : record
-    phase    : proc_k;
-    length   : bytes_t;
-    status   : boolean;
-    cut_xfer : 0..LINK_RESETS;
-    cut_rsp  : 0..LINK_RESETS;
+    phase       : proc_k;
+    incarnation : incarnation_t;
+    length      : bytes_t;
+    status      : boolean;
+    cut_xfer    : 0..LINK_RESETS;
+    cut_rsp     : 0..LINK_RESETS;
   end;
 
 var
@@ -102,6 +132,7 @@ var
   tx_count  : 0..TX_DEPTH;
   tx_started: boolean;
   resets    : 0..LINK_RESETS;
+  reopens   : 0..REOPENS;
 
 -- ----------------------------------------------------------------------------
 -- Queues
@@ -112,20 +143,24 @@ begin
   if a < b then return a; else return b; endif;
 end;
 
-procedure push_cpl(x : xid_t; k : cpl_k; cut : boolean);
+procedure push_cpl(x : xid_t; k : cpl_k; cut : boolean; incarnation : incarnation_t);
 begin
   assert cpl_count < CPL_DEPTH "completion queue overflow";
   cpls[cpl_count].xid := x;
   cpls[cpl_count].kind := k;
   cpls[cpl_count].cut := cut;
+  cpls[cpl_count].incarnation := incarnation;
   cpl_count := cpl_count + 1;
 end;
 
+-- An entry takes the tag of the context after the operation that queues it
 procedure push_ready(x : xid_t; k : frame_k);
 begin
   assert rq_count < RQ_DEPTH "ready queue overflow";
   ready[rq_count].xid := x;
   ready[rq_count].kind := k;
+  ready[rq_count].tag := context[x].tag;
+  ready[rq_count].incarnation := context[x].incarnation;
   rq_count := rq_count + 1;
 end;
 
@@ -190,12 +225,13 @@ begin
   endif;
 end;
 
--- Every descriptor carries one byte unit
+-- Every descriptor carries one byte unit. A descriptor of a replaced
+-- incarnation differs from the context in ox_id or port, and rule 1 drops it.
 procedure merge(d : desc_t);
 var x : xid_t;
 begin
   x := d.xid;
-  if !context[x].open | context[x].rsp_queued then
+  if !context[x].open | context[x].rsp_queued | d.incarnation != context[x].incarnation then
     -- dropped
   elsif d.offset = context[x].next_offset & context[x].burst_left >= 1 then
     context[x].bytes_received := context[x].bytes_received + 1;
@@ -219,6 +255,8 @@ begin
   x := c.xid;
   switch c.opcode
   case OPEN:
+    context[x].tag := (context[x].tag + 1) % TAGS;
+    context[x].incarnation := context[x].incarnation + 1;
     context[x].open := true;
     context[x].bytes_received := 0;
     context[x].next_offset := 0;
@@ -234,7 +272,7 @@ begin
     endif;
   case POST_STATUS:
     if !context[x].open | context[x].status_posted then
-      push_cpl(x, CPL_REJECT, false);
+      push_cpl(x, CPL_REJECT, false, context[x].incarnation);
     else
       context[x].status_posted := true;
       if context[x].burst_left = 0 | STATUS_WAITS_BURST = 0 then
@@ -245,13 +283,13 @@ begin
   case REQUEUE:
     if c.frame = XFER_RDY then
       if !context[x].open | context[x].rsp_queued | context[x].burst_left = 0 then
-        push_cpl(x, CPL_REJECT, false);
+        push_cpl(x, CPL_REJECT, false, context[x].incarnation);
       else
         push_ready(x, XFER_RDY);
       endif;
     else
       if !context[x].rsp_queued then
-        push_cpl(x, CPL_REJECT, false);
+        push_cpl(x, CPL_REJECT, false, context[x].incarnation);
       else
         push_ready(x, RESPONSE);
       endif;
@@ -270,6 +308,8 @@ begin
   undefine processor;
   for x : xid_t do
     context[x].open := false;
+    context[x].tag := 0;
+    context[x].incarnation := 0;
     initiator[x].phase := I_IDLE;
     processor[x].phase := C_IDLE;
   end;
@@ -285,26 +325,46 @@ begin
   tx_count := 0;
   tx_started := false;
   resets := 0;
+  reopens := 0;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Initiator
 -- ----------------------------------------------------------------------------
 
+procedure command_received(x : xid_t; length : bytes_t; incarnation : incarnation_t);
+begin
+  initiator[x].phase := I_WAIT;
+  initiator[x].incarnation := incarnation;
+  initiator[x].length := length;
+  initiator[x].sent := 0;
+  initiator[x].burst_left := 0;
+  processor[x].phase := C_NEW;
+  processor[x].incarnation := incarnation;
+  processor[x].length := length;
+  processor[x].status := false;
+  processor[x].cut_xfer := 0;
+  processor[x].cut_rsp := 0;
+end;
+
 ruleset x : xid_t; length : bytes_t do
 rule "initiator sends FCP_CMND"
   initiator[x].phase = I_IDLE
 ==>
 begin
-  initiator[x].phase := I_WAIT;
-  initiator[x].length := length;
-  initiator[x].sent := 0;
-  initiator[x].burst_left := 0;
-  processor[x].phase := C_NEW;
-  processor[x].length := length;
-  processor[x].status := false;
-  processor[x].cut_xfer := 0;
-  processor[x].cut_rsp := 0;
+  command_received(x, length, 1);
+end;
+
+-- The command processor abandons the exchange and gives its ID to a new
+-- initiator, whose OPEN replaces the context while frames of the old
+-- incarnation may still be queued. Only exchange 0 is taken over, which
+-- loses no case with one reopen because the two exchanges are alike.
+rule "new initiator takes over the exchange"
+  x = 0 & (processor[x].phase = C_OPEN | processor[x].phase = C_DONE) & reopens < REOPENS
+==>
+begin
+  reopens := reopens + 1;
+  command_received(x, length, processor[x].incarnation + 1);
 end;
 end;
 
@@ -316,6 +376,7 @@ begin
   descs[desc_count].xid := x;
   descs[desc_count].offset := initiator[x].sent;
   descs[desc_count].last := initiator[x].burst_left = 1;
+  descs[desc_count].incarnation := initiator[x].incarnation;
   desc_count := desc_count + 1;
   initiator[x].sent := initiator[x].sent + 1;
   initiator[x].burst_left := initiator[x].burst_left - 1;
@@ -353,15 +414,21 @@ begin
   c := cpls[0];
   pop_cpl();
   assert c.kind != CPL_REJECT "command rejected";
-  assert processor[c.xid].phase = C_OPEN "completion for an exchange not open";
-  if c.cut & c.kind = CPL_XFER then
-    processor[c.xid].cut_xfer := processor[c.xid].cut_xfer + 1;
-  elsif c.cut then
-    processor[c.xid].cut_rsp := processor[c.xid].cut_rsp + 1;
-  else
-    assert c.kind = CPL_RSP "completion for a transfer-ready sent whole";
-    assert processor[c.xid].status "response completed before status";
-    processor[c.xid].phase := C_DONE;
+
+  -- Without a tag only a processor that has not yet sent the new OPEN knows
+  -- that a completion belongs to the abandoned incarnation
+  if c.incarnation = processor[c.xid].incarnation
+     | (CPL_TAGGED = 0 & processor[c.xid].phase != C_NEW) then
+    assert processor[c.xid].phase = C_OPEN "completion for an exchange not open";
+    if c.cut & c.kind = CPL_XFER then
+      processor[c.xid].cut_xfer := processor[c.xid].cut_xfer + 1;
+    elsif c.cut then
+      processor[c.xid].cut_rsp := processor[c.xid].cut_rsp + 1;
+    else
+      assert c.kind = CPL_RSP "completion for a transfer-ready sent whole";
+      assert processor[c.xid].status "response completed before status";
+      processor[c.xid].phase := C_DONE;
+    endif;
   endif;
 end;
 
@@ -403,8 +470,16 @@ begin
   pop_cmd();
 end;
 
+function stale() : boolean;
+begin
+  return TAG_COMPARE = 1
+       & (ready[0].tag != context[ready[0].xid].tag
+          | (RSP_NEEDS_QUEUED = 1 & ready[0].kind = RESPONSE & !context[ready[0].xid].rsp_queued));
+end;
+
+-- Context read, then the frame, in one step
 rule "frame builder"
-  rq_count > 0 & tx_count < TX_DEPTH
+  rq_count > 0 & tx_count < TX_DEPTH & !stale()
 ==>
 var x : xid_t;
 begin
@@ -412,14 +487,29 @@ begin
   undefine tx[tx_count];
   tx[tx_count].xid := x;
   tx[tx_count].kind := ready[0].kind;
+  if ROUTE_FROM_CONTEXT = 1 then
+    tx[tx_count].route := context[x].incarnation;
+  else
+    tx[tx_count].route := ready[0].incarnation;
+  endif;
+  tx[tx_count].incarnation := context[x].incarnation;
   if ready[0].kind = XFER_RDY then
     tx[tx_count].offset := context[x].next_offset;
     tx[tx_count].burst := context[x].burst_left;
   else
     tx[tx_count].bytes := context[x].bytes_received;
     tx[tx_count].residual := context[x].residual;
+    tx[tx_count].status := context[x].status_posted;
   endif;
   tx_count := tx_count + 1;
+  pop_ready();
+end;
+
+-- No frame and no completion
+rule "frame builder drops a stale entry"
+  rq_count > 0 & stale()
+==>
+begin
   pop_ready();
 end;
 
@@ -427,10 +517,15 @@ end;
 -- Link side
 -- ----------------------------------------------------------------------------
 
+-- A frame is checked as its first beat leaves, so a cut frame is checked too
 rule "link takes the first beat"
   tx_count > 0 & !tx_started
 ==>
 begin
+  if tx[0].kind = RESPONSE then
+    assert tx[0].status "response without posted status";
+  endif;
+  assert tx[0].route = tx[0].incarnation "frame mixes two incarnations";
   tx_started := true;
 end;
 
@@ -443,7 +538,13 @@ begin
   f := tx[0];
   x := f.xid;
   pop_tx();
-  if f.kind = XFER_RDY then
+
+  -- initiator of a replaced incarnation has gone, and its frames go nowhere
+  if f.incarnation != initiator[x].incarnation then
+    if f.kind = RESPONSE then
+      push_cpl(x, CPL_RSP, false, f.incarnation);
+    endif;
+  elsif f.kind = XFER_RDY then
     assert initiator[x].phase = I_WAIT & initiator[x].burst_left = 0 "unexpected FCP_XFER_RDY";
     assert f.offset = initiator[x].sent & f.burst != 0
            & f.burst = min(MAX_BURST, initiator[x].length - initiator[x].sent)
@@ -455,7 +556,7 @@ begin
       "response overtakes the data";
     assert f.residual = initiator[x].length - initiator[x].sent "wrong residual";
     initiator[x].phase := I_DONE;
-    push_cpl(x, CPL_RSP, false);
+    push_cpl(x, CPL_RSP, false, f.incarnation);
   endif;
 end;
 
@@ -469,9 +570,9 @@ begin
   pop_tx();
   resets := resets + 1;
   if f.kind = RESPONSE then
-    push_cpl(f.xid, CPL_RSP, true);
+    push_cpl(f.xid, CPL_RSP, true, f.incarnation);
   elsif CUT_XFER_REPORTED = 1 then
-    push_cpl(f.xid, CPL_XFER, true);
+    push_cpl(f.xid, CPL_XFER, true, f.incarnation);
   endif;
 end;
 
@@ -479,25 +580,35 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-function responses(x : xid_t) : 0..RQ_DEPTH+TX_DEPTH;
+function responses(x : xid_t; incarnation : incarnation_t) : 0..RQ_DEPTH+TX_DEPTH;
 var k : 0..RQ_DEPTH+TX_DEPTH;
 begin
   k := 0;
   for i := 0 to RQ_DEPTH - 1 do
-    if i < rq_count & ready[i].xid = x & ready[i].kind = RESPONSE then k := k + 1; endif;
+    if i < rq_count & ready[i].xid = x & ready[i].kind = RESPONSE
+       & ready[i].incarnation = incarnation then
+      k := k + 1;
+    endif;
   end;
   for i := 0 to TX_DEPTH - 1 do
-    if i < tx_count & tx[i].xid = x & tx[i].kind = RESPONSE then k := k + 1; endif;
+    if i < tx_count & tx[i].xid = x & tx[i].kind = RESPONSE
+       & tx[i].incarnation = incarnation then
+      k := k + 1;
+    endif;
   end;
   return k;
 end;
 
 invariant "one response in flight at most"
   forall x : xid_t do
-    responses(x) <= 1 & (initiator[x].phase = I_DONE -> responses(x) = 0)
+    (forall incarnation : incarnation_t do responses(x, incarnation) <= 1 end)
+    & (initiator[x].phase = I_DONE -> responses(x, initiator[x].incarnation) = 0)
   end;
 
+-- Only the latest incarnation of each exchange must end. A replaced one
+-- need not, but its entries, frames and completions must still drain.
 liveness "every exchange ends"
-  forall x : xid_t do
-    initiator[x].phase = I_DONE & processor[x].phase = C_DONE
-  end;
+  (forall x : xid_t do
+     initiator[x].phase = I_DONE & processor[x].phase = C_DONE
+   end)
+  & desc_count = 0 & cmd_count = 0 & cpl_count = 0 & rq_count = 0 & tx_count = 0;
