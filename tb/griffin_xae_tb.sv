@@ -228,24 +228,9 @@ module griffin_xae_tb;
   // Reopened exchanges
   // ==========================================================================
 
-  localparam logic [11:0] REG_STALE_DROPPED = 12'h03C;
-  localparam int          IDLE_RESOLVE      = 300;
+  localparam int IDLE_RESOLVE = 300;
 
-  typedef struct {
-    bit          port;
-    int          rport;
-    logic [15:0] ox_id;
-    bit          nvme;
-  } identity_t;
-
-  // Accepted OPENs of each exchange number its incarnations. Every owed
-  // entry keeps the incarnation that queued it, by its place in the order.
-  int          x_incarnation[EXCHANGES];
-  identity_t   incarnation_identity[longint];
-  int          entry_incarnation[longint];
-  longint      entries_tagged  = 0;
-  int          stale_drops     = 0;
-  int          tx_idle         = 0;
+  int          tx_idle = 0;
   int          x_ignore_records[EXCHANGES];
 
   // frames and records logged for the directed cases
@@ -265,117 +250,8 @@ module griffin_xae_tb;
   longint       defer_open      = -1;
   int           defer_holes     = 0;
 
-  function automatic longint identity_key(int xid, int incarnation);
-    return (longint'(xid) << 32) | longint'(incarnation);
-  endfunction
-
-  function automatic void tag_new_entries();
-    foreach (model.owed[i])
-      if (model.owed[i].order >= entries_tagged)
-        entry_incarnation[model.owed[i].order] = x_incarnation[model.owed[i].xid];
-    entries_tagged = model.order_count;
-  endfunction
-
-  function automatic int incarnation_of(int index);
-    if (entry_incarnation.exists(model.owed[index].order))
-      return entry_incarnation[model.owed[index].order];
-    return x_incarnation[model.owed[index].xid];
-  endfunction
-
-  function automatic bit replaced(int index);
-    return incarnation_of(index) < x_incarnation[model.owed[index].xid];
-  endfunction
-
-  function automatic void note_open(logic [127:0] word);
-    int        xid;
-    identity_t identity;
-    xid = int'(word[14:4]);
-    x_incarnation[xid]++;
-    identity.port  = word[15];
-    identity.rport = int'(word[37:32]);
-    identity.ox_id = word[31:16];
-    identity.nvme  = word[38];
-    incarnation_identity[identity_key(xid, x_incarnation[xid])] = identity;
-  endfunction
-
-  // Port, header template and OX_ID of a frame all belong to the incarnation
-  function automatic bit identity_matches(const ref beat_t seen[$], input int xid,
-                                          input int incarnation);
-    identity_t   identity;
-    int          r;
-    logic [63:0] type_word;
-    if (!incarnation_identity.exists(identity_key(xid, incarnation)))
-      return 1'b0;
-    identity  = incarnation_identity[identity_key(xid, incarnation)];
-    r         = 4 * identity.rport;
-    type_word = identity.nvme ? model.template_word[r + 3] : model.template_word[r + 1];
-    if (seen.size() < 3 || seen[0].port != identity.port || seen[2].data[63:48] != identity.ox_id)
-      return 1'b0;
-    if (model.template_window != 0.0)
-      return 1'b1;
-    return seen[0].data[55:0] == model.template_word[r][55:0] && seen[1].data == type_word &&
-           seen[2].data[31:0] == model.template_word[r + 2][31:0];
-  endfunction
-
   function automatic int frame_kind(const ref beat_t seen[$]);
     return (seen.size() == 5) ? KIND_XFER : (seen.size() == 7) ? KIND_RSP : KIND_ERSP;
-  endfunction
-
-  function automatic void drop_entry(int index);
-    int xid;
-    xid = model.owed[index].xid;
-    entry_incarnation.delete(model.owed[index].order);
-    model.owed.delete(index);
-    model.trim(xid);
-    stale_drops++;
-  endfunction
-
-  // Entries of a replaced incarnation that a frame has passed gave no frame
-  function automatic void resolve_stale(const ref beat_t seen[$]);
-    int xid;
-    int kind;
-    int index;
-    if (seen.size() < 3)
-      return;
-    xid  = int'(seen[2].data[42:32]);
-    kind = frame_kind(seen);
-    forever begin
-      index = model.first_owed(xid);
-      if (index < 0 || !replaced(index))
-        break;
-      if (model.owed[index].kind == kind && identity_matches(seen, xid, incarnation_of(index)))
-        break;
-      drop_entry(index);
-    end
-    index = model.first_owed(xid);
-    if (index < 0 || model.owed[index].stream == STREAM_ANY)
-      return;
-    for (int j = index - 1; j >= 0; j--)
-      if (model.owed[j].stream == model.owed[index].stream && replaced(j))
-        drop_entry(j);
-  endfunction
-
-  // The frame of an entry comes from its own incarnation
-  function automatic void check_incarnation(const ref beat_t seen[$]);
-    int xid;
-    int index;
-    if (seen.size() < 3)
-      return;
-    xid   = int'(seen[2].data[42:32]);
-    index = model.first_owed(xid);
-    if (index < 0)
-      return;
-    if (!identity_matches(seen, xid, incarnation_of(index)))
-      fail($sformatf("frame kind %0d for xid %0d on port %0d with OX_ID %04h is not wholly from the incarnation that queued it (%0d of %0d)",
-                     frame_kind(seen), xid, seen[0].port, seen[2].data[63:48], incarnation_of(index),
-                     x_incarnation[xid]));
-  endfunction
-
-  // With the transmit bus idle, entries of replaced incarnations were dropped
-  function automatic void resolve_idle();
-    for (int i = model.owed.size() - 1; i >= 0; i--)
-      if (replaced(i))
-        drop_entry(i);
   endfunction
 
   // ==========================================================================
@@ -873,7 +749,6 @@ module griffin_xae_tb;
   function automatic void apply_desc(logic [95:0] word);
     int outcome;
     outcome = model.apply_desc(word);
-    tag_new_entries();
     engine_on_desc(word, outcome);
   endfunction
 
@@ -925,8 +800,6 @@ module griffin_xae_tb;
         stale.delete(found);
       return;
     end
-    resolve_stale(frame_seen);
-    check_incarnation(frame_seen);
     text = model.check_frame(frame_seen, $realtime, xid, kind);
     if (text != "")
       fail(text);
@@ -939,7 +812,8 @@ module griffin_xae_tb;
       foreach (frame_seen[i])
         log_beats.push_back(frame_seen[i]);
     end
-    if (xid >= 0 && kind != KIND_XFER && frame_seen[2].data[63:48] != x_ox[xid])
+    if (xid >= 0 && kind != KIND_XFER && x_state[xid] != X_FREE &&
+        frame_seen[2].data[63:48] != x_ox[xid])
       x_ignore_records[xid]++;
     sof_cycles.push_back(frame_sof_cycle);
     sof_kinds.push_back(kind);
@@ -1029,7 +903,7 @@ module griffin_xae_tb;
 
       tx_idle = (tx_valid !== 1'b0 || in_frame || core_window) ? 0 : tx_idle + 1;
       if (tx_idle >= IDLE_RESOLVE && model.owed.size() != 0)
-        resolve_idle();
+        model.drop_replaced();
 
       if (taken) begin
         if (tx_eof && tx_abort) begin
@@ -1126,9 +1000,10 @@ module griffin_xae_tb;
         if (xfer_logging)
           cmd_log_cycle.push_back(core_cycles);
         if (core_rst_n && !core_window) begin
-          if (!model.apply_command(cmd_data) && cmd_data[3:0] == OP_OPEN)
-            note_open(cmd_data);
-          tag_new_entries();
+          void'(model.apply_command(cmd_data));
+          tag_span: assert (model.alarms.size() == 0)
+            else fail($sformatf("tag span: %s", model.alarms[0]));
+          model.alarms.delete();
         end
         if (desc_defer && cmd_data == defer_until) begin
           defer_open = core_cycles;
@@ -1172,8 +1047,6 @@ module griffin_xae_tb;
     core_window    = 1'b1;
     stale = model.owed;
     model.core_reset();
-    entry_incarnation.delete();
-    stale_drops = 0;
     desc_deferred.delete();
     desc_defer = 1'b0;
     engine_reset();
@@ -1391,7 +1264,6 @@ module griffin_xae_tb;
     reg_check(REG_MAX_BURST);
     for (int i = 0; i < COUNTERS; i++)
       reg_check(REG_DESC_MERGED + 12'(4 * i));
-    check_stale(stale_drops, "");
   endtask
 
   task automatic read_stale(output logic [31:0] value);
@@ -1400,13 +1272,6 @@ module griffin_xae_tb;
     value = response.rdata;
     if (response.error)
       fail("AHB read of STALE_DROPPED ended with ERROR");
-  endtask
-
-  task automatic check_stale(int expected, string label);
-    logic [31:0] value;
-    read_stale(value);
-    if (value != expected)
-      fail($sformatf("%sSTALE_DROPPED reads %0d, %0d entries dropped", label, value, expected));
   endtask
 
   // Templates of remote ports, lower half first
@@ -1462,7 +1327,7 @@ module griffin_xae_tb;
         ahb_response_t response;
         int            index;
         index = $urandom_range(COUNTERS - 1, 0);
-        if (index == CNT_CUT)
+        if (index == CNT_CUT || index == CNT_STALE)
           index = CNT_MERGED;
         ahb_access(1'b0, REG_DESC_MERGED + 12'(4 * index), '0, 3'b010, response);
         if (!response.lost && !response.error && core_rst_n && !core_window) begin
@@ -1972,44 +1837,48 @@ module griffin_xae_tb;
     cmd_queue.push_back(requeue_word(800, 1'b0));
     drain(10000.0);
 
-    // An OPEN taken one to four cycles after a REQUEUE of the same exchange
-    // reaches D0 before the REQUEUE's entry is pushed at D5, so the frame of
-    // that entry must carry the new context. Rejected commands set the gap.
-    // The OPEN keeps the port and remote port, because the frame takes those
-    // from its ready-queue entry, which the REQUEUE filled.
+    // An OPEN taken one to four cycles behind a REQUEUE of the same exchange
+    // reaches D4 before the frame builder reads the context for the
+    // REQUEUE's entry, because that read waits while the exchange is in D1 to
+    // D4. The entry's tag then differs from the context's, so the entry is
+    // dropped and counted, and only the reopened context's transfer-ready is
+    // sent. Rejected commands set the gap.
     note("OPEN right behind a REQUEUE of the same exchange");
     engine_data = 1'b0;
-    for (int gap = 0; gap < 4; gap++) begin
-      int x;
-      x = 900 + gap;
-      open_exchange(x, 1'b0, 16'(x), 1, 1'b0, 1'b1, 3000);
-      wait_state_leaves(x, X_WAIT_XFER);
-      desc_direct.push_back(desc_word(x, 0, 1'b0, 1000, 0, 16'(x)));
-      wait_desc_sent();
-      wait_core(100);
-      xfer_log_xid.delete();
-      xfer_log_beat.delete();
-      cmd_log_cycle.delete();
-      xfer_logging = 1'b1;
-      cmd_queue.push_back(requeue_word(x, 1'b0));
-      for (int k = 0; k < gap; k++)
-        cmd_queue.push_back(command_word(0, SPARE_XID));
-      engine_active--;
-      open_exchange(x, 1'b0, 16'(x + 1), 1, 1'b0, 1'b1, 2500);
-      settle();
-      xfer_logging = 1'b0;
-      if (cmd_log_cycle.size() != gap + 2 || cmd_log_cycle[$] - cmd_log_cycle[0] != gap + 1)
-        fail($sformatf("gap %0d: the OPEN was not taken %0d cycles after the REQUEUE", gap, gap + 1));
-      if (xfer_log_xid.size() != 2)
-        fail($sformatf("gap %0d: %0d transfer-ready frames after REQUEUE and OPEN, 2 expected", gap,
-                       xfer_log_xid.size()));
-      foreach (xfer_log_beat[i])
-        if (xfer_log_xid[i] != x || xfer_log_beat[i] != {32'd0, 32'd2500})
-          fail($sformatf("gap %0d: transfer-ready %0d of xid %0d carries offset %0d and burst %0d, not the reopened context",
-                         gap, i, xfer_log_xid[i], xfer_log_beat[i][63:32], xfer_log_beat[i][31:0]));
-      x_state[x] = X_FREE;
-      engine_active--;
-    end
+    for (int variant = 0; variant < 2; variant++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        int           x;
+        bit           port;
+        int           rport;
+        string        label;
+        logic [127:0] open;
+        logic [31:0]  stale_before;
+        context_t     owed[$];
+        int           kinds[$];
+        x     = 900 + 8 * variant + gap;
+        port  = 1'(gap % 2);
+        rport = gap % rports_used;
+        label = $sformatf("REQUEUE of a transfer-ready, OPEN %0d cycles later, %s", gap,
+                          sameness(variant == 1));
+        open_exchange(x, port, 16'(x), rport, 1'b0, 1'b1, 3000);
+        wait_state_leaves(x, X_WAIT_XFER);
+        desc_direct.push_back(desc_word(x, 0, port, 1000, 0, 16'(x)));
+        wait_desc_sent();
+        wait_core(100);
+        release_exchange(x);
+        open = open_word(x, (variant == 0) ? !port : port, 16'(x) ^ 16'h8000,
+                         (variant == 0) ? (rport + 3) % rports_used : rport, 1'b0, 1'b1, 2500);
+        read_stale(stale_before);
+        log_start();
+        push_behind(requeue_word(x, 1'b0), gap, open);
+        settle();
+        expect_gap(gap, label);
+        owed.push_back(open_context(open));
+        kinds.push_back(KIND_XFER);
+        expect_frames(x, owed, kinds, label);
+        expect_stale(stale_before, 1, label);
+        reopen_logging = 1'b0;
+      end
     drain(10000.0);
     engine_data = 1'b1;
 
@@ -2099,8 +1968,10 @@ module griffin_xae_tb;
       seen.push_back(log_beats[log_first[index] + k]);
   endfunction
 
-  // The frames logged for an exchange are exactly those given, in order
-  function automatic void expect_frames(int xid, context_t contexts[$], int kinds[$], string label);
+  // The frames logged for an exchange are exactly those given, in order.
+  // Frames with the OX_ID skip_ox_id are left out.
+  function automatic void expect_frames(int xid, context_t contexts[$], int kinds[$], string label,
+                                        int skip_ox_id = -1);
     beat_t seen[$];
     beat_t owed[$];
     int    found;
@@ -2109,6 +1980,8 @@ module griffin_xae_tb;
       if (log_xid[i] != xid)
         continue;
       logged_frame(i, seen);
+      if (skip_ox_id >= 0 && int'(seen[2].data[63:48]) == skip_ox_id)
+        continue;
       if (found >= contexts.size()) begin
         fail($sformatf("%s: xid %0d sent a frame that is not owed: %s", label, xid,
                        frame_summary(seen)));
@@ -2126,6 +1999,16 @@ module griffin_xae_tb;
     end
     if (found < contexts.size())
       fail($sformatf("%s: xid %0d sent %0d frames, %0d owed", label, xid, found, contexts.size()));
+  endfunction
+
+  // Frames of an exchange logged with one OX_ID
+  function automatic int count_frames(int xid, logic [15:0] ox_id);
+    int count;
+    count = 0;
+    foreach (log_xid[i])
+      if (log_xid[i] == xid && log_beats[log_first[i] + 2].data[63:48] == ox_id)
+        count++;
+    return count;
   endfunction
 
   function automatic void expect_no_records(int xid, string label);
@@ -2167,42 +2050,6 @@ module griffin_xae_tb;
 
     engine_data = 1'b0;
     hold_status = 1'b1;
-
-    // REQUEUE of a transfer-ready, then OPEN
-    for (int variant = 0; variant < 2; variant++)
-      for (int gap = 1; gap <= 4; gap++) begin
-        int           x;
-        bit           port;
-        int           rport;
-        string        label;
-        logic [127:0] open;
-        context_t     owed[$];
-        int           kinds[$];
-        x     = 1400 + 8 * variant + gap;
-        port  = 1'(gap % 2);
-        rport = gap % rports_used;
-        label = $sformatf("REQUEUE of a transfer-ready, OPEN %0d cycles later, %s", gap,
-                          sameness(variant == 1));
-        note(label);
-        open_exchange(x, port, 16'(x), rport, 1'b0, 1'b1, 3000);
-        wait_state_leaves(x, X_WAIT_XFER);
-        desc_direct.push_back(desc_word(x, 0, port, 1000, 0, 16'(x)));
-        wait_desc_sent();
-        wait_core(100);
-        release_exchange(x);
-        open = open_word(x, (variant == 0) ? !port : port, 16'(x) ^ 16'h8000,
-                         (variant == 0) ? (rport + 3) % rports_used : rport, 1'b0, 1'b1, 2500);
-        read_stale(stale_before);
-        log_start();
-        push_behind(requeue_word(x, 1'b0), gap, open);
-        settle();
-        expect_gap(gap, label);
-        owed.push_back(open_context(open));
-        kinds.push_back(KIND_XFER);
-        expect_frames(x, owed, kinds, label);
-        expect_stale(stale_before, 1, label);
-        reopen_logging = 1'b0;
-      end
 
     // REQUEUE of a response, then OPEN with no write data
     for (int variant = 0; variant < 2; variant++)
@@ -2290,6 +2137,8 @@ module griffin_xae_tb;
       beat_t        build[$];
       x     = 1460 + delay;
       kind  = delay % 2;
+      note($sformatf("descriptor launched %0d link cycles into a command stream that ends in an OPEN",
+                     delay));
       port  = 1'(delay / 2 % 2);
       rport = delay % rports_used;
       cmd_queue.push_back(open_word(x, port, 16'(x), rport, 1'(kind), 1'b1, 3000));
@@ -2318,7 +2167,9 @@ module griffin_xae_tb;
       gap   = (defer_slot < 0) ? -1 : int'(defer_open - defer_slot);
       label = $sformatf("descriptor queues %s, OPEN %0d cycles later at D0, %s",
                         frame_name(kind == 0 ? KIND_XFER : KIND_ERSP), gap, sameness(delay % 4 >= 2));
-      note(label);
+      if (gap < 0)
+        label = $sformatf("descriptor queues %s, OPEN first at D0, %s",
+                          frame_name(kind == 0 ? KIND_XFER : KIND_ERSP), sameness(delay % 4 >= 2));
       if (defer_holes > 1)
         fail($sformatf("%s: the command stream was held back %0d times", label, defer_holes));
 
@@ -2361,7 +2212,8 @@ module griffin_xae_tb;
       owed.push_back(open_context(open));
       kinds.push_back(KIND_XFER);
       expect_frames(x, owed, kinds, label);
-      expect_no_records(x, label);
+      if (old_frames == 0 || kind == 0)
+        expect_no_records(x, label);
       reopen_logging = 1'b0;
     end
     note($sformatf("descriptor and OPEN: %0d rounds with the OPEN first, %0d with a gap of 1 to 4, %0d with a larger gap",
@@ -2371,7 +2223,9 @@ module griffin_xae_tb;
 
     // Entries held by a stalled transmit bus, then reopened. In the second
     // round the ready queue is full, so the OPENs wait at the command port
-    // until the first frames leave, far ahead of the entries.
+    // and enter one at a time as frames leave. The builder can then read an
+    // entry before its OPEN is taken, and that frame leaves whole from the
+    // old context, which the reference model checks.
     reg_write(REG_MAX_BURST, 512);
     for (int variant = 0; variant < 2; variant++) begin
       int           base;
@@ -2448,19 +2302,72 @@ module griffin_xae_tb;
       end
       tx_stall = 1'b0;
       settle();
-      dropped = 0;
+      dropped = 8;
       for (int t = 0; t < 7; t++) begin
         context_t owed[$];
         int       kinds[$];
+        int       old_frames;
         if (open[t][39]) begin
           owed.push_back(open_context(open[t]));
           kinds.push_back(KIND_XFER);
         end
-        expect_frames(base + t, owed, kinds, label);
-        expect_no_records(base + t, label);
+        old_frames = count_frames(base + t, 16'(base + t));
+        if (variant == 0 && old_frames != 0)
+          fail($sformatf("%s: xid %0d sent %0d frames of the old context", label, base + t, old_frames));
+        dropped -= old_frames;
+        expect_frames(base + t, owed, kinds, label, (variant == 1) ? base + t : -1);
+        if (old_frames == 0)
+          expect_no_records(base + t, label);
       end
-      expect_stale(stale_before, 8, label);
+      if (dropped < 1)
+        fail($sformatf("%s: no entry was dropped", label));
+      expect_stale(stale_before, dropped, label);
       reopen_logging = 1'b0;
+    end
+
+    // Past the tag's bound: eight more OPENs of one exchange while its
+    // transfer-ready waits, and of another while its response waits. The
+    // tag aliases, so the transfer-ready leaves whole from the last context,
+    // and the response is dropped because that context has none queued.
+    note("eight OPENs behind a waiting transfer-ready and response");
+    begin
+      string        label;
+      logic [127:0] last;
+      context_t     owed[$];
+      int           kinds[$];
+      label = "eight OPENs behind a waiting transfer-ready and response";
+      model.alias_allowed = 1'b1;
+      tx_stall = 1'b1;
+      wait_link(20);
+      for (int k = 0; k < 4; k++)
+        cmd_queue.push_back(open_word(1700 + k, 1'b0, 16'h0F03, k % rports_used, 1'b0, 1'b1, 200));
+      cmd_queue.push_back(open_word(1710, 1'b0, 16'h1710, 1 % rports_used, 1'b0, 1'b1, 300));
+      cmd_queue.push_back(open_word(1711, 1'b1, 16'h1711, 2 % rports_used, 1'b0, 1'b0, 0));
+      cmd_queue.push_back(post_word(1711, 8'h11));
+      for (int k = 0; k < 7; k++) begin
+        cmd_queue.push_back(open_word(1710, 1'b0, 16'(16'h2710 + k), 1 % rports_used, 1'b0, 1'b0, 0));
+        cmd_queue.push_back(open_word(1711, 1'b1, 16'(16'h2711 + k), 2 % rports_used, 1'b0, 1'b0, 0));
+      end
+      last = open_word(1710, 1'b1, 16'h9710, 3 % rports_used, 1'b0, 1'b0, 0);
+      cmd_queue.push_back(last);
+      cmd_queue.push_back(open_word(1711, 1'b0, 16'h9711, 4 % rports_used, 1'b0, 1'b0, 0));
+      while (cmd_queue.size() != 0 || cmd_valid)
+        wait_core(1);
+      wait_core(100);
+      read_stale(stale_before);
+      log_start();
+      tx_stall = 1'b0;
+      settle();
+      owed.push_back(open_context(last));
+      kinds.push_back(KIND_XFER);
+      expect_frames(1710, owed, kinds, label);
+      owed.delete();
+      kinds.delete();
+      expect_frames(1711, owed, kinds, label);
+      expect_no_records(1711, label);
+      expect_stale(stale_before, 1, label);
+      reopen_logging = 1'b0;
+      model.alias_allowed = 1'b0;
     end
     reg_write(REG_MAX_BURST, MAX_BURST_RESET);
     hold_status = 1'b0;
@@ -2647,7 +2554,7 @@ module griffin_xae_tb;
 
     // reset values and unlisted offsets
     note("reset values and unlisted offsets");
-    unlisted = '{12'h00C, 12'h010, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h7FC};
+    unlisted = '{12'h00C, 12'h010, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h400, 12'h7FC};
     foreach (unlisted[i]) begin
       reg_write(unlisted[i], $urandom());
       reg_check(unlisted[i]);
@@ -3519,7 +3426,7 @@ module griffin_xae_tb;
 
     $display("%s: %0d frames (%0d FCP_XFER_RDY, %0d cut, %0d aborted), %0d records, %0d descriptors (%0d lost in core resets), %0d commands, %0d payload words, %0d reopens, %0d stale entries dropped",
              test_name, frames_seen, frames_xfer, frames_cut, frames_abort, records_seen,
-             desc_accepted, desc_lost, cmd_accepted, pld_words, reopens, stale_drops);
+             desc_accepted, desc_lost, cmd_accepted, pld_words, reopens, model.counter[CNT_STALE]);
     if (error_count != 0)
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     else

@@ -25,6 +25,7 @@ package xae_ref_pkg;
   localparam logic [11:0] REG_RSP_SENT     = 12'h030;
   localparam logic [11:0] REG_FRAMES_CUT   = 12'h034;
   localparam logic [11:0] REG_CMD_REJECTED = 12'h038;
+  localparam logic [11:0] REG_STALE_DROPPED = 12'h03C;
   localparam logic [11:0] REG_TEMPLATE     = 12'h800;
 
   // counter index, in register order
@@ -35,7 +36,12 @@ package xae_ref_pkg;
   localparam int CNT_RSP      = 4;
   localparam int CNT_CUT      = 5;
   localparam int CNT_REJECTED = 6;
-  localparam int COUNTERS     = 7;
+  localparam int CNT_STALE    = 7;
+  localparam int COUNTERS     = 8;
+
+  // The context's 3-bit tag tells incarnations apart only while fewer than
+  // this many OPENs of the exchange fall between an entry's push and its read.
+  localparam int TAG_SPAN = 8;
 
   localparam int KIND_XFER   = 0;
   localparam int KIND_RSP    = 1;
@@ -74,6 +80,7 @@ package xae_ref_pkg;
     bit          error;
     logic [7:0]  status;
     bit          rsp_queued;
+    int          incarnation;
   } context_t;
 
   typedef struct {
@@ -90,6 +97,7 @@ package xae_ref_pkg;
     int     kind;
     int     stream;
     int     version;
+    int     incarnation;
     longint order;
   } owed_frame_t;
 
@@ -145,7 +153,8 @@ package xae_ref_pkg;
     return word;
   endfunction
 
-  function automatic logic [31:0] completion_word(int xid, int kind, bit cut, int opcode, bit port);
+  function automatic logic [31:0] completion_word(int xid, int kind, bit cut, int opcode, bit port,
+                                                 int tag = 0);
     logic [31:0] word;
     word        = '0;
     word[10:0]  = xid[10:0];
@@ -153,12 +162,13 @@ package xae_ref_pkg;
     word[13]    = cut;
     word[17:14] = opcode[3:0];
     word[18]    = port;
+    word[21:19] = tag[2:0];
     return word;
   endfunction
 
   function automatic string completion_text(logic [31:0] word);
-    return $sformatf("xid %0d kind %0d cut %0d opcode %0d port %0d (0x%08h)",
-                     word[10:0], word[12:11], word[13], word[17:14], word[18], word);
+    return $sformatf("xid %0d kind %0d cut %0d opcode %0d port %0d tag %0d (0x%08h)",
+                     word[10:0], word[12:11], word[13], word[17:14], word[18], word[21:19], word);
   endfunction
 
   function automatic int unsigned min_u(int unsigned a, int unsigned b);
@@ -315,6 +325,12 @@ package xae_ref_pkg;
     owed_frame_t owed[$];
     logic [31:0] owed_completion[$];
     longint      order_count;
+    string       alarms[$];
+
+    // A directed case may take entries past the bound on purpose. The tag
+    // then aliases, and a transfer-ready entry belongs to the incarnation
+    // whose tag it meets again.
+    bit          alias_allowed;
 
     function new();
       foreach (template_word[i]) begin
@@ -376,9 +392,66 @@ package xae_ref_pkg;
       entry.xid     = xid;
       entry.kind    = kind;
       entry.stream  = stream;
-      entry.version = version(xid) + 1;
-      entry.order   = order_count++;
+      entry.version     = version(xid) + 1;
+      entry.incarnation = ctx[xid].incarnation;
+      entry.order       = order_count++;
       owed.push_back(entry);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Entries of replaced incarnations
+    // ------------------------------------------------------------------------
+
+    function bit replaced(int index);
+      return owed[index].incarnation != ctx[owed[index].xid].incarnation;
+    endfunction
+
+    function void drop(int index);
+      int xid;
+      xid = owed[index].xid;
+      owed.delete(index);
+      trim(xid);
+      counter[CNT_STALE]++;
+    endfunction
+
+    // With the transmit bus idle, every entry of a replaced incarnation was dropped
+    function void drop_replaced();
+      for (int i = owed.size() - 1; i >= 0; i--)
+        if (replaced(i) && !(alias_allowed && owed[i].kind == KIND_XFER))
+          drop(i);
+    endfunction
+
+    // A frame resolves the entries of its exchange ahead of the one it
+    // matches, and of its stream ahead of that, as dropped. Returns the index
+    // of the matching entry, or of the first entry owed when none matches.
+    function int resolve(const ref beat_t seen[$], input int xid, input int kind,
+                         input realtime now);
+      int index;
+      int stream;
+      int found;
+      found = -1;
+      foreach (owed[i]) begin
+        if (owed[i].xid != xid)
+          continue;
+        if (owed[i].kind == kind && frame_matches(i, seen, now, 1'b0)) begin
+          found = i;
+          break;
+        end
+        if (!replaced(i))
+          break;
+      end
+      if (found < 0)
+        return first_owed(xid);
+      for (int j = found - 1; j >= 0; j--)
+        if (owed[j].xid == xid)
+          drop(j);
+      index  = first_owed(xid);
+      stream = owed[index].stream;
+      if (stream != STREAM_ANY)
+        for (int j = index - 1; j >= 0; j--)
+          if (owed[j].stream == stream && replaced(j))
+            drop(j);
+      return first_owed(xid);
     endfunction
 
     function int response_kind(int xid);
@@ -477,8 +550,16 @@ package xae_ref_pkg;
           if (length > LENGTH_MAX) begin
             reject = 1'b1;
           end else begin
-            ctx[xid]          = '{default: '0};
-            ctx[xid].open     = 1'b1;
+            int incarnation;
+            incarnation = ctx[xid].incarnation + 1;
+            foreach (owed[i])
+              if (owed[i].xid == xid && incarnation - owed[i].incarnation >= TAG_SPAN && !alias_allowed)
+                alarms.push_back($sformatf("%0d OPENs of xid %0d since an entry of kind %0d was queued, the tag holds fewer than %0d",
+                                           incarnation - owed[i].incarnation, xid, owed[i].kind,
+                                           TAG_SPAN));
+            ctx[xid]             = '{default: '0};
+            ctx[xid].incarnation = incarnation;
+            ctx[xid].open        = 1'b1;
             ctx[xid].ox_id    = word[31:16];
             ctx[xid].rport    = word[37:32];
             ctx[xid].port     = word[15];
@@ -490,6 +571,13 @@ package xae_ref_pkg;
               owe_frame(xid, KIND_XFER, STREAM_CMD);
             end
             record(xid);
+            if (alias_allowed)
+              foreach (owed[i])
+                if (owed[i].xid == xid && owed[i].kind == KIND_XFER && owed[i].incarnation != incarnation &&
+                    (incarnation - owed[i].incarnation) % TAG_SPAN == 0) begin
+                  owed[i].incarnation = incarnation;
+                  owed[i].version     = version(xid);
+                end
           end
         end
         OP_POST: begin
@@ -561,6 +649,7 @@ package xae_ref_pkg;
         REG_RSP_SENT:     counter[CNT_RSP]      = 0;
         REG_FRAMES_CUT:   counter[CNT_CUT]      = 0;
         REG_CMD_REJECTED: counter[CNT_REJECTED] = 0;
+        REG_STALE_DROPPED: counter[CNT_STALE]   = 0;
         default: ;
       endcase
     endfunction
@@ -585,6 +674,7 @@ package xae_ref_pkg;
         REG_RSP_SENT:     value = counter[CNT_RSP];
         REG_FRAMES_CUT:   value = counter[CNT_CUT];
         REG_CMD_REJECTED: value = counter[CNT_REJECTED];
+        REG_STALE_DROPPED: value = counter[CNT_STALE];
         default:          value = '0;
       endcase
       return 1'b1;
@@ -594,10 +684,10 @@ package xae_ref_pkg;
     // Frame check
     // ------------------------------------------------------------------------
 
-    // A frame may carry any context from the one its entry was queued with to
-    // the latest, because operations accepted later may pass D4 before the
-    // frame read. A template written less than template_window before the
-    // frame may be seen old or new.
+    // A frame may carry any context of its own incarnation from the one its
+    // entry was queued with to the latest, because operations accepted later
+    // may pass D4 before the frame read. A template written less than
+    // template_window before the frame may be seen old or new.
     function bit frame_matches(int index, const ref beat_t seen[$], input realtime now,
                                input bit prefix);
       owed_frame_t entry;
@@ -612,6 +702,8 @@ package xae_ref_pkg;
           continue;
         c     = history[entry.xid][v - history_base[entry.xid]];
         rport = int'(c.rport);
+        if (c.incarnation != entry.incarnation)
+          break;
 
         // each template word written lately may be seen old or new
         recent = '0;
@@ -692,7 +784,7 @@ package xae_ref_pkg;
         text = $sformatf("CRC residue %08h, not %08h; ", residue, CRC_RESIDUE);
 
       xid   = int'(seen[2].data[42:32]);
-      index = first_owed(xid);
+      index = resolve(seen, xid, kind, now);
       if (index < 0)
         return {text, $sformatf("frame kind %0d for xid %0d is not owed", kind, xid)};
       if (owed[index].kind != kind)
@@ -701,14 +793,19 @@ package xae_ref_pkg;
       text = {text, check_order(index)};
       if (!frame_matches(index, seen, now, 1'b0))
         text = {text, (text == "") ? "" : "; ",
-                $sformatf("frame kind %0d for xid %0d differs:%s", kind, xid, owed_diff(index, seen))};
+                $sformatf("frame kind %0d for xid %0d differs from every context of incarnation %0d%s:%s",
+                          kind, xid, owed[index].incarnation,
+                          replaced(index) ? $sformatf(", which incarnation %0d replaced",
+                                                      ctx[xid].incarnation) : "",
+                          owed_diff(index, seen))};
 
       // sent whole
       if (kind == KIND_XFER)
         counter[CNT_XFER]++;
       else begin
         counter[CNT_RSP]++;
-        owed_completion.push_back(completion_word(xid, kind, 1'b0, 0, seen[0].port));
+        owed_completion.push_back(completion_word(xid, kind, 1'b0, 0, seen[0].port,
+                                                  owed[index].incarnation % 8));
       end
       owed.delete(index);
       trim(xid);
@@ -722,7 +819,7 @@ package xae_ref_pkg;
       int index;
       xid  = int'(record_word[10:0]);
       kind = int'(record_word[12:11]);
-      if (record_word[31:19] != 0 || record_word[17:14] != 0 || kind == KIND_REJECT)
+      if (record_word[31:22] != 0 || record_word[17:14] != 0 || kind == KIND_REJECT)
         return $sformatf("cut completion malformed: %s", completion_text(record_word));
       index = first_owed(xid);
       if (index < 0)
@@ -735,6 +832,9 @@ package xae_ref_pkg;
                          seen.size(), xid, owed_diff(index, seen));
       if (record_word[18] != seen[0].port)
         return $sformatf("cut completion port %0d, frame port %0d", record_word[18], seen[0].port);
+      if (record_word[21:19] != 3'(owed[index].incarnation % 8))
+        return $sformatf("cut completion tag %0d, entry tag %0d", record_word[21:19],
+                         owed[index].incarnation % 8);
       counter[CNT_CUT]++;
       owed.delete(index);
       trim(xid);
@@ -878,6 +978,101 @@ package xae_ref_pkg;
       $display("ERROR model self-test: corrupted frame accepted");
       failures++;
     end
+
+    // Reopened exchange: frames of the replaced incarnation are whole or none
+    model = new();
+    for (int r = 3; r <= 4; r++)
+      for (int w = 0; w < 4; w++) begin
+        model.register_write(REG_TEMPLATE + 12'(8 * (4 * r + w)), 32'h3000 + 16 * r + w, 0.0);
+        model.register_write(REG_TEMPLATE + 12'(8 * (4 * r + w) + 4), 32'h4000 + 16 * r + w, 0.0);
+      end
+    void'(model.apply_command(open_word(9, 1'b0, 16'h0A0A, 3, 1'b0, 1'b1, 3000)));
+    void'(model.apply_command(requeue_word(9, 1'b0)));
+    void'(model.apply_command(open_word(9, 1'b1, 16'h0B0B, 4, 1'b0, 1'b1, 2500)));
+    begin
+      context_t mixed;
+      mixed       = model.ctx[9];
+      mixed.port  = 1'b0;
+      mixed.rport = 3;
+      build_frame(KIND_XFER, 9, mixed, model.template_word[12], model.template_word[13],
+                  model.template_word[14], model.template_word[15], beats);
+    end
+    text = model.check_frame(beats, 0.0, xid, kind);
+    if (text == "") begin
+      $display("ERROR model self-test: frame of old port and template with the new OX_ID accepted");
+      failures++;
+    end
+
+    model = new();
+    for (int r = 3; r <= 4; r++)
+      for (int w = 0; w < 4; w++) begin
+        model.register_write(REG_TEMPLATE + 12'(8 * (4 * r + w)), 32'h3000 + 16 * r + w, 0.0);
+        model.register_write(REG_TEMPLATE + 12'(8 * (4 * r + w) + 4), 32'h4000 + 16 * r + w, 0.0);
+      end
+    void'(model.apply_command(open_word(9, 1'b0, 16'h0A0A, 3, 1'b0, 1'b1, 3000)));
+    void'(model.apply_command(requeue_word(9, 1'b0)));
+    build_frame(KIND_XFER, 9, model.ctx[9], model.template_word[12], model.template_word[13],
+                model.template_word[14], model.template_word[15], beats);
+    void'(model.apply_command(open_word(9, 1'b1, 16'h0B0B, 4, 1'b0, 1'b1, 2500)));
+    text = model.check_frame(beats, 0.0, xid, kind);
+    build_frame(KIND_XFER, 9, model.ctx[9], model.template_word[16], model.template_word[17],
+                model.template_word[18], model.template_word[19], beats);
+    text = {text, model.check_frame(beats, 0.0, xid, kind)};
+    if (text != "" || model.owed.size() != 0 || model.counter[CNT_STALE] != 1) begin
+      $display("ERROR model self-test: old frame, then the reopened one: %s", text);
+      failures++;
+    end
+
+    // a block that does not count the drop reads 0 there
+    if (!model.register_value(REG_STALE_DROPPED, field) || field == 32'h0) begin
+      $display("ERROR model self-test: STALE_DROPPED of 0 would pass after a drop");
+      failures++;
+    end
+    model.register_write(REG_STALE_DROPPED, 32'h5, 0.0);
+    if (model.counter[CNT_STALE] != 0) begin
+      $display("ERROR model self-test: STALE_DROPPED not cleared by a write");
+      failures++;
+    end
+
+    // an idle bus resolves both entries of the replaced incarnation as dropped
+    void'(model.apply_command(requeue_word(9, 1'b0)));
+    void'(model.apply_command(requeue_word(9, 1'b0)));
+    void'(model.apply_command(open_word(9, 1'b0, 16'h0C0C, 3, 1'b0, 1'b0, 100)));
+    model.drop_replaced();
+    if (model.owed.size() != 0 || model.counter[CNT_STALE] != 2) begin
+      $display("ERROR model self-test: entries of a replaced incarnation not dropped");
+      failures++;
+    end
+
+    // a response of the fresh context, same port and rport, is not the old one's
+    model = new();
+    for (int w = 0; w < 4; w++) begin
+      model.register_write(REG_TEMPLATE + 12'(8 * (12 + w)), 32'h3000 + w, 0.0);
+      model.register_write(REG_TEMPLATE + 12'(8 * (12 + w) + 4), 32'h4000 + w, 0.0);
+    end
+    void'(model.apply_command(open_word(11, 1'b1, 16'h1111, 3, 1'b0, 1'b0, 0)));
+    void'(model.apply_command(post_word(11, 8'h02)));
+    void'(model.apply_command(requeue_word(11, 1'b1)));
+    void'(model.apply_command(open_word(11, 1'b1, 16'h2222, 3, 1'b0, 1'b0, 5000)));
+    build_frame(KIND_RSP, 11, model.ctx[11], model.template_word[12], model.template_word[13],
+                model.template_word[14], model.template_word[15], beats);
+    text = model.check_frame(beats, 0.0, xid, kind);
+    if (text == "") begin
+      $display("ERROR model self-test: response built from a context with no status accepted");
+      failures++;
+    end
+
+    // eight OPENs while an entry is owed pass the tag's span
+    model = new();
+    void'(model.apply_command(open_word(12, 1'b0, 16'h1200, 0, 1'b0, 1'b1, 100)));
+    for (int k = 1; k <= 8; k++) begin
+      void'(model.apply_command(open_word(12, 1'b0, 16'(16'h1200 + k), 0, 1'b0, 1'b0, 0)));
+      if ((model.alarms.size() != 0) != (k == 8)) begin
+        $display("ERROR model self-test: %0d alarms after %0d OPENs", model.alarms.size(), k + 1);
+        failures++;
+      end
+    end
+
     if (failures == 0)
       $display("model self-test passed");
     return failures;
