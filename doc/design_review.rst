@@ -163,3 +163,82 @@ SR-5    high      Posted status could queue the response    The status is stored
                   overtook it and carried a stale           POST_STATUS and the burst's last          descriptors, checked against
                   residual.                                 descriptor comes second.                  the reference model.
 ======  ========  ========================================  ========================================  ==============================
+
+3. Review of release 1.1
+========================
+
+Release 1.1 drops a ready-queue entry whose context an OPEN has replaced.
+The change alters the merge pipeline's contract with the frame builder, so
+it was reviewed by a reviewer who had no part in it and read only the
+requirements, the two specifications and the change. The reviewer worked
+the cases below through the RTL and ran the frame builder with the merge
+pipeline in a harness of their own. The first version of the change took
+the frame's port and remote port from the entry and returned no tag in
+completion records. The table gives what each finding changed.
+
+======  ========  ========================================  ========================================  ==============================
+ID      Severity  Failing case                              Fix                                       Covered by
+======  ========  ========================================  ========================================  ==============================
+RR-1    high      The tag wraps after eight OPENs. With     The frame takes every field, port and     Testbench run review: eight
+                  tx_ready at 0, an FCP_XFER_RDY entry of   remote port included, from the one        OPENs of an exchange behind
+                  tag 1 waits while its exchange is opened  context read, so an aliased entry gives   its waiting transfer-ready
+                  eight more times without write data. The  a whole frame of the later context. A     and response. Murphi run
+                  ninth context has tag 1 again, and the    response entry whose context has no       exchange_tagwrap (1-bit tag,
+                  frame leaves with the entry's port and    response queued is dropped. The bound is  entry routing) fails as
+                  remote port and the ninth OPEN's OX_ID    stated, and the command processor need    recorded.
+                  and offsets. The command processor        not keep it to avoid mixed frames.
+                  cannot see the window, which tx_ready
+                  stretches without limit.
+
+RR-2    medium    The bound's window was stated as from     The window runs from the operation that   Testbench assertion on every
+                  the push at D5 to the context request.    queued the entry, at D3, to the cycle     entry, counted from its
+                  OPENs taken in the five cycles before     the context is sampled (the table copy    queuing to its frame or drop,
+                  the push count too, and a read can see    or the bank grant) (Griffin-XAE           a longer window.
+                  an OPEN taken after its request when a    Specification 3.5).
+                  write-back goes first.
+
+RR-3    medium    A response of the old context is sent     Completion records carry the entry's tag  Testbench: completion records
+                  whole after the OPEN, and its record      in bits [21:19] (Interface                compared with their tag in
+                  {xid, kind 1} cannot be told from one of  Specification 2.4).                       every run. Murphi run
+                  the new exchange.                                                                   exchange_cpltag fails as
+                                                                                                      recorded.
+
+RR-4    medium    Interface section 3.2 said that frames    Reworded: such a frame is sent whole      Testbench run review: descriptor
+                  the old context still has queued are not  from the old context or not at all.       rounds with an OPEN 8 to 10
+                  sent, while an entry read before the                                                cycles later, where the old
+                  OPEN gives its whole old frame.                                                     frame is sent whole.
+
+RR-5    medium    The outcome was stated by an internal     The interface states both outcomes as     Testbench reference model,
+                  event (the builder's context request),    allowed at the ports. The design          which accepts the whole old
+                  which the queue and tx_ready move and     specification keeps the request rule      frame or a drop and counts
+                  the ports cannot see.                     (an OPEN taken before the request always  drops against STALE_DROPPED.
+                                                            wins).
+
+RR-6    low       A stale slot costs four core cycles, so   Stated in Griffin-XAE Specification 3.5.  Workload run (6.00 link
+                  frames between stale entries start 7 or   The transfer-ready rate is for a stream   cycles, no stale entry). The
+                  8 cycles apart against 5.                 without stale entries.                    rate with stale entries is
+                                                                                                      not measured.
+
+RR-7    low       STALE_DROPPED shows a drop two cycles     Counters are stated as not ordered        Testbench compares
+                  after it, and can count before an         against each other (Interface             STALE_DROPPED only once the
+                  earlier frame is counted as sent.         Specification 4.1), and the design        traffic has drained.
+                                                            specification gives the two cycles.
+
+RR-8    low       With TAG_CHECK = 0 the unreset stale      The stale flag is generated only with     make equiv-release, 3,385 of
+                  flag of a slot could start at 1, so the   TAG_CHECK = 1. The check is kept as a     3,385 partitions proved;
+                  equivalence with release 1.0 held only    make target, and the bench shows the      make equiv-release-bad fails
+                  after reset. Nothing showed that          shipped setting unchanged where no        as required.
+                  TAG_CHECK = 1 behaves as release 1.0      exchange is reopened.
+                  without reopens.
+======  ========  ========================================  ========================================  ==============================
+
+The reviewer found no fault in these cases: an OPEN of the same exchange in
+D1 to D4, or at D0 in the cycle of the request, while the builder reads the
+context (the read waits while the exchange is in D1 to D4, and a table copy
+or bank read returns one whole context); consecutive and interleaved stale
+slots (the template run and the emission drop a stale slot together and
+never step onto a slot in use); a link reset with stale entries before or
+behind the cut frame (a stale slot sends no beat, so cut records and
+FRAMES_CUT are unchanged); a core reset alone with stale entries (slots,
+pointers and the event are reset, and the walk clears every tag); and the
+counter's clear against an event, width and decode.
