@@ -31,6 +31,7 @@ ci:
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Own checks of targets that signoff does not measure

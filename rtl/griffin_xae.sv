@@ -3,7 +3,8 @@
 // ============================================================================
 
 module griffin_xae #(
-  parameter int INFLIGHT_ENTRIES = 18
+  parameter int INFLIGHT_ENTRIES = 18,
+  parameter bit TAG_CHECK        = 1'b1
 ) (
   // clocks, resets and test
   input  logic         core_clk,
@@ -226,6 +227,7 @@ module griffin_xae #(
   logic [1:0]   done_kind;
   logic         done_port;
   logic         done_cut;
+  logic [2:0]   done_tag;
 
   logic         ev_merged;
   logic         ev_dropped;
@@ -234,9 +236,11 @@ module griffin_xae #(
   logic         ev_xfer_sent;
   logic         ev_rsp_sent;
   logic         ev_cut;
+  logic         ev_stale;
 
   xae_exchange #(
-    .INFLIGHT_ENTRIES (INFLIGHT_ENTRIES)
+    .INFLIGHT_ENTRIES (INFLIGHT_ENTRIES),
+    .TAG_CHECK        (TAG_CHECK)
   ) u_exchange (
     .clk            (clk_core),
     .rst            (rst_core),
@@ -266,6 +270,7 @@ module griffin_xae #(
     .done_kind      (done_kind),
     .done_port      (done_port),
     .done_cut       (done_cut),
+    .done_tag       (done_tag),
     .ev_merged      (ev_merged),
     .ev_dropped     (ev_dropped),
     .ev_error       (ev_error),
@@ -296,8 +301,11 @@ module griffin_xae #(
   logic        beat_port;
   logic [10:0] beat_xid;
   logic [1:0]  beat_kind;
+  logic [2:0]  beat_tag;
 
-  xae_frame u_frame (
+  xae_frame #(
+    .TAG_CHECK (TAG_CHECK)
+  ) u_frame (
     .clk           (clk_core),
     .rst           (rst_core),
     .scan_en       (scan_en),
@@ -324,10 +332,14 @@ module griffin_xae #(
     .out_half      (beat_half),
     .out_port      (beat_port),
     .out_xid       (beat_xid),
-    .out_kind      (beat_kind)
+    .out_kind      (beat_kind),
+    .out_tag       (beat_tag),
+    .ev_stale      (ev_stale)
   );
 
-  xae_tx u_tx (
+  xae_tx #(
+    .TAG_CHECK (TAG_CHECK)
+  ) u_tx (
     .clk_core      (clk_core),
     .rst_core      (rst_core),
     .in_valid      (beat_valid),
@@ -339,12 +351,14 @@ module griffin_xae #(
     .in_port       (beat_port),
     .in_xid        (beat_xid),
     .in_kind       (beat_kind),
+    .in_tag        (beat_tag),
     .done_valid    (done_valid),
     .done_ready    (done_ready),
     .done_xid      (done_xid),
     .done_kind     (done_kind),
     .done_port     (done_port),
     .done_cut      (done_cut),
+    .done_tag      (done_tag),
     .clk_link      (clk_link),
     .rst_link      (rst_link),
     .rst_core_link (rst_core_link),
@@ -396,7 +410,9 @@ module griffin_xae #(
     .rsp_rdata      (reg_rsp_rdata)
   );
 
-  xae_regs u_regs (
+  xae_regs #(
+    .TAG_CHECK (TAG_CHECK)
+  ) u_regs (
     .clk            (clk_core),
     .rst            (rst_core),
     .req_valid      (reg_req_valid),
@@ -420,7 +436,8 @@ module griffin_xae #(
     .ev_rejected    (ev_rejected),
     .ev_xfer_sent   (ev_xfer_sent),
     .ev_rsp_sent    (ev_rsp_sent),
-    .ev_cut         (ev_cut)
+    .ev_cut         (ev_cut),
+    .ev_stale       (ev_stale)
   );
 
   // AMBA wants HREADYOUT high for the whole reset, which the synchronized

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module xae_exchange #(
-  parameter int INFLIGHT_ENTRIES = 16
+  parameter int INFLIGHT_ENTRIES = 16,
+  parameter bit TAG_CHECK        = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -45,6 +46,7 @@ module xae_exchange #(
   input  logic [1:0]   done_kind,
   input  logic         done_port,
   input  logic         done_cut,
+  input  logic [2:0]   done_tag,
 
   // counter events
   output logic         ev_merged,
@@ -97,7 +99,9 @@ module xae_exchange #(
   // Scheduler
   // --------------------------------------------------------------------------
 
-  xae_sched u_sched (
+  xae_sched #(
+    .TAG_CHECK (TAG_CHECK)
+  ) u_sched (
     .clk            (clk),
     .rst            (rst),
     .contexts_ready (contexts_ready),
@@ -123,6 +127,7 @@ module xae_exchange #(
     .done_kind      (done_kind),
     .done_port      (done_port),
     .done_cut       (done_cut),
+    .done_tag       (done_tag),
     .cpl_valid      (cpl_valid),
     .cpl_ready      (cpl_ready),
     .cpl_data       (cpl_data),
@@ -135,7 +140,9 @@ module xae_exchange #(
   // Merge pipeline
   // --------------------------------------------------------------------------
 
-  xae_merge u_merge (
+  xae_merge #(
+    .TAG_CHECK (TAG_CHECK)
+  ) u_merge (
     .clk          (clk),
     .rst          (rst),
     .max_burst    (max_burst),

@@ -2,7 +2,9 @@
 // xae_frame.sv   Frame builder: ready queue to transmit beats
 // ============================================================================
 
-module xae_frame (
+module xae_frame #(
+  parameter bit TAG_CHECK = 1'b1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -37,7 +39,11 @@ module xae_frame (
   output logic         out_half,
   output logic         out_port,
   output logic [10:0]  out_xid,
-  output logic [1:0]   out_kind
+  output logic [1:0]   out_kind,
+  output logic [2:0]   out_tag,
+
+  // entry dropped for a replaced context
+  output logic         ev_stale
 );
 
   localparam logic [1:0] KIND_XFER = 2'd0;
@@ -68,6 +74,8 @@ module xae_frame (
   logic        slot_error    [3];
   logic        slot_residual [3];
   logic        slot_nvme     [3];
+  logic        slot_stale    [3];
+  logic [2:0]  slot_tag      [3];
 
   logic [1:0]  pop_slot;
   logic [1:0]  ctx_slot;
@@ -77,6 +85,7 @@ module xae_frame (
   logic        pop;
   logic        ctx_accept;
   logic        free_slot;
+  logic        skip_slot;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
@@ -122,22 +131,33 @@ module xae_frame (
     logic        error;
     logic        residual;
     logic        nvme;
+    logic [2:0]  tag;
+    logic        stale;
+    logic [5:0]  context_rport;
+    logic        context_port;
 
     always_ff @(posedge entry_clk) begin
       xid   <= rq_entry[10:0];
       kind  <= rq_entry[12:11];
       rport <= rq_entry[18:13];
       port  <= rq_entry[19];
+      tag   <= rq_entry[22:20];
     end
 
     // Only the fields that the frame kind sends are kept. count is
-    // next_offset, residual or bytes_received.
+    // next_offset, residual or bytes_received. Port and remote port come
+    // from the same context as the rest, so that a tag that has wrapped can
+    // give no mixed frame, and a response is dropped unless its context has
+    // one queued.
     always_ff @(posedge context_clk) begin
       ox_id    <= ctx_rsp_data[103:88];
       burst    <= ctx_rsp_data[65:44];
       status   <= ctx_rsp_data[123:116];
       error    <= ctx_rsp_data[115];
       residual <= (ctx_rsp_data[87:66] != 22'd0);
+      stale    <= TAG_CHECK && ((ctx_rsp_data[127:125] != tag) || (kind != KIND_XFER && !ctx_rsp_data[124]));
+      context_rport <= ctx_rsp_data[109:104];
+      context_port  <= ctx_rsp_data[110];
       case (kind)
         KIND_XFER: begin
           count <= ctx_rsp_data[43:22];
@@ -156,8 +176,8 @@ module xae_frame (
 
     assign slot_xid[i]      = xid;
     assign slot_kind[i]     = kind;
-    assign slot_rport[i]    = rport;
-    assign slot_port[i]     = port;
+    assign slot_rport[i]    = TAG_CHECK ? context_rport : rport;
+    assign slot_port[i]     = TAG_CHECK ? context_port : port;
     assign slot_ox_id[i]    = ox_id;
     assign slot_count[i]    = count;
     assign slot_burst[i]    = burst;
@@ -165,6 +185,15 @@ module xae_frame (
     assign slot_error[i]    = error;
     assign slot_residual[i] = residual;
     assign slot_nvme[i]     = nvme;
+    assign slot_tag[i]      = TAG_CHECK ? tag : 3'd0;
+
+    // With the check off, a slot that starts FULL out of reset is never stale
+    if (TAG_CHECK) begin : g_stale
+      assign slot_stale[i] = stale;
+    end
+    else begin : g_not_stale
+      assign slot_stale[i] = 1'b0;
+    end
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -175,7 +204,7 @@ module xae_frame (
         slot_state[i] <= SLOT_WAIT;
       else if (ctx_rsp_valid & (ctx_slot == i))
         slot_state[i] <= SLOT_FULL;
-      else if (free_slot & (emit_slot == i))
+      else if ((free_slot | skip_slot) & (emit_slot == i))
         slot_state[i] <= SLOT_EMPTY;
     end
   end
@@ -236,7 +265,7 @@ module xae_frame (
   // A run reads T0, W and T2 on three consecutive cycles. Register requests
   // are taken only between runs, and after one has been taken a waiting run
   // goes first, so neither side can starve the other.
-  assign run_wanted = template_free & (slot_state[run_slot] == SLOT_FULL);
+  assign run_wanted = template_free & (slot_state[run_slot] == SLOT_FULL) & ~slot_stale[run_slot];
   assign tpl_ready  = ~rst & (run_step == 2'd0) & ~(run_wanted & ahb_last);
   assign ahb_take   = tpl_valid & tpl_ready;
   assign run_start  = run_wanted & (run_step == 2'd0) & ~ahb_take;
@@ -285,6 +314,8 @@ module xae_frame (
         run_step <= 2'd0;
         run_slot <= next_slot(run_slot);
       end
+      if (skip_slot)
+        run_slot <= next_slot(run_slot);
       if (run_start)
         read_word <= 2'd1;
       else if (run_step == 2'd0)
@@ -387,7 +418,7 @@ module xae_frame (
   assign register_free   = ~out_valid | out_ready;
   assign in_payload      = out_valid & ~out_eof;
   assign at_last_payload = in_payload & (beat == last_payload);
-  assign start_ok        = (slot_state[emit_slot] == SLOT_FULL) & have_t0;
+  assign start_ok        = (slot_state[emit_slot] == SLOT_FULL) & ~slot_stale[emit_slot] & have_t0;
   assign next_beat       = in_payload ? beat + 3'd1 : 3'd0;
 
   assign load_beat0 = register_free & ~in_payload & start_ok;
@@ -397,6 +428,25 @@ module xae_frame (
   // The CRC beat needs no slot field, so the slot is freed as its last
   // payload beat is loaded.
   assign free_slot  = register_free & in_payload & (next_beat == last_payload);
+
+  // Stale entry drop
+  // A slot whose context has been replaced since its entry was queued gives
+  // no frame. It is dropped once both the template run and the emission have
+  // reached it, so that neither can run ahead onto a slot still in use.
+  assign skip_slot  = (slot_state[emit_slot] == SLOT_FULL) & slot_stale[emit_slot]
+                    & (run_slot == emit_slot);
+
+  if (TAG_CHECK) begin : g_stale_event
+    always_ff @(posedge clk) begin
+      if (rst)
+        ev_stale <= 1'b0;
+      else
+        ev_stale <= skip_slot;
+    end
+  end
+  else begin : g_no_stale_event
+    assign ev_stale = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Header and payload words
@@ -493,6 +543,7 @@ module xae_frame (
         if (~in_payload) begin
           out_xid  <= slot_xid[emit_slot];
           out_kind <= frame_kind;
+          out_tag  <= slot_tag[emit_slot];
         end
         if (free_slot)
           emit_slot <= next_slot(emit_slot);
@@ -500,6 +551,8 @@ module xae_frame (
         out_valid <= 1'b0;
       end
     end
+    if (!rst && skip_slot)
+      emit_slot <= next_slot(emit_slot);
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // xae_merge.sv   Context merge pipeline, stages D0 to D5
 // ============================================================================
 
-module xae_merge (
+module xae_merge #(
+  parameter bit TAG_CHECK = 1'b1
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic [21:0]      max_burst,
@@ -55,7 +57,7 @@ module xae_merge (
   localparam logic [1:0] KIND_ERSP      = 2'd2;
 
   typedef struct packed {
-    logic [2:0]  reserved;
+    logic [2:0]  tag;
     logic        rsp_queued;
     logic [7:0]  status;
     logic        error;
@@ -303,6 +305,7 @@ module xae_merge (
             changed                = 1'b1;
             push                   = open_write & (open_length != 22'd0);
             result                 = '0;
+            result.tag             = TAG_CHECK ? base.tag + 3'd1 : 3'd0;
             result.open            = 1'b1;
             result.ox_id           = s3_op.ox_id;
             result.rport           = s3_op.offset[5:0];
@@ -407,7 +410,7 @@ module xae_merge (
     s5_push    <= s4_push;
     s5_reject  <= s4_reject;
     s5_opcode  <= s4_code;
-    s5_entry   <= {8'd0, s4_ctx.port, s4_ctx.rport, entry_kind, s4_xid};
+    s5_entry   <= {5'd0, TAG_CHECK ? s4_ctx.tag : 3'd0, s4_ctx.port, s4_ctx.rport, entry_kind, s4_xid};
     s5_merged  <= s4_merged;
     s5_dropped <= s4_dropped;
     s5_errored <= s4_errored;

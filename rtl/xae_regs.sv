@@ -2,7 +2,9 @@
 // xae_regs.sv   Configuration, counters and template access
 // ============================================================================
 
-module xae_regs (
+module xae_regs #(
+  parameter bit TAG_CHECK = 1'b1
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -34,7 +36,8 @@ module xae_regs (
   input  logic        ev_rejected,
   input  logic        ev_xfer_sent,
   input  logic        ev_rsp_sent,
-  input  logic        ev_cut
+  input  logic        ev_cut,
+  input  logic        ev_stale
 );
 
   // --------------------------------------------------------------------------
@@ -47,7 +50,7 @@ module xae_regs (
   localparam logic [9:0]  WORD_STATUS       = 10'h001;
   localparam logic [9:0]  WORD_MAX_BURST    = 10'h002;
   localparam logic [9:0]  WORD_COUNTER_BASE = 10'h008;
-  localparam int          COUNTERS          = 7;
+  localparam int          COUNTERS          = TAG_CHECK ? 8 : 7;
 
   // Offsets are decoded on whole words, so HADDR[1:0] is ignored.
   logic [9:0] word;
@@ -79,10 +82,10 @@ module xae_regs (
   // --------------------------------------------------------------------------
 
   // counter i sits at offset 0x020 + 4i
-  logic [COUNTERS-1:0] counter_event;
-  logic [31:0]         counter [COUNTERS];
+  logic [7:0]  counter_event;
+  logic [31:0] counter [COUNTERS];
 
-  assign counter_event = {ev_rejected, ev_cut, ev_rsp_sent, ev_xfer_sent,
+  assign counter_event = {ev_stale, ev_rejected, ev_cut, ev_rsp_sent, ev_xfer_sent,
                           ev_error, ev_dropped, ev_merged};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter

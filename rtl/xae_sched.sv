@@ -2,7 +2,9 @@
 // xae_sched.sv   Admission, command port, completions and ready queue
 // ============================================================================
 
-module xae_sched (
+module xae_sched #(
+  parameter bit TAG_CHECK = 1'b1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         contexts_ready,
@@ -36,6 +38,7 @@ module xae_sched (
   input  logic [1:0]   done_kind,
   input  logic         done_port,
   input  logic         done_cut,
+  input  logic [2:0]   done_tag,
 
   // completion channel
   output logic         cpl_valid,
@@ -198,8 +201,25 @@ module xae_sched (
       cpl_fifo[cpl_write_slot] <= cpl_record;
   end
 
+  // Frame records carry the tag of their entry, rejects none
+  logic [2:0] cpl_tag;
+
+  if (TAG_CHECK) begin : g_cpl_tag
+    logic [CPL_DEPTH-1:0][2:0] tag_fifo;
+
+    always_ff @(posedge clk) begin
+      if (cpl_write)
+        tag_fifo[cpl_write_slot] <= d5_reject ? 3'd0 : done_tag;
+    end
+
+    assign cpl_tag = tag_fifo[cpl_read_slot];
+  end
+  else begin : g_no_cpl_tag
+    assign cpl_tag = 3'd0;
+  end
+
   assign cpl_valid = cpl_count != 4'd0;
-  assign cpl_data  = {13'd0, cpl_fifo[cpl_read_slot]};
+  assign cpl_data  = {10'd0, cpl_tag, cpl_fifo[cpl_read_slot]};
 
   // --------------------------------------------------------------------------
   // Frame counter events

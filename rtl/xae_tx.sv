@@ -2,7 +2,9 @@
 // xae_tx.sv   Transmit crossing FIFO and transmit bus port
 // ============================================================================
 
-module xae_tx (
+module xae_tx #(
+  parameter bit TAG_CHECK = 1'b1
+) (
   // core side
   input  logic        clk_core,
   input  logic        rst_core,
@@ -15,12 +17,14 @@ module xae_tx (
   input  logic        in_port,
   input  logic [10:0] in_xid,
   input  logic [1:0]  in_kind,
+  input  logic [2:0]  in_tag,
   output logic        done_valid,
   input  logic        done_ready,
   output logic [10:0] done_xid,
   output logic [1:0]  done_kind,
   output logic        done_port,
   output logic        done_cut,
+  output logic [2:0]  done_tag,
 
   // link side
   input  logic        clk_link,
@@ -121,6 +125,20 @@ module xae_tx (
   assign done       = done_valid & done_ready;
 
   assign {done_xid, done_kind, done_port} = frames[frame_head[2:0]];
+
+  if (TAG_CHECK) begin : g_frame_tag
+    logic [2:0] frame_tags [8];
+
+    always_ff @(posedge clk_core) begin
+      if (push & in_sof)
+        frame_tags[frame_tail[2:0]] <= in_tag;
+    end
+
+    assign done_tag = frame_tags[frame_head[2:0]];
+  end
+  else begin : g_no_frame_tag
+    assign done_tag = 3'd0;
+  end
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin

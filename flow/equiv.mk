@@ -1,0 +1,44 @@
+# ============================================================================
+# equiv.mk   Release 1.0 equivalence with the tag check off
+# ============================================================================
+
+EQUIV_DIR      := $(BUILD)/equiv
+RELEASE_COMMIT := 9d6d2a9
+EQUIV_PATCH    := tests/cases/equiv_unrelated.patch
+
+.PHONY: equiv-release equiv-release-bad equiv-gold
+
+# ----------------------------------------------------------------------------
+# Release RTL
+# ----------------------------------------------------------------------------
+
+equiv-gold:
+	@git rev-parse --verify --quiet $(RELEASE_COMMIT)^{commit} > /dev/null \
+	  || { echo "FAIL equiv-release: commit $(RELEASE_COMMIT) is not in this repository"; exit 2; }
+	rm -rf $(EQUIV_DIR)/gold
+	mkdir -p $(EQUIV_DIR)/gold
+	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(EQUIV_DIR)/gold
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+equiv-release: equiv-gold
+	rm -rf $(EQUIV_DIR)/release
+	mkdir -p $(EQUIV_DIR)/release/gate
+	cp -r rtl design.json $(EQUIV_DIR)/release/gate/
+	bash scripts/equiv_release.sh $(EQUIV_DIR)/gold $(EQUIV_DIR)/release/gate $(EQUIV_DIR)/release/work
+
+# The counter events of RSP_SENT and FRAMES_CUT swapped. Only a partition
+# proved not equivalent (exit status 1) counts, so a tool error fails here.
+equiv-release-bad: equiv-gold
+	rm -rf $(EQUIV_DIR)/bad
+	mkdir -p $(EQUIV_DIR)/bad/gate
+	cp -r rtl design.json $(EQUIV_DIR)/bad/gate/
+	patch -s -p1 -d $(EQUIV_DIR)/bad/gate < $(EQUIV_PATCH)
+	EQUIV_LABEL=equiv-release-bad bash scripts/equiv_release.sh $(EQUIV_DIR)/gold $(EQUIV_DIR)/bad/gate \
+	  $(EQUIV_DIR)/bad/work > $(EQUIV_DIR)/bad/check.log; \
+	  status=$$?; cat $(EQUIV_DIR)/bad/check.log; \
+	  if [ $$status -ne 1 ]; then echo "FAIL equiv-release-bad: exit $$status, expected 1 (not equivalent)"; exit 1; fi
+	grep -q -E '^not equivalent: griffin_xae\.u_regs\.counter\.[45]$$' $(EQUIV_DIR)/bad/check.log
+	@echo "pass equiv-release-bad: the swapped counters were found not equivalent"

@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+# ============================================================================
+# equiv_release.sh   Release 1.0 equivalence with the tag check off
+# ============================================================================
+#
+# Usage: equiv_release.sh GOLD_DIR GATE_DIR WORK_DIR
+#
+# GOLD_DIR and GATE_DIR each hold rtl/ and design.json. Exit status 0 when
+# every partition is proved equivalent and every unchanged file is identical,
+# 1 when a partition is proved not equivalent, 2 for anything else.
+
+set -uo pipefail
+
+gold=$1
+gate=$2
+work=$3
+label=${EQUIV_LABEL:-equiv-release}
+jobs=${EQUIV_JOBS:-4}
+start=$SECONDS
+
+verdict() {
+  echo "$1 $label: $2, $((SECONDS - start)) s"
+  exit "$3"
+}
+
+for tool in yosys eqy python3; do
+  command -v $tool > /dev/null || verdict FAIL "$tool is not on PATH" 2
+done
+
+# ----------------------------------------------------------------------------
+# Changed and unchanged units
+# ----------------------------------------------------------------------------
+
+file_list() {
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$1/design.json"
+}
+
+gold_files=$(file_list "$gold") || verdict FAIL "no file list in $gold/design.json" 2
+gate_files=$(file_list "$gate") || verdict FAIL "no file list in $gate/design.json" 2
+[ "$gold_files" = "$gate_files" ] || verdict FAIL "the RTL file lists differ" 2
+
+# A unit whose file is byte-identical to the release is a black box on both
+# sides, so only its instance and pins are compared, not its parameters.
+# Every other unit, and the top in any case, is elaborated and proved.
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$gate/design.json")
+blackboxes=()
+changed=()
+for file in $gold_files; do
+  module=$(basename "$file" .sv)
+  if [ "$module" != "$top" ] && cmp -s "$gold/$file" "$gate/$file"; then
+    blackboxes+=(--blackboxed-module "$module")
+  else
+    changed+=("$module")
+  fi
+done
+echo "units proved: ${changed[*]:-none}"
+
+# Files under rtl/ that the build does not read must not differ either.
+while read -r file; do
+  [[ $'\n'"$gold_files"$'\n' == *$'\n'"$file"$'\n'* ]] && continue
+  cmp -s "$gold/$file" "$gate/$file" || verdict FAIL "$file differs from the release" 2
+done < <({ (cd "$gold" && find rtl -type f); (cd "$gate" && find rtl -type f); } | sort -u)
+
+# ----------------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------------
+
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+liberty=(
+  "$lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"
+  "$lib_dir/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz"
+  "$lib_dir/fakeram_256x128.lib"
+  "$lib_dir/fakeram_256x64.lib"
+  "$lib_dir/fakeram7_64x28.lib"
+)
+for lib in "${liberty[@]}"; do
+  [ -f "$lib" ] || verdict FAIL "$lib not found" 2
+done
+
+mkdir -p "$work"
+config=$work/release.eqy
+template=$(dirname "$0")/equiv_release.eqy
+sed -e "s|@LIBERTY@|${liberty[*]}|" \
+    -e "s|@BLACKBOXES@|${blackboxes[*]}|" \
+    -e "s|@GOLD_FILES@|$(echo $gold_files | sed "s|[^ ]*|$(realpath "$gold")/&|g")|" \
+    -e "s|@GATE_FILES@|$(echo $gate_files | sed "s|[^ ]*|$(realpath "$gate")/&|g")|" \
+    "$template" > "$config"
+
+# ----------------------------------------------------------------------------
+# Proof
+# ----------------------------------------------------------------------------
+
+TMPDIR=/tmp eqy -f -j "$jobs" -d "$work/eqy" "$config" > "$work/eqy.log" 2>&1
+eqy_status=$?
+
+targets=$work/eqy/summary_targets.list
+[ -s "$targets" ] || verdict FAIL "EQY made no partitions (exit $eqy_status), see $work/eqy.log" 2
+
+total=0
+proved=0
+unequal=0
+open=0
+while read -r target; do
+  total=$((total + 1))
+  status=$(cat "$work/eqy/$target" 2> /dev/null)
+  case $status in
+    PASS*) proved=$((proved + 1)) ;;
+    FAIL*) unequal=$((unequal + 1)); echo "not equivalent: $(basename "$(dirname "$(dirname "$target")")")" ;;
+    *)     open=$((open + 1)); echo "undecided: $(basename "$(dirname "$(dirname "$target")")") (${status:-no status})" ;;
+  esac
+done < "$targets"
+
+counts="$proved of $total partitions proved, $unequal not equivalent, $open undecided, $((${#blackboxes[@]} / 2)) units unchanged"
+if [ "$unequal" -gt 0 ]; then
+  verdict FAIL "$counts" 1
+fi
+if [ "$open" -gt 0 ] || [ "$eqy_status" -ne 0 ] || [ "$total" -eq 0 ]; then
+  verdict FAIL "$counts, EQY exit $eqy_status" 2
+fi
+verdict pass "$counts" 0
