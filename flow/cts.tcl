@@ -218,12 +218,35 @@ foreach inst [$block getInsts] {
 }
 set clock_net_names [join [lmap net $clock_nets {$net getName}] " "]
 
+# Clock pins on the trees' nets, to find any that the builder drops
+set tree_sinks {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_sinks [list $iterm $net]
+    }
+  }
+}
+
 # The dummy loads are not used, since the builder finds no physical cell
 # for its SLVT dummy inverter (CTS-0118).
 clock_tree_synthesis -clk_nets $clock_net_names \
   -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none \
   -delay_buffer_derate 0 -dont_use_dummy_load
+
+# In run r13 the builder left one gate clone's CLK pin without a net. Such
+# a pin goes back on its select's net, and the gate grouping below hangs it
+# on a branch buffer like every other gate.
+set sinks_restored 0
+foreach sink $tree_sinks {
+  lassign $sink iterm net
+  if {[$iterm getNet] eq "NULL"} {
+    odb::dbITerm_connect $iterm $net
+    puts "restored clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    incr sinks_restored
+  }
+}
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -787,6 +810,7 @@ puts $report [format "%-28s %8d" subtrees_moved $subtrees_moved]
 puts $report [format "%-28s %8d" sram_tree_buffers $sram_buffers]
 puts $report [format "%-28s %8d" alignment_buffers $delay_buffers]
 puts $report [format "%-28s %8d" leaves_upsized $upsized]
+puts $report [format "%-28s %8d" clock_pins_restored $sinks_restored]
 foreach {domain select} {core_clk u_occ_core.u_clock_select.u_select link_clk u_occ_link.u_clock_select.u_select hclk u_hclk_mux.u_select} {
   lassign [walk_tree [[[$block findInst $select] findITerm Y] getNet]] nets registers gates macros
   foreach gate $gates {
@@ -799,5 +823,24 @@ foreach {domain select} {core_clk u_occ_core.u_clock_select.u_select link_clk u_
 }
 puts $report [format "%-28s %8d s" runtime [expr {[clock seconds] - $start}]]
 close $report
+
+# Every register, gate and SRAM clock pin must be on a net
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  foreach pin {CLK clk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      lappend unclocked [$inst getName]/$pin
+    }
+  }
+}
+if {[llength $unclocked] != 0} {
+  puts "Error: [llength $unclocked] clock pins without a net: [lrange $unclocked 0 9]"
+  exit 1
+}
 
 write_db $flow_dir/6_1_cts.odb
