@@ -480,11 +480,18 @@ ready_queue_pushes_back_to_back     full (queue filled by            ``queue_no_
                                     descriptors and commands)
 frame_waits_for_operation_in_d0     full, review                     none
 full_queue_with_frame_waiting       full                             
+reopen_mixes_frame                  review (REQUEUE, descriptor and
+                                    stalled-bus cases with another
+                                    port and rport), random
+reopen_fresh_response               review (REQUEUE of a response
+                                    and POST_STATUS, each with an
+                                    OPEN 1 to 4 cycles later)
+tag_wraps_after_eight_opens         review (eight OPENs behind a
+                                    waiting transfer-ready and
+                                    response)
+completion_of_old_response          review (descriptor rounds whose
+                                    old ERSP is sent whole), random
 ================================== ================================ ================================
-
-The four counterexamples of section 4.7 (``exchange_notag``,
-``exchange_notag_read``, ``exchange_tagwrap`` and ``exchange_cpltag``) are
-not yet written as scenarios, and no testbench run is named for them here.
 
 The RTL holds a frame read back while its exchange is in D1 to D4, not D0
 to D4 as the model's fix has it. ``pipeline_rtl`` and ``pipeline_rtl_full``

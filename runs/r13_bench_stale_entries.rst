@@ -103,3 +103,42 @@ REQUEUE of the same exchange failed as well, on the REQUEUE's frame:
 At this commit the bench's own bookkeeping of the directed responses left
 two exchanges of the review run's closing traffic open (``traffic did not
 drain ... 2 exchanges active``), a fault of the bench.
+
+3. Release 1.1
+==============
+
+The reference model then took the outcome of the specification (commit
+``ae326e9``), and the RTL of commit ``cf2ba50`` was run with it. All 18
+bench items passed:
+
+::
+
+  PASS  design       14 of 14 items passed, 17 s
+  PASS  bench        18 of 18 items passed, 170 s
+  figures: bench_xfer_rdy_link_cycles=6 bench_merge_cycles_per_kdesc=1000
+
+The review run dropped 47 stale entries, among them the REQUEUE's entry in
+each round of an OPEN 1 to 4 cycles behind it. Its descriptor rounds put
+the OPEN first in 8 rounds, 1 to 4 cycles behind the descriptor in 4 and
+further behind in 6. In the full-queue case one entry was read before its
+OPEN was taken and left whole from the old context, and seven were
+dropped. In the case of eight OPENs behind a waiting entry, the
+transfer-ready left whole from the last context and the response was
+dropped. The random runs reopened 106 and 111 exchanges and dropped 16
+and 97 entries.
+
+The first runs of the final model on the new RTL failed in two checks of
+the bench itself, which were wrong and were changed: a descriptor round
+whose old ERSP is sent whole owes its completion record, and in the
+full-queue case an entry can be read before its OPEN is taken.
+
+4. The final bench on release 1.0
+=================================
+
+With the final bench every run fails on the release 1.0 RTL, most on
+completion records without the tag that the model now expects, for
+example ``completion record not owed: xid 749 kind 2 cut 0 opcode 0 port 0
+tag 0``. The review run then waits for records that never match and ends at
+the watchdog (300,000 ns) before it reaches the new cases, so the case of
+eight OPENs behind a waiting entry was not run on release 1.0. Section 2
+holds the release 1.0 results of the cases.
