@@ -117,12 +117,12 @@ bench items passed:
   PASS  bench        18 of 18 items passed, 170 s
   figures: bench_xfer_rdy_link_cycles=6 bench_merge_cycles_per_kdesc=1000
 
-The review run dropped 47 stale entries, among them the REQUEUE's entry in
+The review run dropped 46 stale entries, among them the REQUEUE's entry in
 each round of an OPEN 1 to 4 cycles behind it. Its descriptor rounds put
 the OPEN first in 8 rounds, 1 to 4 cycles behind the descriptor in 4 and
-further behind in 6. In the full-queue case one entry was read before its
-OPEN was taken and left whole from the old context, and seven were
-dropped. In the case of eight OPENs behind a waiting entry, the
+further behind in 6. In the full-queue case an entry can be read before its
+OPEN is taken and then leaves whole from the old context (one did in the
+first run). In the case of eight OPENs behind a waiting entry, the
 transfer-ready left whole from the last context and the response was
 dropped. The random runs reopened 106 and 111 exchanges and dropped 16
 and 97 entries.
