@@ -61,6 +61,34 @@ every arc. Three limits of the models must be kept in mind at the chip.
   block's netlist and SPEF, or with the margins of section 6.
 - Input arcs are characterized at an ideal input slew.
 
+1.2 Release 1.1
+---------------
+
+Release 1.1 changes the block's logic for one defect of release 1.0: an
+entry of the ready queue that was queued before an OPEN replaced its
+exchange's context gave a frame that mixed the old entry's port and remote
+port with the new context's fields, or a response for an exchange that had
+only just been opened. The changes seen at the chip are listed below, as
+the Griffin-XAE Interface Specification gives them.
+
+=============================== ==================================================================
+Item                             Change in release 1.1
+=============================== ==================================================================
+Frames of a replaced context     sent whole from the old context or not at all (section 3.3)
+STALE_DROPPED, offset 0x03C      new RC counter of entries that gave no frame (section 4.1);
+                                 release 1.0 read 0 there
+Completion record [21:19]        ``tag`` of the frame's entry, 0 for a rejected command; reserved
+                                 and 0 in release 1.0 (section 2.4)
+Context [127:125], entry [22:20] incarnation ``tag``, inside the block only
+=============================== ==================================================================
+
+The command processor can tell a completion record of an exchange's old
+incarnation from one of the new by the tag, which advances by one, modulo
+8, with every OPEN of the exchange that is not rejected. Ports, pin shapes,
+pin order and outline are those of release 1.0, which the sign-off's frozen
+check compares with release 1.0's floorplan. Three completion record bits
+now toggle, so ``cmd_cpl_data[21:19]`` have timing arcs in the models.
+
 2. Outline and pins
 ===================
 
@@ -467,10 +495,9 @@ and the items below remain for the chip.
   outputs is best checked with the routed netlist and SPEF.
 - In shift, scan_clk's skew at SS is 75.7 ps, within its 80 ps target by
   only 4.3 ps.
-- Functional defect, open in release 1.0: an entry of the ready queue that
-  was queued before an OPEN replaced its exchange's context gives a frame
-  built from the old entry's port and remote port and the new context's
-  fields, or a response for the exchange that has just opened. The cases
-  are listed in the README's status; none of them has been run on release
-  1.0. Until it is closed, the command processor should not reopen an
-  exchange while a transfer-ready or response of it may still be queued.
+- An exchange opened eight more times while one of its transfer-ready
+  entries waits meets that entry's tag again, and the entry then gives a
+  whole transfer-ready of the latest context (Interface Specification
+  3.3). A response entry is dropped in that case.
+- A stale entry costs the frame builder four core cycles. The
+  transfer-ready rate with stale entries in the stream was not measured.

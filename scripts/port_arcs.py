@@ -342,7 +342,7 @@ NO_ARC = [
     ("ahb_htrans", 0, 0, "SEQ is taken as NONSEQ, only bit 1 is used"),
     ("cmd_data", 48, 63, "reserved"),
     ("cmd_data", 97, 127, "reserved"),
-    ("cmd_cpl_data", 19, 31, "reserved, tied to 0"),
+    ("cmd_cpl_data", 22, 31, "reserved, tied to 0"),
     ("desc_data", 14, 15, "reserved"),
     ("desc_data", 80, 95, "reserved"),
 ]

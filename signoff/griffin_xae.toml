@@ -142,7 +142,6 @@ reason = "each clock controller retimes scan_en through a latch on scan_clk, so 
 [[allow]]
 what   = "constant_output"
 names  = [
-          "cmd_cpl_data[19]", "cmd_cpl_data[20]", "cmd_cpl_data[21]",
           "cmd_cpl_data[22]", "cmd_cpl_data[23]", "cmd_cpl_data[24]",
           "cmd_cpl_data[25]", "cmd_cpl_data[26]", "cmd_cpl_data[27]",
           "cmd_cpl_data[28]", "cmd_cpl_data[29]", "cmd_cpl_data[30]",

@@ -61,33 +61,43 @@ run r12, recorded in `runs/r12_release.rst` and `runs/signoff.csv`.
 | Coverage | 90% lines and branches | 100% and 100% | sign-off, run r12 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r12 |
 
-### Open defect in release 1.0
+### Defect of release 1.0, closed in release 1.1
 
-Release 1.0 has one known functional defect, open. The frame builder takes
-the port and remote port of a frame from its ready-queue entry, written when
-the entry was queued, and the OX_ID, offsets, burst, status and residual
-from the context that it reads when it builds the frame, without checking
-that the context is still the one the entry was queued for. An OPEN of an
-exchange that is already open replaces its context (interface
-specification, section 3.2), so an entry queued before such an OPEN gives a
-frame of the new exchange built partly or wholly from the old request. The
-cases, read from the RTL and the specification and not yet run:
+Release 1.0 took a frame's port and remote port from its ready-queue entry
+and every other field from the context read when the frame was built,
+without checking that the context was still the one the entry was queued
+for. An OPEN of an exchange that is already open replaces its context, so
+an entry queued before such an OPEN gave a frame of the new exchange built
+partly from the old one, or a response built from a context that had only
+just been opened. The directed cases of the bench's review run and the
+reopen traffic of its random runs show it on the release 1.0 RTL (REQUEUE,
+POST_STATUS and descriptor entries followed by an OPEN 1 to 4 cycles later,
+with the same and another port and remote port, and entries held behind a
+stalled bus and a full queue); their tool lines are in
+`runs/r13_bench_stale_entries.rst`.
 
-- REQUEUE of the transfer-ready, then OPEN of the same exchange with another
-  port or remote port, 1 to 4 cycles later or while the entry waits behind a
-  full queue: the frame leaves on the old port, with the old remote port's
-  header template and the new context's OX_ID, offset and burst.
-- REQUEUE of the response, then OPEN of the same exchange with the same port
-  and remote port: an FCP_RSP or ERSP is built from the fresh context (new
-  OX_ID, status 0, residual equal to the new length), so the initiator gets
-  a response for an exchange that has only just opened.
-- A transfer-ready or response queued by a descriptor or a POST_STATUS and
-  still waiting when an OPEN replaces the context: the same two faults
-  without any REQUEUE.
+Release 1.1 closes it. Each context and ready-queue entry carries a 3-bit
+incarnation tag that every OPEN advances, the frame builder takes every
+field from one context read and drops an entry whose tag differs (counted
+in the new register STALE_DROPPED at 0x03C), and completion records carry
+the tag in bits [21:19] (Interface Specification 2.2, 2.4, 2.5, 3.3 and
+4.1). Every case passes on the release 1.1 RTL. With the tag check held
+off, the release 1.1 RTL is equivalent to release 1.0 (`make
+equiv-release`). The change was reviewed, and its findings are in
+`doc/design_review.rst`, section 3.
 
-The bench's case of an OPEN right behind a REQUEUE of the same exchange
-keeps the port and remote port equal, and its random traffic does not
-reopen an exchange that has a frame queued, so neither has run these cases.
+### Release 1.0
+
+Release 1.0 stays buildable from its commit, `9d6d2a9` (tag
+`release-1.0`). A worktree of it builds and signs it off on its own:
+
+    git worktree add ../griffin_xae-1.0 9d6d2a9
+    cd ../griffin_xae-1.0 && make signoff
+
+Its release run is run r12 (`runs/r12_release.rst`). `make
+release-1.0-floorplan` builds release 1.0's floorplan from the same commit
+into `build/release-1.0`, which the sign-off of release 1.1 uses to check
+that ports, pins and outline have not changed.
 
 Figures that rest on the SRAMs' typical-only Liberty views, which the slow
 and fast analyses derate by 10%, are estimates: the timing of paths that
@@ -120,8 +130,11 @@ reason from a report, a review or a failing test. Since then only assertion
 lines have changed (commit `3fb1def`): the reset tests now start from a
 random state, and the assertions stop while their domain's port reset is
 low, and `desc_latency` checks the seven-cycle limit from the crossing FIFO
-to the ready queue. At the
-freeze, runs r07 and r08 measured the figures below.
+to the ready queue. Release 1.1 changed the logic once, for the defect
+above, with the failing cases of commit `60c34b6` and findings RR-1, RR-3
+and RR-8 of the design review as its reason (commit `cf2ba50`). The
+outline stayed as it was fixed at the freeze. At the freeze, runs r07 and
+r08 measured the figures below.
 
 | Figure | Value |
 |---|---|
@@ -155,6 +168,8 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
 | `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan`, `check-ports` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
 | `make model` | both Murphi models |
+| `make equiv-release`, `equiv-release-bad` | EQY proof that the RTL with `TAG_CHECK` = 0 equals release 1.0's, and the same check failing on an unrelated change |
+| `make release-1.0-floorplan` | release 1.0's floorplan from its commit, the start of the sign-off's frozen check |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 flow stage saves a database and reruns only when the content of its inputs
