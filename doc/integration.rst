@@ -89,6 +89,12 @@ pin order and outline are those of release 1.0, which the sign-off's frozen
 check compares with release 1.0's floorplan. Three completion record bits
 now toggle, so ``cmd_cpl_data[21:19]`` have timing arcs in the models.
 
+Release 1.1 is not signed off yet. Its release run, run r14, missed the
+skew target of link_clk by 3.8 ps at SS and the port skew limit of its port
+registers (``runs/r14_release.rst``). The figures of sections 3.3, 4.2 and
+6 are therefore still those of release 1.0, and run r14's views are not
+handed over.
+
 2. Outline and pins
 ===================
 

@@ -381,7 +381,7 @@ the reason that the scan input is not selected there.
 
 Every path exception of the three modes is listed below with the number of
 endpoints that it covers, as the sign-off audit counted them on the layout of
-run r08 with the constraints of this revision (run r08c, ``runs/README.rst``).
+run r14, the release run of release 1.1 (``runs/r14_release.rst``).
 Each ``set_max_delay`` of 1.0 ns is paired with a ``set_false_path -hold``
 over the same clocks, which covers the same endpoints. ``shift`` has no path
 exception.
@@ -389,7 +389,7 @@ exception.
 ========= ======================================= ========== ==================================================
 Mode       Exception                               Endpoints  Reason
 ========= ======================================= ========== ==================================================
-func       link_clk to core_clk, 1.0 ns, no hold   252        descriptor FIFO and transmit FIFO return path,
+func       link_clk to core_clk, 1.0 ns, no hold   276        descriptor FIFO and transmit FIFO return path,
                                                               Gray pointers and qualified words
 func       core_clk to link_clk, 1.0 ns, no hold   105        transmit FIFO and descriptor FIFO read pointer
 func       hclk to core_clk, 1.0 ns, no hold       44         AHB request flag and held request
@@ -397,7 +397,7 @@ func       core_clk to hclk, 1.0 ns, no hold       34         AHB acknowledge fl
 func       reset ports, 1.0 ns, no hold            11         first stages of the reset synchronizers
 func       hresetn to ahb_hreadyout, false path    1          HREADYOUT is forced high by hresetn itself
 capture    core_clk to link_clk, 1.0 ns, no hold   106        the OCC windows never overlap
-capture    link_clk to core_clk, 1.0 ns, no hold   252        synchronized as in func, windows apart
+capture    link_clk to core_clk, 1.0 ns, no hold   276        synchronized as in func, windows apart
 capture    scan_clk to core_clk, 1.0 ns, no hold   44         AHB request on the hclk flops, which run on
                                                               scan_clk in capture
 capture    core_clk to scan_clk, 1.0 ns, no hold   34         AHB response, synchronized as in func

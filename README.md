@@ -10,10 +10,10 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Routed layout, run r12](runs/r12_route.png)
+![Routed layout, run r14](runs/r14_route.png)
 
-The picture shows the routed design of run r12, the release run, with fill
-left out: the eight banks in back-to-back pairs along the south edge with
+The picture shows the routed design of run r14, the release run of release
+1.1, with fill left out: the eight banks in back-to-back pairs along the south edge with
 their pin channels (brown), the template store at the south-east corner,
 the ready queue on the north edge of the bank field, the two payload stages
 (green) 60 um in from the west and east edges, and the clock controllers
@@ -21,45 +21,63 @@ the ready queue on the north edge of the bank field, the two payload stages
 
 ## Status
 
-**Release 1.0** is commit `9d6d2a9`. Its release run, run r12, was
-`make signoff` (8 threads) in a clean clone of that commit with an empty
-build folder, from 03:15 to 05:16 UTC on 2026-12-25. It rebuilt everything
-from the RTL to the GDS and the hand-off views, ran the project's six own
-checks, and ended with `make signoff: 0 of the own checks and the sign-off
-run failed`. The sign-off run gave **SIGNOFF PASS** in every mode (`func`,
-`shift`, `capture`) at the slow, typical and fast corners, with 28 checks
-passed and none failed or open; the lock comparison had no locked copy to
-compare with in that clone's folder and was not applicable there. All six
-own checks passed and `signoff/pending` is empty. On the same build,
-`signoff run --record` wrote `runs/signoff.csv`, and `signoff run
---release`, which applies the release bars, then gave SIGNOFF PASS with the
-same 28 checks. The block is signed off. Later commits change only
-documents, run records, `runs/signoff.csv` and the `open-views` target,
-and the tag `release-1.0` marks commit `9d6d2a9`. Figures below come from
-run r12, recorded in `runs/r12_release.rst` and `runs/signoff.csv`.
+**Release 1.1 is not signed off.** Its candidate is commit `2ab08eb`, and
+its release run, run r14, was `make signoff` (8 threads) in a clean clone
+of that commit with an empty build folder, from 10:52 to 13:02 UTC on
+2026-12-25. It rebuilt everything from the RTL to the GDS and the hand-off
+views with the released scripts, floorplan and closure stages, ran the six
+own checks and the whole `signoff run`, and ended with `SIGNOFF FAIL`, 26
+checks passed and three failed, and the own clock check missing. The
+causes, recorded in `runs/r14_release.rst`:
+
+- The link_clk tree spreads 83.8 ps at SS in func and capture, 3.8 ps over
+  the 80 ps target, and so does scan_clk in shift, which joins the trees.
+  Its port registers spread 67.5 ps against the sign-off's port skew limit
+  of 55.6 ps. The tree spread 91 ps at clock tree synthesis on the release
+  1.1 placement, against 68 ps in release 1.0. No fix has been tried yet.
+- The sign-off's record holds release 1.0's 1,765 excepted endpoints. Run
+  r14 has 1,861, since the 24 new tag flops of the transmit side's frame
+  queue join an existing exception class, and the figure is to be recorded
+  by the run that signs release 1.1 off.
+- Three completion-record bits that now carry the tag were still listed as
+  constant outputs. They were taken off the list after the run (commit
+  `3039f7f`), and the structure check then passed on run r14's database.
+
+The first two stand in `signoff/pending`, with the own check's row
+`clock_skew_insertion`. Every other check passed, among them the bench
+(18 of 18 runs), coverage (100% of lines and branches), mutants (29 of 30
+and 20 of 20), equivalence, DRC, LVS, IR drop, slack in every mode and
+corner, and the frozen check, which compared ports, pin shapes, pin order
+and outline with release 1.0's floorplan. **Release 1.0** (commit
+`9d6d2a9`, run r12) remains the signed-off release of the block.
+
+The table gives run r14's figures. Figures of release 1.0 are in
+`runs/r12_release.rst`, and the two runs are compared in
+`runs/r14_release.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +24.0 ps (func and capture), +793.5 ps (shift), all at SS | sign-off, run r12 |
-| Hold | clean at every corner | +6.1 ps at FF (shift), +6.4 ps (func and capture) | sign-off, run r12 |
-| Slew | 320 ps | 299 ps worst (SS), no pin over | sign-off, run r12 |
-| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.80% at the ready queue | sign-off, run r12 |
-| Power, workload at SS | | 86.2 mW, 64.1 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r12 |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +11.8 ps (func and capture), +800.6 ps (shift), all at SS | sign-off, run r14 |
+| Hold | clean at every corner | +5.4 ps at FF (shift), +7.2 ps (func and capture) | sign-off, run r14 |
+| Slew | 320 ps | 310.6 ps worst (SS), no pin over | sign-off, run r14 |
+| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.80% at the ready queue | sign-off, run r14 |
+| Power, workload at SS | | 86.1 mW, 64.1 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r14 |
 | Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge |
 | Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload |
-| Descriptor to ready queue | at most 7 core cycles | 5 cycles; `desc_latency` assertion in every bench run | bench |
-| Cells | about 48,000 placed | 38,144 at synthesis, 50,630 routed (taps included) | run r12 |
-| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2) | run r12 |
-| Starting utilization | 46% | 45.9% at floorplan, 46.4% placed | run r09, `make check_floorplan` |
-| SLVT share | at most 25% | 2.3% | run r12, `make check-vt` |
-| Skew, insertion | 80 ps, 350 ps | worst at SS: scan_clk in shift 337.2 ps and 75.7 ps; core_clk 336.0 ps and 74.3 ps (func), 345.2 ps (capture); link_clk 243.4 ps and 59.4 ps | run r12, `make check-clocks` |
-| Scan chains | 16 of at most 800 flops | 16 chains, longest 585 flops, shift simulation passes | run r12, `make check-scan` |
-| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist, scan_en windows of 15 to 25 ns | run r12, `make check-occ` |
-| Control outputs known after reset | none unknown | 13 known from 20 ns | run r12, `make check-x` |
-| Port arcs of the timing models | within the port budgets | every port within; worst 11.8 ps (`cmd_cpl_data[11]`, setup at SS) | run r12, `make check-ports` |
-| DRC, LVS | clean | clean | sign-off, run r12 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r12 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r12 |
+| Descriptor to ready queue | at most 7 core cycles | `desc_latency` assertion in every bench run | bench |
+| Cells | about 48,000 placed | 38,761 at synthesis, 50,035 routed (taps included) | run r14 |
+| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2), release 1.0's | run r14, frozen check |
+| SLVT share | at most 25% | 2.1% | run r14, `make check-vt` |
+| Skew, insertion | 80 ps, 350 ps | **missed**: link_clk 83.8 ps of skew at SS in func and capture, scan_clk 83.8 ps in shift; insertion at most 332.7 ps (link_clk, capture); core_clk 65.5 ps, hclk 8.1 ps | run r14, `make check-clocks` |
+| Port skew | sign-off limit | **missed**: link_clk port registers 67.5 ps at SS (limit 55.6 ps) | sign-off, run r14 |
+| Scan chains | 16 of at most 800 flops | 16 chains, longest 593 flops, shift simulation passes | run r14, `make check-scan` |
+| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r14, `make check-occ` |
+| Control outputs known after reset | none unknown | 13 known from 20 ns | run r14, `make check-x` |
+| Port arcs of the timing models | within the port budgets | every port within; worst 28.1 ps (`cmd_cpl_data[2]`, setup at SS) | run r14, `make check-ports` |
+| DRC, LVS | clean | clean | sign-off, run r14 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r14 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r14 |
+| Equivalence with release 1.0, tag check off | proved | 3,385 of 3,385 partitions | `make equiv-release` |
 
 ### Defect of release 1.0, closed in release 1.1
 
