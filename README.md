@@ -107,15 +107,17 @@ equiv-release`). The change was reviewed, and its findings are in
 ### Release 1.0
 
 Release 1.0 stays buildable from its commit, `9d6d2a9` (tag
-`release-1.0`). A worktree of it builds and signs it off on its own:
+`release-1.0`), since a worktree of that commit holds all that its build
+needs:
 
     git worktree add ../griffin_xae-1.0 9d6d2a9
     cd ../griffin_xae-1.0 && make signoff
 
-Its release run is run r12 (`runs/r12_release.rst`). `make
-release-1.0-floorplan` builds release 1.0's floorplan from the same commit
-into `build/release-1.0`, which the sign-off of release 1.1 uses to check
-that ports, pins and outline have not changed.
+Its release run, run r12 (`runs/r12_release.rst`), was that command in a
+clean clone. It has not been repeated since. `make release-1.0-floorplan`
+builds release 1.0's floorplan from the same commit into
+`build/release-1.0` (about 40 s), which the sign-off of release 1.1 uses to
+check that ports, pins and outline have not changed. Run r14 built it so.
 
 Figures that rest on the SRAMs' typical-only Liberty views, which the slow
 and fast analyses derate by 10%, are estimates: the timing of paths that
