@@ -578,6 +578,10 @@ estimate_parasitics -placement
 # own output is left out, since its RTL cell drives the root buffer alone. The wire to the
 # net is costed at 0.2 ps/um, and distance at 0.5 ps/um more, so that a
 # branch is not hung far away, loading another subtree, for a few ps.
+# A net is costed at each of its pins, with that pin's own arrival: in run
+# r14 one first-level link net ran from x = 30 um to 230 um, and its pins
+# arrived from 173 to 241 ps at SS in this stage's estimate, so that the
+# driver's arrival had made the far end of the net look early.
 set wire_delay   0.2
 set distance_tax 0.5
 
@@ -601,9 +605,9 @@ proc hang_branches {root buffers tolerance} {
     }
     set points {}
     foreach iterm [$net getITerms] {
-      lappend points [location $iterm]
+      lappend points [list {*}[location $iterm] [arrival $iterm]]
     }
-    lappend candidates [list $net [arrival [driver_of $net]] $points]
+    lappend candidates [list $net $points]
   }
   set moved 0
   foreach buffer $buffers {
@@ -616,17 +620,18 @@ proc hang_branches {root buffers tolerance} {
     set best_cost 1e18
     set best_net  NULL
     foreach candidate $candidates {
-      lassign $candidate net net_arrival points
-      set distance 1e18
+      lassign $candidate net points
       foreach point $points {
-        lassign $point px py
-        set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
-      }
-      set distance [um $distance]
-      set cost [expr {abs($net_arrival + $::wire_delay * $distance - $want) + $::distance_tax * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best_net  $net
+        lassign $point px py pin_arrival
+        if {![string is double -strict $pin_arrival] || abs($pin_arrival) >= 1e6} {
+          continue
+        }
+        set distance [um [expr {abs($px - $x) + abs($py - $y)}]]
+        set cost [expr {abs($pin_arrival + $::wire_delay * $distance - $want) + $::distance_tax * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best_net  $net
+        }
       }
     }
     if {$best_net ne [$sink getNet]} {
@@ -648,7 +653,11 @@ foreach tolerance {0 10 10} {
 # A subtree whose registers all arrive more than 12 ps from their tree's
 # mean sits on a long or crowded branch, as where the builder serves a few
 # far leaves through one repeater. The highest such subtree is moved up or
-# down its tree the same way.
+# down its tree the same way. Where that leaves it outside, its own
+# subtrees are moved instead: in run r14 a link leaf stood midway between
+# two register groups 128 um apart, each behind a split buffer of its own,
+# and after routing those groups arrived at 261 to 263 ps and 278 to 280 ps
+# at SS, against 196 to 248 ps for the rest of the link tree.
 proc subtree_registers {buffer} {
   return [lindex [walk_tree [[$buffer findITerm Y] getNet]] 1]
 }
@@ -676,17 +685,31 @@ proc outlier_subtrees {net target} {
   return $found
 }
 
+proc outside {buffer target} {
+  set arrivals [lsort -real [lmap register [subtree_registers $buffer] {arrival $register}]]
+  if {[llength $arrivals] == 0} {
+    return 0
+  }
+  return [expr {[lindex $arrivals 0] - $target > 12 || [lindex $arrivals end] - $target < -12}]
+}
+
 set subtrees_moved 0
 foreach select {u_occ_core.u_clock_select.u_select u_occ_link.u_clock_select.u_select u_hclk_mux.u_select} {
   set root [[[$block findInst $select] findITerm Y] getNet]
   set target [mean_arrival [lindex [walk_tree $root] 1]]
   set outliers [outlier_subtrees $root $target]
-  if {[llength $outliers] == 0} {
-    continue
+  for {set depth 0} {$depth < 3 && [llength $outliers] > 0} {incr depth} {
+    lappend branch_names {*}[lmap buffer $outliers {$buffer getName}]
+    incr subtrees_moved [hang_branches $root $outliers 0]
+    estimate_parasitics -placement
+    set inner {}
+    foreach buffer $outliers {
+      if {[outside $buffer $target]} {
+        lappend inner {*}[outlier_subtrees [[$buffer findITerm Y] getNet] $target]
+      }
+    }
+    set outliers $inner
   }
-  lappend branch_names {*}[lmap buffer $outliers {$buffer getName}]
-  incr subtrees_moved [hang_branches $root $outliers 0]
-  estimate_parasitics -placement
 }
 
 # Buffers left without a load after the moves
