@@ -4,7 +4,7 @@ griffin_xae,bench_xfer_rdy_link_cycles,6
 griffin_xae,cell_area_um2,7349.57
 griffin_xae,core_area_um2,39534.2
 griffin_xae,die_area_um2,41318.6
-griffin_xae,excepted_endpoints,1765
+griffin_xae,excepted_endpoints,1861
 griffin_xae,exceptions,47
 griffin_xae,hold_slack_ns,0.006098
 griffin_xae,max_delays_ns,1
