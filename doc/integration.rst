@@ -17,11 +17,13 @@ netlist, DEF, SPEF and the SDC of its three modes (``func``, ``shift`` and
 ``capture``). Ports, formats, registers and reset behaviour are specified in
 the Griffin-XAE Interface Specification.
 
-The figures of sections 3.3, 4.2 and 6 were measured on run r12, the
-release run of release 1.0, which built the hand-off views. The pins,
-straps, bumps and chains of sections 2.2, 3.1, 3.2 and 7.1 were read on run
-r08, whose floorplan, pins and chains run r12 keeps. Its grid differs only
-over the ready queue, which has M5 straps of its own at a 0.432 um pitch.
+The figures of sections 3.3, 4.2, 6 and 7.1 were measured on run r15,
+the release run of release 1.1, which built the hand-off views. The pins,
+straps and bumps of sections 2.2, 3.1 and 3.2 were read on run r08, whose
+floorplan and pins runs r12 and r15 keep; the sign-off's frozen check of
+run r15 compared ports, pin shapes, pin order and outline with release
+1.0's floorplan. Its grid differs from run r08's only over the ready queue,
+which has M5 straps of its own at a 0.432 um pitch.
 The outline is fixed. The kit's extraction rules have one corner, so one
 SPEF serves both timing corners.
 
@@ -89,11 +91,13 @@ pin order and outline are those of release 1.0, which the sign-off's frozen
 check compares with release 1.0's floorplan. Three completion record bits
 now toggle, so ``cmd_cpl_data[21:19]`` have timing arcs in the models.
 
-Release 1.1 is not signed off yet. Its release run, run r14, missed the
-skew target of link_clk by 3.8 ps at SS and the port skew limit of its port
-registers (``runs/r14_release.rst``). The figures of sections 3.3, 4.2 and
-6 are therefore still those of release 1.0, and run r14's views are not
-handed over.
+Release 1.1 is signed off by run r15 (``runs/r15_release.rst``), whose
+views replace release 1.0's. Ports and pins are unchanged, but the clock
+trees were rebuilt: the insertion delays and the reference registers of
+section 4.2 differ from release 1.0's, so the chip balances its clocks to
+the block with release 1.1's ``.arrivals`` files, and the port margins of
+section 6 are those of run r15. The scan chains hold 102 more flops
+(section 7.1).
 
 2. Outline and pins
 ===================
@@ -203,16 +207,16 @@ share held back for a level above it. Any drop in the package, the bumps or a
 chip grid above M9 must therefore be budgeted from what the chip's own limit
 leaves beyond the block's 3%.
 
-The sign-off figures of run r12 are given below. Power is from the
+The sign-off figures of run r15 are given below. Power is from the
 sustained workload at SS. The SRAM share rests on the typical-only SRAM
 models, with the specified estimates added, and is an estimate.
 
 ========================= ================ ================================================
-Figure                     Run r12          Where
+Figure                     Run r15          Where
 ========================= ================ ================================================
 Power                      86.2 mW          64.1 mW of it in the SRAMs
 VDD drop                   17.1 mV, 2.71%   template store, (245.4, 23.0) um
-VSS drop                   17.6 mV, 2.80%   ready queue, (115.6, 90.0) um
+VSS drop                   17.6 mV, 2.79%   ready queue, (115.6, 90.0) um
 ========================= ================ ================================================
 
 4. Clocks
@@ -247,7 +251,7 @@ modes.
 
 The insertion delay of each clock, counted from the block's clock pin to
 every register and SRAM clock pin with the controller included, is listed
-below as the project's clock report measured it on run r12, on extracted
+below as the project's clock report measured it on run r15, on extracted
 parasitics with the 5% OCV derate of the constraints. Skew is the spread of
 those arrivals within one clock. The controllers' own control flops are not
 sinks. In shift the rising edge is measured through the clock gates, which
@@ -256,28 +260,28 @@ are then open.
 =========== ========= ======== ======= ============= ===========
 Clock        Mode      Corner   Sinks   Latest (ps)   Skew (ps)
 =========== ========= ======== ======= ============= ===========
-core_clk     func      SS       7620    336.0         74.3
-core_clk     func      FF       7620    240.1         60.6
-core_clk     capture   SS       7620    345.2         74.3
-core_clk     capture   FF       7620    243.5         60.6
-link_clk     func      SS       752     243.4         59.4
-link_clk     func      FF       752     166.9         50.8
-link_clk     capture   SS       752     293.3         59.4
-link_clk     capture   FF       752     197.4         50.8
-hclk         func      SS       91      148.9         11.6
-hclk         func      FF       91      93.3          9.5
-scan_clk     shift     SS       8463    337.2         75.7
-scan_clk     shift     FF       8463    232.7         60.6
-scan_clk     capture   SS       91      292.4         11.6
-scan_clk     capture   FF       91      206.1         9.5
+core_clk     func      SS       7722    304.0         58.7
+core_clk     func      FF       7722    211.9         45.7
+core_clk     capture   SS       7722    314.2         58.7
+core_clk     capture   FF       7722    216.7         45.7
+link_clk     func      SS       752     220.0         33.1
+link_clk     func      FF       752     149.8         32.2
+link_clk     capture   SS       752     274.5         33.1
+link_clk     capture   FF       752     182.8         32.2
+hclk         func      SS       91      139.1         10.5
+hclk         func      FF       91      90.1          11.0
+scan_clk     shift     SS       8565    316.8         58.7
+scan_clk     shift     FF       8565    217.2         45.7
+scan_clk     capture   SS       91      285.1         10.5
+scan_clk     capture   FF       91      204.8         11.0
 =========== ========= ======== ======= ============= ===========
 
 The earliest core_clk sinks are SRAM clock pins (bank 0 at SS, the ready
-queue at FF), and the latest is ``u_exchange.u_merge.s3_ctx[106]``. The
-link tree runs from ``u_ingress.entries[0][58]`` (SS) or
-``u_ingress.write_binary[0]`` (FF) to ``u_tx.results[4]``, and the hclk tree
-from ``u_ahb.hold_wdata[14]`` to ``u_rst_core_h.stage[2]``. In shift the three trees run on scan_clk and span bank 0's clock pin
-to ``u_tx.results[4]`` at SS.
+queue at FF), and the latest is ``u_exchange.u_merge.s2_op[35]`` at SS and
+``u_tx.beats[5][28]`` at FF. The link tree runs from
+``u_ingress.entries[2][72]`` to ``tx_abort``, and the hclk tree from
+``u_ahb.u_contexts_ready_sync.stage1`` to ``u_ahb.bus_state[0]``. In shift
+the three trees run on scan_clk and span the same sinks as core_clk.
 
 The port budgets of section 6 are counted from the clock at one reference
 register of each clock, the one nearest the mean register arrival. The
@@ -289,12 +293,12 @@ arrives that much later than the clock at the block's pin.
 ========== ======== =================================================== ============ ===========
 Clock      Corner   Reference register                                  Early (ps)   Late (ps)
 ========== ======== =================================================== ============ ===========
-core_clk   SS       ``u_exchange.u_inflight.entry[13].context_q[17]``   249.5        293.8
-core_clk   FF       ``u_frame.template_t0[32]``                         175.3        204.6
-link_clk   SS       ``u_ingress.entries[7][30]``                        158.5        185.8
-link_clk   FF       ``u_ingress.entries[7][70]``                        108.9        126.8
-hclk       SS       ``u_ahb.hold_addr[2]``                              102.0        119.0
-hclk       FF       ``u_ahb.bus_state[0]``                              67.5         78.1
+core_clk   SS       ``u_regs.counter[5][22]``                           231.8        271.9
+core_clk   FF       ``u_exchange.stage_xid[36]``                        160.5        186.2
+link_clk   SS       ``u_ingress.entries[5][60]``                        163.1        191.0
+link_clk   FF       ``u_ingress.entries[0][77]``                        110.3        128.4
+hclk       SS       ``u_ahb.hold_wdata[8]``                             91.8         109.8
+hclk       FF       ``ahb_hrdata[9]``                                   62.8         74.2
 ========== ======== =================================================== ============ ===========
 
 5. Resets
@@ -357,7 +361,7 @@ because the AHB slave runs on scan_clk there. Scan and test ports are static
 outside shift. Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R``
 and every output as loaded with 10 fF.
 
-The timing models were compared with these budgets on run r12 (``make
+The timing models were compared with these budgets on run r15 (``make
 check-ports``). For every port the model's setup or clock-to-output arc at
 SS, and its hold arc at FF, fit the budget with the margins below, counted
 from the reference register's late arrival where it launches an input and
@@ -368,17 +372,17 @@ on the latest clock-to-output arc and are therefore upper bounds (section
 ============= =========== ======= ================ =============== ===============================
 Interface     Direction   Ports   Setup, SS (ps)   Hold, FF (ps)   Worst setup port
 ============= =========== ======= ================ =============== ===============================
-Payload in    input       577     192.5            31.6            ``pld_in_data[271]``
-Payload out   output      577     59.5             98.4            ``pld_out_data[518]``
-Descriptor    input       79      204.6            50.6            ``desc_valid``
-Descriptor    output      1       200.9            208.5           ``desc_ready``
-Transmit      input       1       111.3            51.3            ``tx_ready``
-Transmit      output      70      182.2            76.4            ``tx_data[29]``
-Command       input       83      103.2            22.7            ``cmd_valid``
-Command       output      21      11.8             195.7           ``cmd_cpl_data[11]``
-AHB-Lite      input       49      945.7            70.0            ``ahb_hsel``
-AHB-Lite      output      34      1137.6           62.8            ``ahb_hreadyout``
-AHB-Lite      through     6       91.0             141.6           ``ahb_hsel`` to ``ahb_hresp``
+Payload in    input       577     213.7            26.5            ``pld_in_data[207]``
+Payload out   output      577     38.3             100.0           ``pld_out_data[114]``
+Descriptor    input       79      126.8            21.5            ``desc_valid``
+Descriptor    output      1       100.4            266.5           ``desc_ready``
+Transmit      input       1       112.3            45.5            ``tx_ready``
+Transmit      output      70      241.9            80.7            ``tx_valid``
+Command       input       83      141.7            18.0            ``cmd_cpl_ready``
+Command       output      24      31.4             160.2           ``cmd_cpl_data[2]``
+AHB-Lite      input       49      946.5            51.9            ``ahb_htrans[1]``
+AHB-Lite      output      34      1096.9           67.7            ``ahb_hreadyout``
+AHB-Lite      through     6       83.6             150.2           ``ahb_htrans[1]`` to ``ahb_hreadyout``
 ============= =========== ======= ================ =============== ===============================
 
 7. Scan and test
@@ -388,25 +392,25 @@ AHB-Lite      through     6       91.0             141.6           ``ahb_hsel`` 
 ---------------
 
 The block has 16 scan chains, chain *n* running from ``scan_in[n]`` to
-``scan_out[n]``. The chains of run r08 are listed below with their lengths
+``scan_out[n]``. The chains of run r15 are listed below with their lengths
 and polarity, as the shift simulation of the routed netlist found them. Each
-chain stays in one clock domain, so no chain of run r08 needs a lockup latch.
+chain stays in one clock domain, so no chain of run r15 needs a lockup latch.
 A chain that changed domain would pass a ``DLLx1`` lockup latch.
 
 ======== ========== ======== =============== ======== ========== ======== ===============
 Chain     Domain     Flops    Polarity        Chain     Domain     Flops    Polarity
 ======== ========== ======== =============== ======== ========== ======== ===============
-0         core_clk   584      not inverting   8         core_clk   585      inverting
-1         hclk       85       inverting       9         core_clk   585      inverting
-2         core_clk   585      inverting       10        core_clk   585      inverting
-3         core_clk   585      inverting       11        core_clk   585      inverting
-4         core_clk   585      inverting       12        core_clk   585      inverting
-5         core_clk   585      inverting       13        link_clk   373      inverting
-6         core_clk   585      inverting       14        core_clk   585      inverting
-7         core_clk   585      inverting       15        link_clk   373      inverting
+0         core_clk   592      not inverting   8         core_clk   593      inverting
+1         hclk       85       inverting       9         core_clk   592      not inverting
+2         core_clk   593      inverting       10        core_clk   593      inverting
+3         core_clk   593      inverting       11        core_clk   593      inverting
+4         core_clk   593      inverting       12        core_clk   593      inverting
+5         core_clk   592      not inverting   13        link_clk   373      inverting
+6         core_clk   593      inverting       14        core_clk   593      inverting
+7         core_clk   593      inverting       15        link_clk   373      inverting
 ======== ========== ======== =============== ======== ========== ======== ===============
 
-The chains hold 8,435 flops. Besides the SRAMs, the OCC control flops and
+The chains hold 8,537 flops. Besides the SRAMs, the OCC control flops and
 latches and the reset synchronizers are the only storage outside them. The
 SRAMs have no built-in test.
 
@@ -415,7 +419,7 @@ SRAMs have no built-in test.
 
 Shift runs at 100 MHz on scan_clk with ``test_mode`` and ``scan_en`` at 1, and
 every flop of the block is clocked by scan_clk. One load takes as many
-cycles as the longest chain (585 in run r08). ``scan_in`` is read only while
+cycles as the longest chain (593 in run r15). ``scan_in`` is read only while
 ``scan_en`` is 1, and ``scan_out`` is 0 while ``scan_en`` is 0. Inputs must
 arrive and outputs are valid within the 4.0 ns budgets of section 6.
 
@@ -491,7 +495,7 @@ Power and static IR drop (section 3.3)            the SRAM power is taken from t
 9. Open items
 =============
 
-At run r12 every sign-off check and every own check of the block passes,
+At run r15 every sign-off check and every own check of the block passes,
 and the items below remain for the chip.
 
 - The SRAMs have no test of their own in the scan patterns.
@@ -499,8 +503,6 @@ and the items below remain for the chip.
 - The timing models keep no earliest clock-to-output arc and no derate
   (section 1.1). Hold at the chip's registers that receive the block's
   outputs is best checked with the routed netlist and SPEF.
-- In shift, scan_clk's skew at SS is 75.7 ps, within its 80 ps target by
-  only 4.3 ps.
 - An exchange opened eight more times while one of its transfer-ready
   entries waits meets that entry's tag again, and the entry then gives a
   whole transfer-ready of the latest context (Interface Specification

@@ -381,7 +381,8 @@ the reason that the scan input is not selected there.
 
 Every path exception of the three modes is listed below with the number of
 endpoints that it covers, as the sign-off audit counted them on the layout of
-run r14, the release run of release 1.1 (``runs/r14_release.rst``).
+run r15, the release run of release 1.1 (``runs/r15_release.rst``). Run
+r14, the first release run of release 1.1, gave the same counts.
 Each ``set_max_delay`` of 1.0 ns is paired with a ``set_false_path -hold``
 over the same clocks, which covers the same endpoints. ``shift`` has no path
 exception.

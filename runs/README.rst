@@ -36,4 +36,5 @@ r11  ECO          18      +0.024 0.000  +0.006 0        0   7,349.6 r11_shift_cl
 r12  release      18      +0.024 0.000  +0.006 0        0   7,349.6 r12_release.rst
 r13  ECO          18      +0.023 0.000  +0.005 0        0   n/a     r14_release.rst
 r14  release      18      +0.012 0.000  +0.005 0        0   7,341.8 r14_release.rst
+r15  release      18      +0.027 0.000  +0.005 0        0   7,348.2 r15_release.rst
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

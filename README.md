@@ -10,9 +10,9 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Routed layout, run r14](runs/r14_route.png)
+![Routed layout, run r15](runs/r15_route.png)
 
-The picture shows the routed design of run r14, the release run of release
+The picture shows the routed design of run r15, the release run of release
 1.1, with fill left out: the eight banks in back-to-back pairs along the south edge with
 their pin channels (brown), the template store at the south-east corner,
 the ready queue on the north edge of the bank field, the two payload stages
@@ -21,63 +21,70 @@ the ready queue on the north edge of the bank field, the two payload stages
 
 ## Status
 
-**Release 1.1 is not signed off.** Its candidate is commit `2ab08eb`, and
-its release run, run r14, was `make signoff` (8 threads) in a clean clone
-of that commit with an empty build folder, from 10:52 to 13:02 UTC on
+**Release 1.1 is signed off.** Its release commit is `da2851d`, and its
+release run, run r15, was `make signoff` (8 threads) in a clean clone of
+that commit with an empty build folder, from 13:55 to 15:35 UTC on
 2026-12-25. It rebuilt everything from the RTL to the GDS and the hand-off
 views with the released scripts, floorplan and closure stages, ran the six
-own checks and the whole `signoff run`, and ended with `SIGNOFF FAIL`, 26
-checks passed and three failed, and the own clock check missing. The
-causes, recorded in `runs/r14_release.rst`:
+own checks, which all passed, and the whole `signoff run`, which ended with
+`SIGNOFF PASS griffin_xae: 29 passed` (lock, antenna, rebuilt, levels and
+faults not applicable). `signoff/pending` is empty. On the same build,
+`signoff run --record` wrote the run's figures to `runs/signoff.csv`, and
+`signoff run --release`, which applies the release bars and allows nothing
+open, gave `SIGNOFF PASS griffin_xae: 29 passed`. The record is
+`runs/r15_release.rst`, which also compares run r15 with release 1.0's run
+r12. Commits after `da2851d` change only the record, the run records and
+the documents, none of which the build reads.
 
-- The link_clk tree spreads 83.8 ps at SS in func and capture, 3.8 ps over
-  the 80 ps target, and so does scan_clk in shift, which joins the trees.
-  Its port registers spread 67.5 ps against the sign-off's port skew limit
-  of 55.6 ps. The tree spread 91 ps at clock tree synthesis on the release
-  1.1 placement, against 68 ps in release 1.0. No fix has been tried yet.
-- The sign-off's record holds release 1.0's 1,765 excepted endpoints. Run
-  r14 has 1,861, since the 24 new tag flops of the transmit side's frame
-  queue join an existing exception class, and the figure is to be recorded
-  by the run that signs release 1.1 off.
-- Three completion-record bits that now carry the tag were still listed as
-  constant outputs. They were taken off the list after the run (commit
-  `3039f7f`), and the structure check then passed on run r14's database.
+The first release run of release 1.1, run r14 of commit `2ab08eb`, ended
+with `SIGNOFF FAIL` (`runs/r14_release.rst`). Its link_clk tree spread
+83.8 ps at SS against the 80 ps target and its port registers 67.5 ps
+against the port skew limit of 55.6 ps; the record still held release
+1.0's excepted endpoints; and three completion-record bits that now carry
+the tag were still listed as constant outputs. Three commits followed:
 
-The first two stand in `signoff/pending`, with the own check's row
-`clock_skew_insertion`. Every other check passed, among them the bench
-(18 of 18 runs), coverage (100% of lines and branches), mutants (29 of 30
-and 20 of 20), equivalence, DRC, LVS, IR drop, slack in every mode and
-corner, and the frozen check, which compared ports, pin shapes, pin order
-and outline with release 1.0's floorplan. **Release 1.0** (commit
-`9d6d2a9`, run r12) remains the signed-off release of the block.
+- `3039f7f` took the three bits off the constant-output list.
+- `0d73ba4` fixed the link_clk skew at its cause in the clock tree stage:
+  a link leaf midway between two register groups 128 um apart had fed both
+  through split buffers, and those groups arrived last. The stage now
+  costs a tree net at each of its pins with that pin's own arrival, and
+  moves an outlier subtree's own subtrees where moving the subtree leaves
+  it outside. In run r15 the link_clk skew is 33.1 ps at SS and its port
+  registers spread 18.6 ps (func) and 19.2 ps (capture).
+- `da2851d` recorded release 1.1's 1,861 excepted endpoints (`signoff run
+  --only exceptions --record` on run r14's build, whose netlist and
+  constraints run r15 shares) and emptied `signoff/pending`.
 
-The table gives run r14's figures. Figures of release 1.0 are in
-`runs/r12_release.rst`, and the two runs are compared in
-`runs/r14_release.rst`.
+Release 1.0 (commit `9d6d2a9`, run r12) is the previous signed-off
+release.
+
+The table gives run r15's figures. Figures of release 1.0 are in
+`runs/r12_release.rst`, and runs r12, r14 and r15 are compared in
+`runs/r15_release.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +11.8 ps (func and capture), +800.6 ps (shift), all at SS | sign-off, run r14 |
-| Hold | clean at every corner | +5.4 ps at FF (shift), +7.2 ps (func and capture) | sign-off, run r14 |
-| Slew | 320 ps | 310.6 ps worst (SS), no pin over | sign-off, run r14 |
-| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.80% at the ready queue | sign-off, run r14 |
-| Power, workload at SS | | 86.1 mW, 64.1 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r14 |
-| Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge |
-| Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload |
-| Descriptor to ready queue | at most 7 core cycles | `desc_latency` assertion in every bench run | bench |
-| Cells | about 48,000 placed | 38,761 at synthesis, 50,035 routed (taps included) | run r14 |
-| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2), release 1.0's | run r14, frozen check |
-| SLVT share | at most 25% | 2.1% | run r14, `make check-vt` |
-| Skew, insertion | 80 ps, 350 ps | **missed**: link_clk 83.8 ps of skew at SS in func and capture, scan_clk 83.8 ps in shift; insertion at most 332.7 ps (link_clk, capture); core_clk 65.5 ps, hclk 8.1 ps | run r14, `make check-clocks` |
-| Port skew | sign-off limit | **missed**: link_clk port registers 67.5 ps at SS (limit 55.6 ps) | sign-off, run r14 |
-| Scan chains | 16 of at most 800 flops | 16 chains, longest 593 flops, shift simulation passes | run r14, `make check-scan` |
-| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r14, `make check-occ` |
-| Control outputs known after reset | none unknown | 13 known from 20 ns | run r14, `make check-x` |
-| Port arcs of the timing models | within the port budgets | every port within; worst 28.1 ps (`cmd_cpl_data[2]`, setup at SS) | run r14, `make check-ports` |
-| DRC, LVS | clean | clean | sign-off, run r14 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r14 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r14 |
-| Equivalence with release 1.0, tag check off | proved | 3,385 of 3,385 partitions | `make equiv-release` |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +27.4 ps (func and capture), +803.1 ps (shift), all at SS | sign-off, run r15 |
+| Hold | clean at every corner | +4.7 ps at FF (capture), +5.3 ps (shift), +6.1 ps (func) | sign-off, run r15 |
+| Slew | 320 ps | 315.3 ps worst (SS), no pin over | sign-off, run r15 |
+| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.79% at the ready queue | sign-off, run r15 |
+| Power, workload at SS | | 86.2 mW, 64.1 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r15 |
+| Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge, run r15 |
+| Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload, run r15 |
+| Descriptor to ready queue | at most 7 core cycles | `desc_latency` assertion in every bench run | bench, run r15 |
+| Cells | about 48,000 placed | 38,761 at synthesis, 50,177 routed (taps included) | run r15 |
+| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2), release 1.0's | run r15, frozen check |
+| SLVT share | at most 25% | 2.0% | run r15, `make check-vt` |
+| Skew, insertion | 80 ps, 350 ps | skew at most 58.7 ps (core_clk at SS, and scan_clk in shift), link_clk 33.1 ps, hclk 10.5 ps; insertion at most 316.8 ps (scan_clk, shift, SS) | run r15, `make check-clocks` |
+| Port skew | sign-off limit | at most 19.2 ps on a functional clock (link_clk, capture, SS; limit 55.6 ps), 21.2 ps for scan_clk in shift (limit 500 ps) | sign-off, run r15 |
+| Scan chains | 16 of at most 800 flops | 16 chains, longest 593 flops, shift simulation passes | run r15, `make check-scan` |
+| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r15, `make check-occ` |
+| Control outputs known after reset | none unknown | 13 known from 20 ns | run r15, `make check-x` |
+| Port arcs of the timing models | within the port budgets | every port within; worst 31.4 ps (`cmd_cpl_data[2]`, setup at SS) | run r15, `make check-ports` |
+| DRC, LVS | clean | clean | sign-off, run r15 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r15 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r15 |
+| Equivalence with release 1.0, tag check off | proved | 3,385 of 3,385 partitions | `make equiv-release` on the release 1.1 RTL (commit `cf2ba50`, unchanged since) |
 
 ### Defect of release 1.0, closed in release 1.1
 
@@ -99,7 +106,8 @@ incarnation tag that every OPEN advances, the frame builder takes every
 field from one context read and drops an entry whose tag differs (counted
 in the new register STALE_DROPPED at 0x03C), and completion records carry
 the tag in bits [21:19] (Interface Specification 2.2, 2.4, 2.5, 3.3 and
-4.1). Every case passes on the release 1.1 RTL. With the tag check held
+4.1). Every case passes on the release 1.1 RTL, in the bench of run r15
+as in run r14. With the tag check held
 off, the release 1.1 RTL is equivalent to release 1.0 (`make
 equiv-release`). The change was reviewed, and its findings are in
 `doc/design_review.rst`, section 3.
@@ -117,7 +125,8 @@ Its release run, run r12 (`runs/r12_release.rst`), was that command in a
 clean clone. It has not been repeated since. `make release-1.0-floorplan`
 builds release 1.0's floorplan from the same commit into
 `build/release-1.0` (about 40 s), which the sign-off of release 1.1 uses to
-check that ports, pins and outline have not changed. Run r14 built it so.
+check that ports, pins and outline have not changed. Runs r14 and r15
+built it so.
 
 Figures that rest on the SRAMs' typical-only Liberty views, which the slow
 and fast analyses derate by 10%, are estimates: the timing of paths that
