@@ -34,8 +34,8 @@ Run r15 differs from run r14 (``r14_release.rst``) in two commits:
   205.5-262.2 ps.
 - ``da2851d``, the record of excepted endpoints (1,861, written to
   ``runs/signoff.csv`` by ``signoff run --only exceptions --record`` on
-  run r14's build, whose netlist and constraints run r15 shares) and an
-  empty ``signoff/pending``.
+  run r14's build, whose registers and constraints run r15 shares; run r15
+  counted the same 1,861) and an empty ``signoff/pending``.
 
 ============================ ========== ===============================================
 Stage                         Finished   Notes

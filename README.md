@@ -33,8 +33,10 @@ faults not applicable). `signoff/pending` is empty. On the same build,
 `signoff run --release`, which applies the release bars and allows nothing
 open, gave `SIGNOFF PASS griffin_xae: 29 passed`. The record is
 `runs/r15_release.rst`, which also compares run r15 with release 1.0's run
-r12. Commits after `da2851d` change only the record, the run records and
-the documents, none of which the build reads.
+r12. Commits after `da2851d` change only the run records and the
+documents, which the flow does not read, and `runs/signoff.csv`, which the
+sign-off's record check reads and `--record` rewrote with run r15's own
+figures.
 
 The first release run of release 1.1, run r14 of commit `2ab08eb`, ended
 with `SIGNOFF FAIL` (`runs/r14_release.rst`). Its link_clk tree spread
@@ -52,8 +54,8 @@ the tag were still listed as constant outputs. Three commits followed:
   it outside. In run r15 the link_clk skew is 33.1 ps at SS and its port
   registers spread 18.6 ps (func) and 19.2 ps (capture).
 - `da2851d` recorded release 1.1's 1,861 excepted endpoints (`signoff run
-  --only exceptions --record` on run r14's build, whose netlist and
-  constraints run r15 shares) and emptied `signoff/pending`.
+  --only exceptions --record` on run r14's build; run r15 counted the same
+  1,861) and emptied `signoff/pending`.
 
 Release 1.0 (commit `9d6d2a9`, run r12) is the previous signed-off
 release.
@@ -114,9 +116,8 @@ equiv-release`). The change was reviewed, and its findings are in
 
 ### Release 1.0
 
-Release 1.0 stays buildable from its commit, `9d6d2a9` (tag
-`release-1.0`), since a worktree of that commit holds all that its build
-needs:
+Release 1.0 stays buildable from its commit, `9d6d2a9`, since a worktree
+of that commit holds all that its build needs:
 
     git worktree add ../griffin_xae-1.0 9d6d2a9
     cd ../griffin_xae-1.0 && make signoff
