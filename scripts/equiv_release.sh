@@ -6,8 +6,10 @@
 # Usage: equiv_release.sh GOLD_DIR GATE_DIR WORK_DIR
 #
 # GOLD_DIR and GATE_DIR each hold rtl/ and design.json. Exit status 0 when
-# every partition is proved equivalent and every unchanged file is identical,
-# 1 when a partition is proved not equivalent, 2 for anything else.
+# every partition is proved equivalent, every unchanged file is identical and
+# every instance of an unchanged unit gets the same parameters on both sides,
+# 1 when a partition is proved not equivalent or such parameters differ, 2
+# for anything else.
 
 set -uo pipefail
 
@@ -40,15 +42,18 @@ gate_files=$(file_list "$gate") || verdict FAIL "no file list in $gate/design.js
 [ "$gold_files" = "$gate_files" ] || verdict FAIL "the RTL file lists differ" 2
 
 # A unit whose file is byte-identical to the release is a black box on both
-# sides, so only its instance and pins are compared, not its parameters.
-# Every other unit, and the top in any case, is elaborated and proved.
+# sides, so EQY compares only its instance and pins, and its parameters are
+# compared below. Every other unit, and the top in any case, is elaborated
+# and proved.
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$gate/design.json")
 blackboxes=()
+blackbox_modules=()
 changed=()
 for file in $gold_files; do
   module=$(basename "$file" .sv)
   if [ "$module" != "$top" ] && cmp -s "$gold/$file" "$gate/$file"; then
     blackboxes+=(--blackboxed-module "$module")
+    blackbox_modules+=("$module")
   else
     changed+=("$module")
   fi
@@ -77,14 +82,74 @@ for lib in "${liberty[@]}"; do
   [ -f "$lib" ] || verdict FAIL "$lib not found" 2
 done
 
+# The new function is held off on the gate side only.
+gate_params="-G TAG_CHECK=0"
+gold_paths=$(echo $gold_files | sed "s|[^ ]*|$(realpath "$gold")/&|g")
+gate_paths=$(echo $gate_files | sed "s|[^ ]*|$(realpath "$gate")/&|g")
+
 mkdir -p "$work"
 config=$work/release.eqy
 template=$(dirname "$0")/equiv_release.eqy
 sed -e "s|@LIBERTY@|${liberty[*]}|" \
     -e "s|@BLACKBOXES@|${blackboxes[*]}|" \
-    -e "s|@GOLD_FILES@|$(echo $gold_files | sed "s|[^ ]*|$(realpath "$gold")/&|g")|" \
-    -e "s|@GATE_FILES@|$(echo $gate_files | sed "s|[^ ]*|$(realpath "$gate")/&|g")|" \
+    -e "s|@GOLD_FILES@|$gold_paths|" \
+    -e "s|@GATE_FILES@|$gate_paths|" \
+    -e "s|@GATE_PARAMS@|$gate_params|" \
     "$template" > "$config"
+
+# ----------------------------------------------------------------------------
+# Parameters of the unchanged units
+# ----------------------------------------------------------------------------
+
+# EQY matches a black box's pins but not the parameters that its instance
+# receives, so a changed top-level parameter that reaches only unchanged
+# units would pass the proof. Each side is elaborated with the same black
+# boxes, and every instance of an unchanged unit must exist on both sides
+# with the same parameters.
+elaborate() {
+  local side=$1 params=$2 paths=$3
+  yosys -q -p "read_liberty -lib ${liberty[*]}; read_slang --ignore-assertions --top $top $params ${blackboxes[*]} $paths; hierarchy -top $top; write_json $work/params_$side.json" \
+    > "$work/params_$side.log" 2>&1
+}
+elaborate gold "" "$gold_paths" || verdict FAIL "the release RTL did not elaborate, see $work/params_gold.log" 2
+elaborate gate "$gate_params" "$gate_paths" || verdict FAIL "the new RTL did not elaborate, see $work/params_gate.log" 2
+
+python3 - "$work/params_gold.json" "$work/params_gate.json" "${blackbox_modules[*]}" <<'PYTHON'
+import json, sys
+
+def instances(path, types):
+    found = {}
+    for module_name, module in json.load(open(path))['modules'].items():
+        for cell_name, cell in module['cells'].items():
+            if cell['type'] in types:
+                found[f'{module_name}/{cell_name}'] = (cell['type'], cell.get('parameters', {}))
+    return found
+
+types = set(sys.argv[3].split())
+gold = instances(sys.argv[1], types)
+gate = instances(sys.argv[2], types)
+if types and not gold:
+    print('no instance of an unchanged unit was found')
+    sys.exit(2)
+differ = 0
+for name in sorted(set(gold) | set(gate)):
+    if name not in gate or name not in gold:
+        print(f'parameters differ: {name} is on one side only')
+        differ += 1
+    elif gold[name] != gate[name]:
+        keys = sorted(key for key in set(gold[name][1]) | set(gate[name][1])
+                      if gold[name][1].get(key) != gate[name][1].get(key))
+        print(f'parameters differ: {name} ({gold[name][0]}): {", ".join(keys) or "unit"}')
+        differ += 1
+print(f'parameters: {len(gold) - differ} of {len(gold)} instances of unchanged units equal')
+sys.exit(1 if differ else 0)
+PYTHON
+params_status=$?
+case $params_status in
+  0) ;;
+  1) verdict FAIL "parameters of unchanged units differ" 1 ;;
+  *) verdict FAIL "the parameter comparison did not run (exit $params_status)" 2 ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Proof

@@ -86,7 +86,7 @@ The table gives run r15's figures. Figures of release 1.0 are in
 | DRC, LVS | clean | clean | sign-off, run r15 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off, run r15 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r15 |
-| Equivalence with release 1.0, tag check off | proved | 3,385 of 3,385 partitions | `make equiv-release` on the release 1.1 RTL (commit `cf2ba50`, unchanged since) |
+| Equivalence with release 1.0, tag check off | proved | 3,385 of 3,385 partitions; 29 of 29 instances of unchanged units with equal parameters | `make equiv-release` on the release 1.1 RTL (unchanged since commit `cf2ba50`), with the script of the commit that adds the parameter comparison |
 
 ### Defect of release 1.0, closed in release 1.1
 
@@ -198,7 +198,7 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
 | `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan`, `check-ports` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
 | `make model` | both Murphi models |
-| `make equiv-release`, `equiv-release-bad` | EQY proof that the RTL with `TAG_CHECK` = 0 equals release 1.0's, and the same check failing on an unrelated change |
+| `make equiv-release`, `equiv-release-bad`, `equiv-release-bad-param` | EQY proof that the RTL with `TAG_CHECK` = 0 equals release 1.0's, with the parameters of every instance of an unchanged unit compared, since EQY treats those units as black boxes; and the same check failing on an unrelated change of the logic and on a changed top-level parameter that reaches only an unchanged unit |
 | `make release-1.0-floorplan` | release 1.0's floorplan from its commit, the start of the sign-off's frozen check |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
