@@ -33,10 +33,11 @@ faults not applicable). `signoff/pending` is empty. On the same build,
 `signoff run --release`, which applies the release bars and allows nothing
 open, gave `SIGNOFF PASS griffin_xae: 29 passed`. The record is
 `runs/r15_release.rst`, which also compares run r15 with release 1.0's run
-r12. Commits after `da2851d` change only the run records and the
-documents, which the flow does not read, and `runs/signoff.csv`, which the
-sign-off's record check reads and `--record` rewrote with run r15's own
-figures.
+r12. Commits after `da2851d` change the run records and the documents,
+the release equivalence check (`make equiv-release` now also compares
+parameters), which neither the flow nor `make signoff` runs, and
+`runs/signoff.csv`, which the sign-off's record check reads and `--record`
+rewrote with run r15's own figures.
 
 The first release run of release 1.1, run r14 of commit `2ab08eb`, ended
 with `SIGNOFF FAIL` (`runs/r14_release.rst`). Its link_clk tree spread
