@@ -73,16 +73,16 @@ port with the new context's fields, or a response for an exchange that had
 only just been opened. The changes seen at the chip are listed below, as
 the Griffin-XAE Interface Specification gives them.
 
-=============================== ==================================================================
-Item                             Change in release 1.1
-=============================== ==================================================================
-Frames of a replaced context     sent whole from the old context or not at all (section 3.3)
-STALE_DROPPED, offset 0x03C      new RC counter of entries that gave no frame (section 4.1);
-                                 release 1.0 read 0 there
-Completion record [21:19]        ``tag`` of the frame's entry, 0 for a rejected command; reserved
-                                 and 0 in release 1.0 (section 2.4)
-Context [127:125], entry [22:20] incarnation ``tag``, inside the block only
-=============================== ==================================================================
+================================= ==================================================================
+Item                               Change in release 1.1
+================================= ==================================================================
+Frames of a replaced context       sent whole from the old context or not at all (section 3.3)
+STALE_DROPPED, offset 0x03C        new RC counter of entries that gave no frame (section 4.1);
+                                   release 1.0 read 0 there
+Completion record [21:19]          ``tag`` of the frame's entry, 0 for a rejected command; reserved
+                                   and 0 in release 1.0 (section 2.4)
+Context [127:125], entry [22:20]   incarnation ``tag``, inside the block only
+================================= ==================================================================
 
 The command processor can tell a completion record of an exchange's old
 incarnation from one of the new by the tag, which advances by one, modulo

@@ -118,24 +118,24 @@ Timed, excepted endpoints        58,031, 1,765       58,556, 1,861       58,556,
 
 Insertion and skew, latest sink / spread, in ps:
 
-=========== ======== ====== ================ ================ ================
-Clock        Mode     Corner Run r12          Run r14          Run r15
-=========== ======== ====== ================ ================ ================
-core_clk     func     SS     336.0 / 74.3     305.7 / 65.5     304.0 / 58.7
-core_clk     func     FF     240.1 / 60.6     213.9 / 51.3     211.9 / 45.7
-core_clk     capture  SS     345.2 / 74.3     315.8 / 65.5     314.2 / 58.7
-core_clk     capture  FF     243.5 / 60.6     218.5 / 51.3     216.7 / 45.7
-link_clk     func     SS     243.4 / 59.4     279.8 / 83.8     220.0 / 33.1
-link_clk     func     FF     166.9 / 50.8     194.3 / 70.1     149.8 / 32.2
-link_clk     capture  SS     293.3 / 59.4     332.7 / 83.8     274.5 / 33.1
-link_clk     capture  FF     197.4 / 50.8     226.7 / 70.1     182.8 / 32.2
-hclk         func     SS     148.9 / 11.6     136.4 / 8.1      139.1 / 10.5
-hclk         func     FF     93.3 / 9.5       88.0 / 9.2       90.1 / 11.0
-scan_clk     capture  SS     292.4 / 11.6     267.4 / 8.1      285.1 / 10.5
-scan_clk     capture  FF     206.1 / 9.5      192.7 / 9.2      204.8 / 11.0
-scan_clk     shift    SS     337.2 / 75.7     331.9 / 83.8     316.8 / 58.7
-scan_clk     shift    FF     232.7 / 60.6     226.7 / 70.1     217.2 / 45.7
-=========== ======== ====== ================ ================ ================
+========= ======== ======= ============= ============= =============
+Clock     Mode     Corner  Run r12       Run r14       Run r15
+========= ======== ======= ============= ============= =============
+core_clk  func     SS      336.0 / 74.3  305.7 / 65.5  304.0 / 58.7
+core_clk  func     FF      240.1 / 60.6  213.9 / 51.3  211.9 / 45.7
+core_clk  capture  SS      345.2 / 74.3  315.8 / 65.5  314.2 / 58.7
+core_clk  capture  FF      243.5 / 60.6  218.5 / 51.3  216.7 / 45.7
+link_clk  func     SS      243.4 / 59.4  279.8 / 83.8  220.0 / 33.1
+link_clk  func     FF      166.9 / 50.8  194.3 / 70.1  149.8 / 32.2
+link_clk  capture  SS      293.3 / 59.4  332.7 / 83.8  274.5 / 33.1
+link_clk  capture  FF      197.4 / 50.8  226.7 / 70.1  182.8 / 32.2
+hclk      func     SS      148.9 / 11.6  136.4 / 8.1   139.1 / 10.5
+hclk      func     FF      93.3 / 9.5    88.0 / 9.2    90.1 / 11.0
+scan_clk  capture  SS      292.4 / 11.6  267.4 / 8.1   285.1 / 10.5
+scan_clk  capture  FF      206.1 / 9.5   192.7 / 9.2   204.8 / 11.0
+scan_clk  shift    SS      337.2 / 75.7  331.9 / 83.8  316.8 / 58.7
+scan_clk  shift    FF      232.7 / 60.6  226.7 / 70.1  217.2 / 45.7
+========= ======== ======= ============= ============= =============
 
 Every figure is within its target of 80 ps of skew and 350 ps of
 insertion. The link tree now runs from ``u_ingress.entries[2][72]`` to
