@@ -369,7 +369,7 @@ has not been posted.
 
 Each frame is a 24-byte header, a payload and the CRC. The
 header is built from the template words of the exchange's ``rport`` (section
-4.2), as below, where ``T0`` to ``T3`` are the four template words and
+4.3), as below, where ``T0`` to ``T3`` are the four template words and
 ``W`` is the template word that holds TYPE and F_CTL: ``T1`` for FCP and
 ``T3`` for FC-NVMe.
 
@@ -468,6 +468,8 @@ Offset   Name             Type   Reset        Function
 0x004    STATUS           RO     0x00000001   [0] contexts ready (walk ended)
 0x008    MAX_BURST        RW     0x00010000   [21:0] largest burst in bytes; a write
                                               of 0 is ignored
+0x00C    REVISION         RO     0x00001200   [15:8] base-layer release, [7:0] metal
+                                              revision (section 4.2)
 0x020    DESC_MERGED      RC     0            descriptors merged
 0x024    DESC_DROPPED     RC     0            descriptors dropped (rule 1)
 0x028    DESC_ERRORS      RC     0            descriptors that set ``error`` (rule 3)
@@ -486,7 +488,19 @@ ordered against each other. A dropped entry, for example, can be counted
 before a frame queued ahead of it is counted as sent, since sent frames are
 counted only once the link side has taken them.
 
-4.2 Header templates
+4.2 Revision
+------------
+
+REVISION tells software which layout of the block it runs on. RELEASE
+([15:8]) is the release of the base layers, with the major number in
+[15:12] and the minor number in [11:8], so release 1.2 reads 0x12. METAL
+([7:0]) is the metal revision of that release, 0 in release 1.2. Each METAL
+bit is taken from a tie-high or a tie-low cell that stays in the base
+layers, so a metal-only change of the block can set it to 0 or 1 and a new
+metal revision is read here. Bits [31:16] read 0. A write to REVISION has
+no effect and ends with an OKAY response.
+
+4.3 Header templates
 --------------------
 
 The template store holds four 64-bit words for each of the 64 remote ports,

@@ -648,3 +648,118 @@ Figure                        Definition                                        
 
 Both runs fail on any gap inside their windows beyond those stated. A target
 that is not met yet stands in ``signoff/pending`` under a key without a colon.
+
+15. ECO provision
+=================
+
+Release 1.2 prepares the block for fixes made in metal alone, in which the
+cells and their places (the base layers, fill included) stay and only wires
+and vias change. It adds spare cells for new logic and a revision field
+that a metal change can set, and a scripted stage that makes such a change.
+
+15.1 Spare cells
+----------------
+
+The spares are placed in clusters, each holding one unit of the mix below.
+The mix covers the gates that a small fix of this design most likely needs,
+at the drives that synthesis already uses. ASAP7 has no two-input
+multiplexer, so ``AO22x1`` with an inverter on the select serves as one.
+
+========= ========================== ====== ==========================================
+Kind       Cell                        Count  Use
+========= ========================== ====== ==========================================
+nand2      ``NAND2x1_ASAP7_75t_L``     2      gating, decode
+nor2       ``NOR2x1_ASAP7_75t_L``      2      gating, decode
+inv        ``INVx1_ASAP7_75t_L``       2      polarity, multiplexer select
+buf        ``BUFx2_ASAP7_75t_L``       1      delay on a short path, drive
+aoi21      ``AOI21x1_ASAP7_75t_L``     1      set and hold terms of a flag
+oai21      ``OAI21x1_ASAP7_75t_L``     1      set and hold terms of a flag
+ao22       ``AO22x1_ASAP7_75t_L``      1      two-input multiplexer
+xor2       ``XOR2x2_ASAP7_75t_L``      1      parity, compare
+flop       ``SDFHx1_ASAP7_75t_L``      1      one register bit
+tiehi      ``TIEHIx1_ASAP7_75t_R``     1      a constant 1 for a used gate's input
+tielo      ``TIELOx1_ASAP7_75t_R``     1      holds every input of the unit
+========= ========================== ====== ==========================================
+
+The spares come to about 2% of the block's logic cells, taps and fill
+aside. They are sized at placement on the placed logic cells grown by 14%,
+the growth from placement to routing of run r15, so that the share holds
+on the routed design. In run r15 the routed design had 44,790 logic cells,
+which gives about 900 spare cells or 64 units (estimate).
+
+Every register must lie within 25 um (Manhattan) of a whole cluster,
+measured from the register's centre to the farthest cell of the cluster.
+Cluster sites form a staggered lattice with rows 20 um apart and sites 40
+um apart along a row, every second row shifted by 20 um, so no point of the
+core is more than 20 um from a site. The 5 um left cover the spread of a
+unit's cells, placed in two rows of about 2.5 um and then legalized. A site
+that falls on a macro (with a 2 um margin) moves sideways to the nearest
+free point, which puts some sites into the bank channels, and a site with
+no register within 20 um is dropped. A register that no site reaches gets
+a site at its own place. Each site takes one unit, and the units left over
+go one at a time to the sites with the most registers of the merge
+pipeline, the in-flight table, the scheduler and the frame builder, counted
+four times over, so the clusters are densest where that logic is.
+
+Every input of a unit, the spare flop's CLK, D, SE and SI included, is
+tied to the unit's own tie-low cell, and every output is left open. The tie
+cells are RVT because the scan stitching splits every LVT tie cell into one
+a load. The spare cells and their tie nets are dont_touch, so repair,
+resizing and buffer removal leave them alone, and the scan stitching skips
+the spare flops, so they are in no chain. The spare flop's clock pin is tied
+rather than joined to a clock net, because the tree builder stops on a
+dont_touch flop among its sinks. Tied, the flop is no sink, adds no load or
+power to a tree and is not timed. When a fix uses it, its CLK moves in metal
+to the nearest leaf net of the wanted clock, and SE and SI stay tied, so a
+used spare flop is outside the scan chains and its logic is not covered by
+scan patterns.
+
+The spares are made by ``flow/spares.tcl`` in the placement stage, after
+global placement and repair and before detailed placement, and
+``make check-spares`` measures them on the routed design: the count and its
+share of the logic cells (1.5% to 2.5% passes), the cells of each type, the
+whole clusters, and the register farthest from a whole cluster.
+
+15.2 Revision
+-------------
+
+REVISION (0x00C, Interface Specification 4.2) holds the release of the base
+layers in [15:8], 0x12 for release 1.2, and the metal revision METAL in
+[7:0], 0 in release 1.2. The ID register is unchanged.
+
+Each METAL bit comes from ``xae_revision``, which holds a ``TIEHIx1`` and a
+``TIELOx1`` cell for the bit and joins the bit's net to the one that the RTL
+value selects. Both cells carry the keep attribute through synthesis and
+are dont_touch from placement on, and the open one is placed beside the used
+one. A new metal revision disconnects a bit's net from one cell and
+connects it to the other, a change of a few tracks on the lower metals.
+
+The parameter ``REVISION_READ`` = 0 makes REVISION read 0, as release 1.1
+read at that offset. It serves the equivalence check against release 1.1
+alone and is 1 in the design.
+
+15.3 Metal-only ECO procedure
+-----------------------------
+
+A change request is a folder with two files. ``change.patch`` holds the RTL
+and testbench change, and ``edits.txt`` the netlist edits that make the same
+change in the layout from spare cells, revision bits and existing nets, one
+connect or disconnect a line. The edits are written by hand from the
+resynthesised netlist, since no tool computes a functional patch. No cell
+may be created, removed, resized or moved.
+
+``make metal-eco ECO_REQUEST=folder`` copies the repository, applies the
+patch to the copy and resynthesises it. It then reads release 1.2's routed
+database, applies the edits, destroys the wires of every net whose pins
+changed and reroutes those nets incrementally, and writes the database,
+netlist, parasitics, GDS and views into its own build folder. Its sign-off
+(``signoff/griffin_xae_eco.toml``) runs every check on the result with the
+limits of the block and a frozen check against release 1.2's final database
+that keeps the base layers, ports, pins, pin order and outline.
+
+A change is accepted when that sign-off gives SIGNOFF PASS. Its frozen
+check must show no cell added, removed, resized or moved, its equivalence
+check must prove the layout equal to the resynthesised RTL, and its timing
+must be met in every mode at both corners.
+``make metal-eco-bad`` makes the same change with one cell moved, and its
+frozen check must fail.
