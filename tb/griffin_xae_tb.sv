@@ -12,6 +12,9 @@ module griffin_xae_tb;
 
   localparam real SAMPLE_LEAD = 0.01;
 
+  // REVISION of the release under test
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0000_1200;
+
   string  test_name   = "workload";
   real    core_period = 1.0;
   real    link_period = 1.1111;
@@ -1238,16 +1241,15 @@ module griffin_xae_tb;
   // Read that must end OKAY with the model's value where it is definite
   task automatic reg_check(logic [11:0] address);
     ahb_response_t response;
-    logic [31:0]   value;
-    bit            definite;
+    string         text;
     ahb_access(1'b0, address, '0, 3'b010, response);
     if (response.lost)
       return;
-    definite = model.register_value(address, value);
+    text = model.read_error(address, response.rdata);
     if (response.error)
       fail($sformatf("AHB read of 0x%03h ended with ERROR", address));
-    else if (definite && response.rdata !== value)
-      fail($sformatf("register 0x%03h reads 0x%08h, model 0x%08h", address, response.rdata, value));
+    else if (text != "")
+      fail(text);
   endtask
 
   task automatic expect_ahb_error(bit write, logic [11:0] address, logic [31:0] data, string during);
@@ -2547,20 +2549,79 @@ module griffin_xae_tb;
     ahb_request_t  requests[$];
     ahb_response_t responses[$];
     ahb_response_t response;
-    logic [11:0]   unlisted[8];
+    logic [11:0]   unlisted[9];
+    logic [31:0]   revision_writes[3];
 
     start_up(40.0, 30.0, 40.0);
     engine_defaults();
+    reg_check(REG_REVISION);
 
     // reset values and unlisted offsets
     note("reset values and unlisted offsets");
-    unlisted = '{12'h00C, 12'h010, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h400, 12'h7FC};
+    unlisted = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h400, 12'h7FC};
     foreach (unlisted[i]) begin
       reg_write(unlisted[i], $urandom());
       reg_check(unlisted[i]);
     end
     ahb_access(1'b1, REG_ID, 32'h0, 3'b010, response);
     ahb_access(1'b1, REG_STATUS, 32'h0, 3'b010, response);
+    check_registers();
+    reg_check(REG_REVISION);
+
+    // REVISION: word writes end OKAY and byte writes ERROR, and neither has
+    // an effect. MAX_BURST is first moved off its reset value to show a
+    // write that lands there.
+    note("REVISION");
+    reg_write(REG_MAX_BURST, 32'h0000_0300);
+    revision_writes = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A};
+    foreach (revision_writes[i]) begin
+      reg_write(REG_REVISION, revision_writes[i]);
+      reg_check(REG_REVISION);
+      reg_check(REG_ID);
+      reg_check(REG_STATUS);
+      reg_check(REG_MAX_BURST);
+      for (int lane = 0; lane < 4; lane++) begin
+        ahb_access(1'b1, REG_REVISION + 12'(lane), revision_writes[i], 3'b000, response);
+        if (!response.error)
+          fail($sformatf("byte write to 0x%03h ended OKAY", REG_REVISION + 12'(lane)));
+      end
+      reg_check(REG_REVISION);
+      reg_check(REG_ID);
+      reg_check(REG_STATUS);
+      reg_check(REG_MAX_BURST);
+    end
+
+    // sub-word reads of REVISION end with ERROR, as for every other register
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_access(1'b0, REG_REVISION + 12'(lane), '0, 3'b000, response);
+      if (!response.error)
+        fail($sformatf("byte read of 0x%03h ended OKAY", REG_REVISION + 12'(lane)));
+      if (lane % 2 == 0) begin
+        ahb_access(1'b0, REG_REVISION + 12'(lane), '0, 3'b001, response);
+        if (!response.error)
+          fail($sformatf("halfword read of 0x%03h ended OKAY", REG_REVISION + 12'(lane)));
+      end
+    end
+
+    // write and reads back to back in one pipelined burst
+    requests.delete();
+    requests.push_back(ahb_single(1'b1, REG_REVISION, 32'h5A5A_A5A5));
+    requests.push_back(ahb_single(1'b0, REG_REVISION, '0));
+    requests.push_back(ahb_single(1'b0, REG_MAX_BURST, '0));
+    requests.push_back(ahb_single(1'b0, REG_REVISION, '0));
+    requests.push_back(ahb_single(1'b0, 12'h010, '0));
+    for (int i = 1; i < requests.size(); i++)
+      requests[i].trans = HTRANS_SEQ;
+    ahb_run(requests, responses);
+    foreach (responses[i]) begin
+      string text;
+      text = requests[i].write ? "" : model.read_error(requests[i].address, responses[i].rdata);
+      if (responses[i].error)
+        fail($sformatf("pipelined access to 0x%03h ended with ERROR", requests[i].address));
+      else if (text != "")
+        fail({"pipelined read: ", text});
+    end
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
     check_registers();
 
     // MAX_BURST
@@ -2807,6 +2868,7 @@ module griffin_xae_tb;
       desc_direct.push_back(desc_word(SPARE_XID, 0, 1'b0, 10, 0, 16'h0));
       expect_ahb_error(1'b0, REG_ID, '0, "in the context walk");
       restart_after_core_reset(MAX_BURST_RESET);
+      reg_check(REG_REVISION);
       reg_check(REG_TEMPLATE + 12'h008);
       reg_check(REG_TEMPLATE + 12'h00C);
     end
@@ -2835,6 +2897,7 @@ module griffin_xae_tb;
       wait_link(8);
       tx_stall = 1'b0;
       restart_after_core_reset(MAX_BURST_RESET);
+      reg_check(REG_REVISION);
     end
     drain(30000.0);
     check_registers();
@@ -2861,6 +2924,7 @@ module griffin_xae_tb;
         pulse_link_reset((beat % 3 == 0) ? 10.0 : 10.0 + 7.3 * beat);
         reg_check((beat % 2 == 0) ? REG_MAX_BURST : REG_TEMPLATE + 12'(8 * beat));
       join
+      reg_check(REG_REVISION);
     end
 
     // across the phases of a descriptor acceptance
@@ -2908,6 +2972,7 @@ module griffin_xae_tb;
 
       // the first cycle after the reset
       reg_check(REG_MAX_BURST);
+      reg_check(REG_REVISION);
       reg_write(REG_TEMPLATE + 12'(8 * entry), 32'h600D_0000 + round);
       reg_write(REG_TEMPLATE + 12'(8 * entry) + 4, 32'h600D_1000 + round);
       reg_check(REG_TEMPLATE + 12'(8 * entry));
@@ -2945,6 +3010,7 @@ module griffin_xae_tb;
       #(step * 0.47);
       pulse_core_reset(20.0);
       restart_after_core_reset(MAX_BURST_RESET);
+      reg_check(REG_REVISION);
     end
 
     // link reset swept across a frame and a descriptor
@@ -2968,6 +3034,7 @@ module griffin_xae_tb;
         end
       join
       reg_check(REG_MAX_BURST);
+      reg_check(REG_REVISION);
     end
 
     // all three together
@@ -2979,6 +3046,7 @@ module griffin_xae_tb;
         begin #(0.7 * round); pulse_ahb_reset(20.0); end
       join
       restart_after_core_reset(MAX_BURST_RESET);
+      reg_check(REG_REVISION);
     end
     drain(30000.0);
     check_registers();
@@ -3387,13 +3455,13 @@ module griffin_xae_tb;
     core_phase = 0.05 + 0.001 * $urandom_range(400, 0);
     link_phase = 0.05 + 0.001 * $urandom_range(500, 0);
     hclk_phase = 0.05 + 0.001 * $urandom_range(1200, 0);
-    model = new();
+    model = new(EXPECTED_REVISION);
     foreach (cuts_paired[i])
       cuts_paired[i] = 0;
     $display("test %s, seed %0d, core_clk %0.4f ns, link_clk %0.4f ns, hclk %0.4f ns", test_name, seed,
              core_period, link_period, hclk_period);
 
-    failures = self_test();
+    failures = self_test(EXPECTED_REVISION);
     if (failures != 0)
       fail("reference model self-test");
 

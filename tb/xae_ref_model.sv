@@ -18,6 +18,7 @@ package xae_ref_pkg;
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_STATUS       = 12'h004;
   localparam logic [11:0] REG_MAX_BURST    = 12'h008;
+  localparam logic [11:0] REG_REVISION     = 12'h00C;
   localparam logic [11:0] REG_DESC_MERGED  = 12'h020;
   localparam logic [11:0] REG_DESC_DROPPED = 12'h024;
   localparam logic [11:0] REG_DESC_ERRORS  = 12'h028;
@@ -305,6 +306,7 @@ package xae_ref_pkg;
     int          history_base[EXCHANGES];
 
     // registers
+    logic [31:0] revision;
     int unsigned max_burst;
     int unsigned counter[COUNTERS];
     logic [63:0] template_word[256];
@@ -332,7 +334,8 @@ package xae_ref_pkg;
     // whose tag it meets again.
     bit          alias_allowed;
 
-    function new();
+    function new(logic [31:0] revision_value);
+      revision = revision_value;
       foreach (template_word[i]) begin
         template_word[i]   = '0;
         template_before[i] = '0;
@@ -641,6 +644,7 @@ package xae_ref_pkg;
         return;
       end
       case (address)
+        REG_REVISION:     ;  // read-only
         REG_MAX_BURST: if (data[21:0] != 0) max_burst = data[21:0];
         REG_DESC_MERGED:  counter[CNT_MERGED]   = 0;
         REG_DESC_DROPPED: counter[CNT_DROPPED]  = 0;
@@ -667,6 +671,7 @@ package xae_ref_pkg;
         REG_ID:           value = ID_VALUE;
         REG_STATUS:       value = 32'h1;
         REG_MAX_BURST:    value = max_burst;
+        REG_REVISION:     value = revision;
         REG_DESC_MERGED:  value = counter[CNT_MERGED];
         REG_DESC_DROPPED: value = counter[CNT_DROPPED];
         REG_DESC_ERRORS:  value = counter[CNT_ERRORS];
@@ -678,6 +683,17 @@ package xae_ref_pkg;
         default:          value = '0;
       endcase
       return 1'b1;
+    endfunction
+
+    // Text of a read that the model does not allow, empty for one it allows
+    function string read_error(logic [11:0] address, logic [31:0] rdata);
+      logic [31:0] value;
+      if (!register_value(address, value) || rdata === value)
+        return "";
+      if (address == REG_REVISION)
+        return $sformatf("REVISION reads 0x%08h (RELEASE 0x%02h, METAL 0x%02h), model 0x%08h (RELEASE 0x%02h, METAL 0x%02h)",
+                         rdata, rdata[15:8], rdata[7:0], value, value[15:8], value[7:0]);
+      return $sformatf("register 0x%03h reads 0x%08h, model 0x%08h", address, rdata, value);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -856,7 +872,7 @@ package xae_ref_pkg;
   // Self-test on known values and small hand cases
   // --------------------------------------------------------------------------
 
-  function automatic int self_test();
+  function automatic int self_test(logic [31:0] expected_revision);
     xae_model    model;
     beat_t       beats[$];
     logic [31:0] crc;
@@ -871,8 +887,10 @@ package xae_ref_pkg;
     logic [63:0] t3;
     int          xid;
     int          kind;
+    logic [31:0] revision_writes[3];
 
     failures = 0;
+    revision_writes = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A};
 
     // CRC of "123456789" and the residue
     check_string = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
@@ -892,7 +910,7 @@ package xae_ref_pkg;
     end
 
     // Merge rules and commands
-    model = new();
+    model = new(expected_revision);
     t0    = 64'h0011_2233_4455_6677;
     t1    = 64'h0800_0000_0029_0000;
     t2    = 64'h1111_2222_3333_4444;
@@ -980,7 +998,7 @@ package xae_ref_pkg;
     end
 
     // Reopened exchange: frames of the replaced incarnation are whole or none
-    model = new();
+    model = new(expected_revision);
     for (int r = 3; r <= 4; r++)
       for (int w = 0; w < 4; w++) begin
         model.register_write(REG_TEMPLATE + 12'(8 * (4 * r + w)), 32'h3000 + 16 * r + w, 0.0);
@@ -1003,7 +1021,7 @@ package xae_ref_pkg;
       failures++;
     end
 
-    model = new();
+    model = new(expected_revision);
     for (int r = 3; r <= 4; r++)
       for (int w = 0; w < 4; w++) begin
         model.register_write(REG_TEMPLATE + 12'(8 * (4 * r + w)), 32'h3000 + 16 * r + w, 0.0);
@@ -1045,7 +1063,7 @@ package xae_ref_pkg;
     end
 
     // a response of the fresh context, same port and rport, is not the old one's
-    model = new();
+    model = new(expected_revision);
     for (int w = 0; w < 4; w++) begin
       model.register_write(REG_TEMPLATE + 12'(8 * (12 + w)), 32'h3000 + w, 0.0);
       model.register_write(REG_TEMPLATE + 12'(8 * (12 + w) + 4), 32'h4000 + w, 0.0);
@@ -1062,8 +1080,40 @@ package xae_ref_pkg;
       failures++;
     end
 
+    // REVISION: a wrong value or a write that sticks must not pass
+    model = new(expected_revision);
+    if (expected_revision[31:16] != 16'h0) begin
+      $display("ERROR model self-test: expected REVISION 0x%08h sets bits [31:16]", expected_revision);
+      failures++;
+    end
+    if (model.read_error(REG_REVISION, expected_revision) != "" ||
+        model.read_error(REG_REVISION, expected_revision ^ 32'h0000_0001) == "" ||
+        model.read_error(REG_REVISION, expected_revision ^ 32'h0000_0100) == "" ||
+        model.read_error(REG_REVISION, expected_revision | 32'h0001_0000) == "" ||
+        (expected_revision != 32'h0 && model.read_error(REG_REVISION, 32'h0) == "")) begin
+      $display("ERROR model self-test: REVISION read check");
+      failures++;
+    end
+    foreach (revision_writes[i]) begin
+      model.register_write(REG_REVISION, revision_writes[i], 0.0);
+      if (model.read_error(REG_REVISION, expected_revision) != "" ||
+          (revision_writes[i] != expected_revision &&
+           model.read_error(REG_REVISION, revision_writes[i]) == "") ||
+          model.read_error(REG_MAX_BURST, MAX_BURST_RESET) != "" ||
+          model.read_error(REG_ID, ID_VALUE) != "" ||
+          model.read_error(REG_STATUS, 32'h1) != "") begin
+        $display("ERROR model self-test: write of 0x%08h to REVISION", revision_writes[i]);
+        failures++;
+      end
+    end
+    model.core_reset();
+    if (model.read_error(REG_REVISION, expected_revision) != "") begin
+      $display("ERROR model self-test: REVISION after a core reset");
+      failures++;
+    end
+
     // eight OPENs while an entry is owed pass the tag's span
-    model = new();
+    model = new(expected_revision);
     void'(model.apply_command(open_word(12, 1'b0, 16'h1200, 0, 1'b0, 1'b1, 100)));
     for (int k = 1; k <= 8; k++) begin
       void'(model.apply_command(open_word(12, 1'b0, 16'(16'h1200 + k), 0, 1'b0, 1'b0, 0)));
