@@ -20,6 +20,7 @@
     "rtl/xae_frame.sv",
     "rtl/xae_tx.sv",
     "rtl/xae_ahb.sv",
+    "rtl/xae_revision.sv",
     "rtl/xae_regs.sv",
     "rtl/griffin_xae.sv"
   ],

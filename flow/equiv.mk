@@ -1,9 +1,9 @@
 # ============================================================================
-# equiv.mk   Release 1.0 equivalence with the tag check off
+# equiv.mk   Release 1.1 equivalence with the revision read off
 # ============================================================================
 
 EQUIV_DIR      := $(BUILD)/equiv
-RELEASE_COMMIT := 9d6d2a9
+RELEASE_COMMIT := da2851d
 EQUIV_PATCH    := tests/cases/equiv_unrelated.patch
 PARAM_PATCH    := tests/cases/equiv_param.patch
 
@@ -36,7 +36,7 @@ equiv-release-bad: equiv-gold
 	rm -rf $(EQUIV_DIR)/bad
 	mkdir -p $(EQUIV_DIR)/bad/gate
 	cp -r rtl design.json $(EQUIV_DIR)/bad/gate/
-	patch -s -p1 -d $(EQUIV_DIR)/bad/gate < $(EQUIV_PATCH)
+	patch -s --no-backup-if-mismatch -p1 -d $(EQUIV_DIR)/bad/gate < $(EQUIV_PATCH)
 	EQUIV_LABEL=equiv-release-bad bash scripts/equiv_release.sh $(EQUIV_DIR)/gold $(EQUIV_DIR)/bad/gate \
 	  $(EQUIV_DIR)/bad/work > $(EQUIV_DIR)/bad/check.log; \
 	  status=$$?; cat $(EQUIV_DIR)/bad/check.log; \
@@ -45,16 +45,16 @@ equiv-release-bad: equiv-gold
 	@echo "pass equiv-release-bad: the swapped counters were found not equivalent"
 
 # The top's INFLIGHT_ENTRIES changed, which reaches only the unchanged
-# in-flight unit, a black box of the proof: the parameter comparison must
+# exchange unit, a black box of the proof: the parameter comparison must
 # find its instance's parameters different (exit status 1) before EQY runs.
 equiv-release-bad-param: equiv-gold
 	rm -rf $(EQUIV_DIR)/bad_param
 	mkdir -p $(EQUIV_DIR)/bad_param/gate
 	cp -r rtl design.json $(EQUIV_DIR)/bad_param/gate/
-	patch -s -p1 -d $(EQUIV_DIR)/bad_param/gate < $(PARAM_PATCH)
+	patch -s --no-backup-if-mismatch -p1 -d $(EQUIV_DIR)/bad_param/gate < $(PARAM_PATCH)
 	EQUIV_LABEL=equiv-release-bad-param bash scripts/equiv_release.sh $(EQUIV_DIR)/gold $(EQUIV_DIR)/bad_param/gate \
 	  $(EQUIV_DIR)/bad_param/work > $(EQUIV_DIR)/bad_param/check.log; \
 	  status=$$?; cat $(EQUIV_DIR)/bad_param/check.log; \
 	  if [ $$status -ne 1 ]; then echo "FAIL equiv-release-bad-param: exit $$status, expected 1 (parameters differ)"; exit 1; fi
-	grep -q -E '^parameters differ: griffin_xae/u_exchange\.u_inflight \(xae_inflight\): .*INFLIGHT_ENTRIES' $(EQUIV_DIR)/bad_param/check.log
-	@echo "pass equiv-release-bad-param: the in-flight unit's changed parameters were found"
+	grep -q -E '^parameters differ: griffin_xae/u_exchange \(xae_exchange\): .*INFLIGHT_ENTRIES' $(EQUIV_DIR)/bad_param/check.log
+	@echo "pass equiv-release-bad-param: the exchange unit's changed parameters were found"

@@ -4,7 +4,8 @@
 
 module griffin_xae #(
   parameter int INFLIGHT_ENTRIES = 18,
-  parameter bit TAG_CHECK        = 1'b1
+  parameter bit TAG_CHECK        = 1'b1,
+  parameter bit REVISION_READ    = 1'b1
 ) (
   // clocks, resets and test
   input  logic         core_clk,
@@ -411,7 +412,8 @@ module griffin_xae #(
   );
 
   xae_regs #(
-    .TAG_CHECK (TAG_CHECK)
+    .TAG_CHECK     (TAG_CHECK),
+    .REVISION_READ (REVISION_READ)
   ) u_regs (
     .clk            (clk_core),
     .rst            (rst_core),

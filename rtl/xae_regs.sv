@@ -3,7 +3,8 @@
 // ============================================================================
 
 module xae_regs #(
-  parameter bit TAG_CHECK = 1'b1
+  parameter bit TAG_CHECK     = 1'b1,
+  parameter bit REVISION_READ = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -49,6 +50,9 @@ module xae_regs #(
   localparam logic [9:0]  WORD_ID           = 10'h000;
   localparam logic [9:0]  WORD_STATUS       = 10'h001;
   localparam logic [9:0]  WORD_MAX_BURST    = 10'h002;
+  localparam logic [9:0]  WORD_REVISION     = 10'h003;
+  localparam logic [7:0]  BASE_RELEASE      = 8'h12;
+  localparam logic [7:0]  METAL_REVISION    = 8'h00;
   localparam logic [9:0]  WORD_COUNTER_BASE = 10'h008;
   localparam int          COUNTERS          = TAG_CHECK ? 8 : 7;
 
@@ -60,6 +64,19 @@ module xae_regs #(
   assign word            = req_addr[11:2];
   assign template_access = req_addr[11];
   assign upper_half      = req_addr[2];
+
+  // --------------------------------------------------------------------------
+  // REVISION
+  // --------------------------------------------------------------------------
+
+  logic [7:0] revision;
+
+  xae_revision #(
+    .WIDTH (8),
+    .VALUE (METAL_REVISION)
+  ) u_revision (
+    .value (revision)
+  );
 
   // --------------------------------------------------------------------------
   // MAX_BURST
@@ -115,6 +132,7 @@ module xae_regs #(
       WORD_ID:        register_rdata = BLOCK_ID;
       WORD_STATUS:    register_rdata = {31'd0, contexts_ready};
       WORD_MAX_BURST: register_rdata = {10'd0, max_burst};
+      WORD_REVISION:  register_rdata = REVISION_READ ? {16'd0, BASE_RELEASE, revision} : 32'd0;
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin
           if (word == WORD_COUNTER_BASE + 10'(i)) begin

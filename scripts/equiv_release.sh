@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equiv_release.sh   Release 1.0 equivalence with the tag check off
+# equiv_release.sh   Release 1.1 equivalence with the revision read off
 # ============================================================================
 #
 # Usage: equiv_release.sh GOLD_DIR GATE_DIR WORK_DIR
@@ -39,7 +39,16 @@ file_list() {
 
 gold_files=$(file_list "$gold") || verdict FAIL "no file list in $gold/design.json" 2
 gate_files=$(file_list "$gate") || verdict FAIL "no file list in $gate/design.json" 2
-[ "$gold_files" = "$gate_files" ] || verdict FAIL "the RTL file lists differ" 2
+
+# A unit may be added, and is then proved as part of the new RTL, but none
+# may be dropped.
+added=()
+for file in $gold_files; do
+  [[ $'\n'"$gate_files"$'\n' == *$'\n'"$file"$'\n'* ]] || verdict FAIL "$file is not in the new RTL" 2
+done
+for file in $gate_files; do
+  [[ $'\n'"$gold_files"$'\n' == *$'\n'"$file"$'\n'* ]] || added+=("$(basename "$file" .sv)")
+done
 
 # A unit whose file is byte-identical to the release is a black box on both
 # sides, so EQY compares only its instance and pins, and its parameters are
@@ -59,10 +68,11 @@ for file in $gold_files; do
   fi
 done
 echo "units proved: ${changed[*]:-none}"
+echo "units added: ${added[*]:-none}"
 
 # Files under rtl/ that the build does not read must not differ either.
 while read -r file; do
-  [[ $'\n'"$gold_files"$'\n' == *$'\n'"$file"$'\n'* ]] && continue
+  [[ $'\n'"$gold_files"$'\n'"$gate_files"$'\n' == *$'\n'"$file"$'\n'* ]] && continue
   cmp -s "$gold/$file" "$gate/$file" || verdict FAIL "$file differs from the release" 2
 done < <({ (cd "$gold" && find rtl -type f); (cd "$gate" && find rtl -type f); } | sort -u)
 
@@ -74,6 +84,7 @@ lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 liberty=(
   "$lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"
   "$lib_dir/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz"
+  "$lib_dir/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"
   "$lib_dir/fakeram_256x128.lib"
   "$lib_dir/fakeram_256x64.lib"
   "$lib_dir/fakeram7_64x28.lib"
@@ -83,7 +94,7 @@ for lib in "${liberty[@]}"; do
 done
 
 # The new function is held off on the gate side only.
-gate_params="-G TAG_CHECK=0"
+gate_params="-G REVISION_READ=0"
 gold_paths=$(echo $gold_files | sed "s|[^ ]*|$(realpath "$gold")/&|g")
 gate_paths=$(echo $gate_files | sed "s|[^ ]*|$(realpath "$gate")/&|g")
 
