@@ -66,6 +66,22 @@ check-vt-bad:
 	  openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl > $(BUILD)/flow/logs/slvt_swap.log 2>&1
 	! $(MAKE) --no-print-directory check-vt CHECK_DB=$(BUILD)/flow/bad/slvt.odb
 
+# Spare cell count, mix and reach, and the same check on a copy without the
+# clusters around the merge pipeline
+.PHONY: check-spares check-spares-bad
+
+check-spares:
+	SPARES_DB=$(CHECK_DB) openroad -no_init -no_splash -exit scripts/check_spares.tcl 2>&1 | grep -E '^(info|pass|FAIL)'; \
+	  exit $${PIPESTATUS[0]}
+
+check-spares-bad:
+	@mkdir -p $(BUILD)/flow/bad $(BUILD)/flow/logs
+	SOURCE_DB=$(CHECK_DB) TARGET_DB=$(BUILD)/flow/bad/spares_hole.odb \
+	  openroad -no_init -no_splash -exit tests/cases/spares_hole.tcl > $(BUILD)/flow/logs/spares_hole.log 2>&1
+	! $(MAKE) --no-print-directory check-spares CHECK_DB=$(BUILD)/flow/bad/spares_hole.odb > $(BUILD)/flow/logs/check_spares_bad.log
+	grep '^FAIL' $(BUILD)/flow/logs/check_spares_bad.log
+	grep -q '^FAIL farthest_register' $(BUILD)/flow/logs/check_spares_bad.log
+
 # Hand-off Liberty port arcs against the port budgets of the written SDC
 PORT_CASES := tests/cases/port_arcs
 
@@ -131,7 +147,7 @@ $(RELEASE_BUILD)/flow/3_floorplan.odb:
 # Whole sign-off, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-clocks check-vt check-x check-occ check-scan check-ports
+OWN_CHECKS := check-clocks check-vt check-x check-occ check-scan check-ports check-spares
 
 signoff: finish views release-1.0-floorplan
 	@misses=0; for check in $(OWN_CHECKS); do \

@@ -71,7 +71,7 @@ $(FLOW_DIR)/5_1_global_place.odb: $(FLOW_DIR)/5_1_global_place.inputs
 	@if grep -E 'STA-[0-9]+\].* not found' $(FLOW_DIR)/logs/5_1_global_place.log; then \
 	  echo "a constraint matches nothing"; rm -f $@; exit 1; fi
 
-$(eval $(call stamp,5_place,$(FLOW_DIR)/5_1_global_place.odb flow/settings.tcl flow/place.tcl $(SDC_FILES)))
+$(eval $(call stamp,5_place,$(FLOW_DIR)/5_1_global_place.odb flow/settings.tcl flow/place.tcl flow/spares.tcl $(SDC_FILES)))
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.inputs
 	$(OPENROAD) flow/place.tcl > $(FLOW_DIR)/logs/5_place.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/5_place.log; exit 1)

@@ -27,6 +27,19 @@ if {[llength $si_tie]} {
   set_dont_touch $si_tie
 }
 
+# The revision bits' tie cells stay as synthesis left them, the open ones
+# too, through every later repair.
+foreach inst [$block getInsts] {
+  if {[string match u_regs.u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -50,6 +63,12 @@ repair_design
 global_connect
 
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+source flow/spares.tcl
 
 # -----------------------------------------------------------------------------
 # Detailed placement
@@ -89,6 +108,7 @@ set report [open $report_dir/5_place.rpt w]
 puts $report [format "%-24s %10d" placed_cells $placed]
 puts $report [format "%-24s %10d" tap_cells $taps]
 puts $report [format "%-24s %10d" cells_added_by_repair $cells_added]
+puts $report [format "%-24s %10d" spare_cells $spare_count]
 puts $report [format "%-24s %10.1f um2" cell_area $cell_area]
 puts $report [format "%-24s %10.3f" utilization [expr {($cell_area + $macro_area) / $core_area}]]
 puts $report [format "%-24s %10.3f ns" setup_wns_func [expr {[sta::worst_slack_cmd max] * 1e9}]]

@@ -74,10 +74,11 @@ proc trace_clock {net} {
   error "clock of [$net getName] is deeper than 8 cells"
 }
 
+# Spare flops keep their tied inputs and stay out of the chains.
 set domain_flops [dict create]
 set unshifted    {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_domain [[$inst findITerm CLK] getNet]]

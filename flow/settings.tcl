@@ -128,6 +128,28 @@ set max_route_layer        M7
 # Reading the design views in OpenROAD
 # -----------------------------------------------------------------------------
 
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# One unit of each spare cluster. The tie cells are RVT, like the revision
+# bits' own, because repair_tie_fanout in scan_stitch.tcl splits every LVT
+# tie cell into one a load.
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  inv   INVx1_ASAP7_75t_L    2
+  buf   BUFx2_ASAP7_75t_L    1
+  aoi21 AOI21x1_ASAP7_75t_L  1
+  oai21 OAI21x1_ASAP7_75t_L  1
+  ao22  AO22x1_ASAP7_75t_L   1
+  xor2  XOR2x2_ASAP7_75t_L   1
+  flop  SDFHx1_ASAP7_75t_L   1
+  tiehi TIEHIx1_ASAP7_75t_R  1
+  tielo TIELOx1_ASAP7_75t_R  1
+}
+
+
 proc read_views {} {
   global lefs corners slow_libs fast_libs
   foreach lef $lefs {

@@ -441,9 +441,10 @@ if {[llength $vdd_columns] > 0} {
 # Scan chains
 # -----------------------------------------------------------------------------
 
+# Spare flops stay out of the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
