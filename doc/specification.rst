@@ -682,10 +682,10 @@ tielo      ``TIELOx1_ASAP7_75t_R``     1      holds every input of the unit
 ========= ========================== ====== ==========================================
 
 The spares come to about 2% of the block's logic cells, taps and fill
-aside. They are sized at placement on the placed logic cells grown by 14%,
-the growth from placement to routing of run r15, so that the share holds
-on the routed design. In run r15 the routed design had 44,790 logic cells,
-which gives about 900 spare cells or 64 units (estimate).
+aside. They are sized at placement on the placed logic cells grown by 27%,
+the growth from placement to routing of run r15 (39,341 to 50,177 logic
+cells), so that the share holds on the routed design. That gives about
+1,000 spare cells or 72 units (estimate).
 
 Every register must lie within 25 um (Manhattan) of a whole cluster,
 measured from the register's centre to the farthest cell of the cluster.

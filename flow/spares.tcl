@@ -7,13 +7,13 @@
 # its inputs sit on the unit's own tie-low net. The mix is in settings.tcl.
 
 set spare_share  0.02
-set spare_growth 1.14
+set spare_growth 1.27
 set spare_pitch  20.0
 set spare_margin 2.0
 set spare_unit_cells [tcl::mathop::+ {*}[lmap {kind master copies} $spare_mix {set copies}]]
 
-# Cells grew by 14% from placement to routing in run r15, so the count is
-# sized on the routed design's logic cells, not on today's.
+# Logic cells grew by 27% from placement to routing in run r15 (39,341 to
+# 50,177), so the count is sized on the routed design's logic cells.
 set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
