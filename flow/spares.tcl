@@ -194,11 +194,9 @@ foreach site $sites {
       }
       $inst setLocation $cell_x $cell_y
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
       incr cell_x [[$inst getMaster] getWidth]
       incr spare_count
     }
-    $net setDoNotTouch 1
   }
   incr site_index
 }
@@ -233,8 +231,19 @@ if {$revision_bits != 8} {
   error "$revision_bits revision bits found, 8 expected"
 }
 
-# Spares take their supplies from the power grid's rules.
+# Spares take their supplies from the power grid's rules, and only then
+# become dont_touch, since global_connect skips a dont_touch cell.
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 puts [format "spares: %d sites (%d on the lattice), %d units, %d cells, %d logic cells before" \
   [llength $sites] $lattice_sites [expr {$spare_count / $spare_unit_cells}] $spare_count $logic_cells]
