@@ -13,4 +13,4 @@ griffin_xae,power_mw,86.1504
 griffin_xae,setup_slack_ns,0.027442
 griffin_xae,synth_cells,38761
 griffin_xae,timed_endpoints,58556
-griffin_xae,wire_length_um,732220
+griffin_xae,wire_length_um,750604
