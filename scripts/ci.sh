@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh   Landing checks: bench, mutants, flow to global placement
+# ci.sh   Landing checks: bench, mutants, flow to placement
 # ============================================================================
 
 set -uo pipefail
@@ -39,6 +39,11 @@ step early signoff run $config --early ${BUILD:-build}/flow/5_1_global_place.odb
 # Floorplan and scan targets, and the same check seen to fail on a bad copy
 step check_floorplan make check_floorplan NUM_THREADS="$cores"
 step check_floorplan_bad make check_floorplan_bad NUM_THREADS="$cores"
+
+# The spare cell check, seen to fail on a placed copy without the clusters
+# around the merge pipeline
+step place make ${BUILD:-build}/flow/5_place.odb NUM_THREADS="$cores"
+step check_spares_bad make check-spares-bad CHECK_DB=${BUILD:-build}/flow/5_place.odb
 
 # The port-arc check of the hand-off views, seen to fail on hand-written models
 step check_ports_bad make check-ports-bad

@@ -148,7 +148,7 @@ rising-edge reading was 91.2 ps.
 The project's own checks cover what `signoff` does not measure. A miss of
 one of them stands in `signoff/pending` under a key without a colon:
 `scan_chains`, `occ_pulses`, `x_after_reset`, `clock_skew_insertion`,
-`slvt_share`, `port_arcs` and `utilization`.
+`slvt_share`, `port_arcs`, `spare_cells` and `utilization`.
 
 The block is flat, so the sign-off timing of the routed layout is already
 the full timing of the block, and no flat timing across a hierarchy of
@@ -163,7 +163,10 @@ random state, and the assertions stop while their domain's port reset is
 low, and `desc_latency` checks the seven-cycle limit from the crossing FIFO
 to the ready queue. Release 1.1 changed the logic once, for the defect
 above, with the failing cases of commit `60c34b6` and findings RR-1, RR-3
-and RR-8 of the design review as its reason (commit `cf2ba50`). The
+and RR-8 of the design review as its reason (commit `cf2ba50`). Release 1.2
+added the REVISION register (commit `991b323`), because the hand-off
+review found no spare cells and no metal-programmable revision, with the
+failing bench cases of commit `71ab000` ahead of it. The
 outline stayed as it was fixed at the freeze. At the freeze, runs r07 and
 r08 measured the figures below.
 
@@ -186,7 +189,7 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, the early sign-off run on the placed database, the floorplan check with its bad-input case, and the port-arc check's bad-input case |
+| `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, the early sign-off run on the placed database, the floorplan check with its bad-input case, the placement stage with the spare cells and the spare check's bad-input case, and the port-arc check's bad-input case |
 | `make test` | the bench alone through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement, with timing reports of each mode |
 | `make cts` | scan stitching, clock trees and post-tree repair, with timing of every mode and corner |
@@ -197,9 +200,11 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make open-views` | reads the abstract and both timing models in OpenROAD and the GDS in KLayout |
 | `make signoff` | everything from a clean checkout to the GDS and the views, then the own checks on the routed netlist and the whole `signoff run`; it runs outside CI |
 | `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
-| `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan`, `check-ports` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
+| `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan`, `check-ports`, `check-spares` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
+| `make metal-eco ECO_REQUEST=folder` | the metal-only ECO stage on release 1.2's routed database: resynthesis of the patched RTL, the netlist edits on spare cells and revision bits, incremental routing, the final database, GDS and views, and the sign-off of `signoff/griffin_xae_eco.toml` (specification section 15.3) |
+| `make metal-eco-bad ECO_REQUEST=folder` | the same edits with one cell moved, whose frozen check must fail on the base layers |
 | `make model` | both Murphi models |
-| `make equiv-release`, `equiv-release-bad`, `equiv-release-bad-param` | EQY proof that the RTL with `TAG_CHECK` = 0 equals release 1.0's, with the parameters of every instance of an unchanged unit compared, since EQY treats those units as black boxes; and the same check failing on an unrelated change of the logic and on a changed top-level parameter that reaches only an unchanged unit |
+| `make equiv-release`, `equiv-release-bad`, `equiv-release-bad-param` | EQY proof that the RTL with `REVISION_READ` = 0 equals release 1.1's (`da2851d`), with the parameters of every instance of an unchanged unit compared, since EQY treats those units as black boxes; and the same check failing on an unrelated change of the logic and on a changed top-level parameter that reaches only an unchanged unit |
 | `make release-1.0-floorplan` | release 1.0's floorplan from its commit, the start of the sign-off's frozen check |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
@@ -221,4 +226,4 @@ changes. `INFLIGHT_ENTRIES` is 18, set from run r01 (see
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes, design review, protocol models |
 | `runs/` | run table and run records |
-| `tests/cases/` | bad inputs for the project's own checks and model counterexamples |
+| `tests/cases/` | bad inputs for the project's own checks, model counterexamples, and the change requests that qualify the metal-only ECO stage (`eco_requests/`) |
