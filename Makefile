@@ -66,8 +66,8 @@ check-vt-bad:
 	  openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl > $(BUILD)/flow/logs/slvt_swap.log 2>&1
 	! $(MAKE) --no-print-directory check-vt CHECK_DB=$(BUILD)/flow/bad/slvt.odb
 
-# Spare cell count, mix and reach, and the same check on a copy without the
-# clusters around the merge pipeline
+# Spare cell count, mix, supplies and reach, and the same check on a copy
+# without the clusters around the merge pipeline and with one supply open
 .PHONY: check-spares check-spares-bad
 
 check-spares:
@@ -81,6 +81,7 @@ check-spares-bad:
 	! $(MAKE) --no-print-directory check-spares CHECK_DB=$(BUILD)/flow/bad/spares_hole.odb > $(BUILD)/flow/logs/check_spares_bad.log
 	grep '^FAIL' $(BUILD)/flow/logs/check_spares_bad.log
 	grep -q '^FAIL farthest_register' $(BUILD)/flow/logs/check_spares_bad.log
+	grep -q '^FAIL open_supply_pins' $(BUILD)/flow/logs/check_spares_bad.log
 
 # Hand-off Liberty port arcs against the port budgets of the written SDC
 PORT_CASES := tests/cases/port_arcs
@@ -160,3 +161,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/checks.mk
+-include flow/metal_eco.mk

@@ -690,16 +690,21 @@ cells), so that the share holds on the routed design. That gives about
 Every register must lie within 25 um (Manhattan) of a whole cluster,
 measured from the register's centre to the farthest cell of the cluster.
 Cluster sites form a staggered lattice with rows 20 um apart and sites 40
-um apart along a row, every second row shifted by 20 um, so no point of the
-core is more than 20 um from a site. The 5 um left cover the spread of a
-unit's cells, placed in two rows of about 2.5 um and then legalized. A site
-that falls on a macro (with a 2 um margin) moves sideways to the nearest
-free point, which puts some sites into the bank channels, and a site with
-no register within 20 um is dropped. A register that no site reaches gets
-a site at its own place. Each site takes one unit, and the units left over
-go one at a time to the sites with the most registers of the merge
-pipeline, the in-flight table, the scheduler and the frame builder, counted
-four times over, so the clusters are densest where that logic is.
+um apart along a row, every second row shifted by 20 um, so no point
+between the first and last sites of the rows is more than 20 um from a
+site. The rows start 10 or 30 um in from the west edge and end 20 um or
+more short of the east edge, so points along those edges lie up to 41 um
+from a lattice site. A site that falls on a macro (with a 2 um margin)
+moves sideways to the nearest free point, which puts some sites into the
+bank channels, and a site with no register within 20 um is dropped. A
+register that no site reaches within 20 um, as along the edges and in the
+channels, gets a site at its own place. The 5 um left to the 25 um limit
+cover the spread of a unit's cells, placed in two rows of about 2.5 um and
+then legalized. Each site takes one unit, and the units left over go one
+at a time to the sites with the highest score, the count of registers
+within 20 um plus four times the count of those of the merge pipeline, the
+in-flight table, the scheduler and the frame builder, so the clusters are
+densest where that logic is.
 
 Every input of a unit, the spare flop's CLK, D, SE and SI included, is
 tied to the unit's own tie-low cell, and every output is left open. The tie
@@ -712,13 +717,15 @@ dont_touch flop among its sinks. Tied, the flop is no sink, adds no load or
 power to a tree and is not timed. When a fix uses it, its CLK moves in metal
 to the nearest leaf net of the wanted clock, and SE and SI stay tied, so a
 used spare flop is outside the scan chains and its logic is not covered by
-scan patterns.
+scan patterns. Its state after a shift is unknown, so the pattern
+generator must treat what it feeds as unknown in capture.
 
 The spares are made by ``flow/spares.tcl`` in the placement stage, after
 global placement and repair and before detailed placement, and
 ``make check-spares`` measures them on the routed design: the count and its
 share of the logic cells (1.5% to 2.5% passes), the cells of each type, the
-whole clusters, and the register farthest from a whole cluster.
+whole clusters, the supply pins of the spare and revision cells, and the
+register farthest from a whole cluster.
 
 15.2 Revision
 -------------

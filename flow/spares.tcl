@@ -179,7 +179,7 @@ foreach site $sites {
       }
     }
 
-    # two rows of cells centred on the site, each unit two rows higher
+    # two rows of cells centred on the site, each further unit four rows higher
     set width 0
     foreach inst $cells {
       incr width [[$inst getMaster] getWidth]

@@ -4,8 +4,9 @@
 
 # Reads SPARES_DB. A cluster is whole when it holds one unit of the mix in
 # settings.tcl, every cell unused: inputs on the unit's tie net, outputs
-# open, dont_touch set. Reach is measured from a register's centre to the
-# farthest cell of a cluster, Manhattan. Exits 1 on a miss.
+# open, dont_touch set, supplies on VDD and VSS. Reach is measured from a
+# register's centre to the farthest cell of a cluster, Manhattan. Exits 1
+# on a miss.
 source flow/settings.tcl
 
 set share_min 0.015
@@ -48,12 +49,21 @@ set registers   {}
 set clusters    [dict create]
 set type_count  [dict create]
 set strays      {}
+set open_supplies {}
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [$inst getMaster]
   set master_name [$master getName]
   if {[$master isBlock] || $master_name eq $tap_cell || $master_name in $all_fill} {
     continue
+  }
+  if {[string match spare_* $name] || [string match u_regs.u_revision.* $name]} {
+    foreach supply {VDD VSS} {
+      set iterm [$inst findITerm $supply]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+        lappend open_supplies $name/$supply
+      }
+    }
   }
   if {![string match spare_* $name]} {
     incr logic_cells
@@ -165,6 +175,8 @@ verdict [expr {$spares > 0}] spare_cells $spares "> 0"
 verdict [expr {$share >= $share_min && $share <= $share_max}] spare_share \
   [format "%.2f%%" [expr {100 * $share}]] [format "%.1f%% to %.1f%% of logic cells" [expr {100 * $share_min}] [expr {100 * $share_max}]]
 verdict [expr {[llength $strays] == 0}] unnamed_spares [llength $strays] "0 [lrange $strays 0 2]"
+verdict [expr {[llength $open_supplies] == 0}] open_supply_pins [llength $open_supplies] \
+  "0, spare and revision cells [lrange $open_supplies 0 2]"
 verdict [expr {[llength $whole] > 0 && [llength $broken] == 0}] whole_clusters \
   "[llength $whole] of [dict size $clusters]" "all [lrange $broken 0 2]"
 dict for {kind copies} $mix_copies {

@@ -1,9 +1,10 @@
 # ============================================================================
-# spares_hole.tcl   Bad input: no spare cluster near the merge pipeline
+# spares_hole.tcl   Bad input: spare clusters removed, one supply open
 # ============================================================================
 
 # Every spare cell within 30 um (Manhattan) of the merge pipeline's register
-# centroid is removed, so those registers lose their nearest clusters.
+# centroid is removed, so those registers lose their nearest clusters, and
+# one revision cell's supply pin is left open.
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -43,4 +44,10 @@ puts "spares_hole: $removed spare cells removed around ($centre_x, $centre_y)"
 if {$removed == 0} {
   exit 1
 }
+
+# One revision cell also loses its VDD.
+set revision [$block findInst {u_regs.u_revision.g_bit\[0\].u_high}]
+$revision setDoNotTouch 0
+[$revision findITerm VDD] disconnect
+puts "spares_hole: [$revision getName]/VDD disconnected"
 write_db $::env(TARGET_DB)
