@@ -161,4 +161,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/checks.mk
--include flow/metal_eco.mk
+include flow/metal_eco.mk

@@ -757,16 +757,23 @@ may be created, removed, resized or moved.
 
 ``make metal-eco ECO_REQUEST=folder`` copies the repository, applies the
 patch to the copy and resynthesises it. It then reads release 1.2's routed
-database, applies the edits, destroys the wires of every net whose pins
+database, after checking that its cells and places equal the base layers
+recorded from the release run in ``signoff/release_1_2.base_layers`` (a
+cell count and a SHA-256 over every cell's name, master, place and
+orientation), applies the edits, destroys the wires of every net whose pins
 changed and reroutes those nets incrementally, and writes the database,
 netlist, parasitics, GDS and views into its own build folder. Its sign-off
 (``signoff/griffin_xae_eco.toml``) runs every check on the result with the
 limits of the block and a frozen check against release 1.2's final database
 that keeps the base layers, ports, pins, pin order and outline.
 
-A change is accepted when that sign-off gives SIGNOFF PASS. Its frozen
-check must show no cell added, removed, resized or moved, its equivalence
-check must prove the layout equal to the resynthesised RTL, and its timing
+A change is accepted when that sign-off gives SIGNOFF PASS and the own
+checks of the clocks, threshold voltages, unknowns after reset, clock
+controllers, scan chains and port arcs pass on the ECO's layout, which
+``make metal-eco`` runs too. The spare check is not among them, since a
+change uses spares and leaves their clusters no longer whole. The frozen
+check must show no cell added, removed, resized or moved, the equivalence
+check must prove the layout equal to the resynthesised RTL, and the timing
 must be met in every mode at both corners.
 ``make metal-eco-bad`` makes the same change with one cell moved, and its
 frozen check must fail.
