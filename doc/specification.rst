@@ -775,5 +775,10 @@ change uses spares and leaves their clusters no longer whole. The frozen
 check must show no cell added, removed, resized or moved, the equivalence
 check must prove the layout equal to the resynthesised RTL, and the timing
 must be met in every mode at both corners.
-``make metal-eco-bad`` makes the same change with one cell moved, and its
-frozen check must fail.
+``make metal-eco-bad`` makes the same change with one cell moved, and then
+with one cell added, and each must stop the stage and fail the frozen
+check's base layers. A released fix keeps its change request in ``eco/``.
+The two requests that qualified the stage are test inputs in
+``tests/cases/eco_requests/``, and their RTL stands on the scratch branches
+``eco-qual-revision-1`` and ``eco-qual-spare-logic``, which are not
+released.

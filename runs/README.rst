@@ -37,4 +37,7 @@ r12  release      18      +0.024 0.000  +0.006 0        0   7,349.6 r12_release.
 r13  ECO          18      +0.023 0.000  +0.005 0        0   n/a     r14_release.rst
 r14  release      18      +0.012 0.000  +0.005 0        0   7,341.8 r14_release.rst
 r15  release      18      +0.027 0.000  +0.005 0        0   7,348.2 r15_release.rst
+r16  release      18      +0.010 0.000  +0.003 0        0   7,456.6 r16_release.rst
+r17  placement    18      n/a    n/a    n/a    n/a      n/a n/a     r16_release.rst
+r18  release      18      +0.010 0.000  +0.003 0        0   7,456.6 r18_release.rst
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

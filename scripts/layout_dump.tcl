@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
     set kind payload
   } elseif {[string match u_occ_* $name]} {
     set kind occ
+  } elseif {[string match spare_* $name]} {
+    set kind spare
   } elseif {[regexp {^(place|rebuffer|split|clkbuf|hold)} $name]} {
     set kind buffer
   } else {

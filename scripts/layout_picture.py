@@ -16,6 +16,7 @@ style = {
     "buffer":   (0xe0a020, False),
     "payload":  (0x30c030, False),
     "occ":      (0xff3030, False),
+    "spare":    (0xff40ff, False),
     "pin":      (0xffffff, False),
 }
 order = list(style)
@@ -25,12 +26,14 @@ layout.dbu = 0.001
 top = layout.create_cell("TOP")
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(order)}
 
-# Pins are grown so that they show at this scale.
+# Pins and spare cells are grown so that they show at this scale.
 for line in open(boxes):
     kind, *values = line.split()
     x0, y0, x1, y1 = map(int, values)
     if kind == "pin":
         x0, y0, x1, y1 = x0 - 300, y0 - 300, x1 + 300, y1 + 300
+    elif kind == "spare":
+        x0, y0, x1, y1 = x0 - 500, y0 - 500, x1 + 500, y1 + 500
     top.shapes(layers[kind]).insert(pya.Box(x0, y0, x1, y1))
 layout.write(out + ".oas")
 
