@@ -242,3 +242,63 @@ behind the cut frame (a stale slot sends no beat, so cut records and
 FRAMES_CUT are unchanged); a core reset alone with stale entries (slots,
 pointers and the event are reset, and the walk clears every tag); and the
 counter's clear against an event, width and decode.
+
+4. Review of release 1.2
+========================
+
+Release 1.2 adds spare cells, the REVISION register and the metal-only ECO
+stage. Its plan (Griffin-XAE Specification, section 15), the RTL, the
+spare placement, the spare check and the ECO stage were reviewed by a
+reviewer who had no part in them and read only the requirements, the two
+specifications and the change. The reviewer worked the cases below on the
+routed database of run r16 with scripts of their own. The table gives what
+each finding changed.
+
+======  ========  ========================================  ========================================  ==============================
+ID      Severity  Failing case                              Fix                                       Covered by
+======  ========  ========================================  ========================================  ==============================
+ER-1    medium    The ECO's acceptance ran the sign-off     make metal-eco also runs the own checks   The qualification runs of the
+                  command alone. A change that adds a       of the clocks, threshold voltages,        ECO stage (runs/r18_eco.rst).
+                  clock sink by metal was accepted without  unknowns after reset, clock controllers,
+                  a skew, insertion or slew measurement,    scan chains and port arcs on the ECO's
+                  and the scan, reset and controller        layout, and a change is accepted only
+                  checks never ran on the ECO's layout.     when they pass too (Specification 15.3).
+                                                            The qualification changes are not
+                                                            released, so make signoff of release
+                                                            1.2 runs none of them.
+
+ER-2    medium    The ECO started from whatever             The base layers of release 1.2's routed   make metal-eco on a database
+                  build/flow/final.odb held, and its        database are recorded as a cell count     with one cell moved stops
+                  frozen check compared the result with     and a SHA-256 over every cell's name,     before any edit.
+                  that same file. After a later change to   master, place and orientation
+                  the spare placement and a rebuild, a      (signoff/release_1_2.base_layers, from
+                  metal change would pass against base      run r18). The stage refuses a starting
+                  layers that are not those of the masks.   database that differs.
+
+ER-3    medium    check-spares passed run r16's database,   check-spares fails when a spare or        make check-spares-bad: one
+                  whose 1,988 spare supply pins were on no  revision cell has a supply pin on no      revision cell's VDD open
+                  net, and CI could not see it.             net of its kind.                          fails open_supply_pins.
+
+ER-4    low       The specification said no point of the    Reworded with the edge figure (up to 41   Specification 15.1;
+                  core was more than 20 um from a lattice   um) and the sites placed at registers     check-spares measures the
+                  site. Points along the west and east      that no lattice site reaches.             farthest register.
+                  edges are up to 30 and 41 um from one.
+
+ER-5    low       A comment in the spare script said each   The comment and the text now say what     Reading.
+                  further unit stands two rows higher (it   the script does.
+                  is four), and the specification said the
+                  weighted registers count four times
+                  (they count five).
+======  ========  ========================================  ========================================  ==============================
+
+The reviewer found these sound: REVISION is read-only, every METAL bit's
+tie cell drives real read logic, and the open tie cell of each bit stands
+0.16 to 0.54 um from the used one; the 16 revision tie cells are RVT and
+dont_touch, out of reach of the scan stitching's tie repair; no register's
+nearest whole cluster lies across a macro; the qualification change that
+uses a spare flop left the clock skew and the worst hold at FF unchanged;
+the frozen check fails a filler cell turned in place; and the structure
+check fails a spare input left open. Two weaknesses stand: a fix that
+needs two or three spare flops finds its second unit up to 47.5 um away
+for some bank registers, and a used spare flop is not scanned, so the
+pattern generator must treat its output as unknown in capture.

@@ -17,11 +17,11 @@ netlist, DEF, SPEF and the SDC of its three modes (``func``, ``shift`` and
 ``capture``). Ports, formats, registers and reset behaviour are specified in
 the Griffin-XAE Interface Specification.
 
-The figures of sections 3.3, 4.2, 6 and 7.1 were measured on run r15,
-the release run of release 1.1, which built the hand-off views. The pins,
+The figures of sections 3.3, 4.2, 6 and 7.1 were measured on run r18,
+the release run of release 1.2, which built the hand-off views. The pins,
 straps and bumps of sections 2.2, 3.1 and 3.2 were read on run r08, whose
-floorplan and pins runs r12 and r15 keep; the sign-off's frozen check of
-run r15 compared ports, pin shapes, pin order and outline with release
+floorplan and pins runs r12, r15 and r18 keep; the sign-off's frozen check of
+run r18 compared ports, pin shapes, pin order and outline with release
 1.0's floorplan. Its grid differs from run r08's only over the ready queue,
 which has M5 straps of its own at a 0.432 um pitch.
 The outline is fixed. The kit's extraction rules have one corner, so one
@@ -98,6 +98,55 @@ section 4.2 differ from release 1.0's, so the chip balances its clocks to
 the block with release 1.1's ``.arrivals`` files, and the port margins of
 section 6 are those of run r15. The scan chains hold 102 more flops
 (section 7.1).
+
+1.3 Release 1.2
+---------------
+
+Release 1.2 prepares the block for fixes in metal alone. It adds spare
+cells in clusters over the standard-cell area and a read-only REVISION
+register whose metal revision bits come from tie cells in the base layers,
+so that software can tell one metal revision of the block from another.
+Function, ports, pin shapes, pin order and outline are otherwise those of
+release 1.1. The changes seen at the chip are listed below.
+
+================================= ==================================================================
+Item                               Change in release 1.2
+================================= ==================================================================
+REVISION, offset 0x00C             new RO register (Interface Specification 4.1 and 4.2): RELEASE
+                                   [15:8] = 0x12, METAL [7:0] = 0; release 1.1 read 0 there
+Spare cells                        994 cells in 71 units (section 8.1), tied and unused
+Metal-only fixes                   a change request and a scripted stage (section 8.2)
+================================= ==================================================================
+
+Release 1.2 is signed off by run r18 (``runs/r18_release.rst``), whose
+views replace release 1.1's. The clock trees were rebuilt with the spares
+in place, so the insertion delays, reference registers and port margins of
+sections 4.2 and 6 are those of run r18.
+
+1.4 Register map
+----------------
+
+The registers are reached over the AHB-Lite port on hclk and lie in the
+core domain. Their fields, reset values and access rules are given in the
+Griffin-XAE Interface Specification, section 4. Release 1.2's map is below.
+
+======== ================== ====== ==============================================
+Offset    Name               Type   Since
+======== ================== ====== ==============================================
+0x000     ID                 RO     release 1.0
+0x004     STATUS             RO     release 1.0
+0x008     MAX_BURST          RW     release 1.0
+0x00C     REVISION           RO     release 1.2, RELEASE 0x12 and METAL 0
+0x020     DESC_MERGED        RC     release 1.0
+0x024     DESC_DROPPED       RC     release 1.0
+0x028     DESC_ERRORS        RC     release 1.0
+0x02C     XFER_SENT          RC     release 1.0
+0x030     RSP_SENT           RC     release 1.0
+0x034     FRAMES_CUT         RC     release 1.0
+0x038     CMD_REJECTED       RC     release 1.0
+0x03C     STALE_DROPPED      RC     release 1.1
+0x800     header templates   RW     release 1.0, to 0xFFF
+======== ================== ====== ==============================================
 
 2. Outline and pins
 ===================
@@ -207,16 +256,16 @@ share held back for a level above it. Any drop in the package, the bumps or a
 chip grid above M9 must therefore be budgeted from what the chip's own limit
 leaves beyond the block's 3%.
 
-The sign-off figures of run r15 are given below. Power is from the
+The sign-off figures of run r18 are given below. Power is from the
 sustained workload at SS. The SRAM share rests on the typical-only SRAM
 models, with the specified estimates added, and is an estimate.
 
 ========================= ================ ================================================
-Figure                     Run r15          Where
+Figure                     Run r18          Where
 ========================= ================ ================================================
-Power                      86.2 mW          64.1 mW of it in the SRAMs
+Power                      86.3 mW          64.2 mW of it in the SRAMs
 VDD drop                   17.1 mV, 2.71%   template store, (245.4, 23.0) um
-VSS drop                   17.6 mV, 2.79%   ready queue, (115.6, 90.0) um
+VSS drop                   17.6 mV, 2.80%   ready queue, (115.6, 90.0) um
 ========================= ================ ================================================
 
 4. Clocks
@@ -251,7 +300,7 @@ modes.
 
 The insertion delay of each clock, counted from the block's clock pin to
 every register and SRAM clock pin with the controller included, is listed
-below as the project's clock report measured it on run r15, on extracted
+below as the project's clock report measured it on run r18, on extracted
 parasitics with the 5% OCV derate of the constraints. Skew is the spread of
 those arrivals within one clock. The controllers' own control flops are not
 sinks. In shift the rising edge is measured through the clock gates, which
@@ -260,28 +309,31 @@ are then open.
 =========== ========= ======== ======= ============= ===========
 Clock        Mode      Corner   Sinks   Latest (ps)   Skew (ps)
 =========== ========= ======== ======= ============= ===========
-core_clk     func      SS       7722    304.0         58.7
-core_clk     func      FF       7722    211.9         45.7
-core_clk     capture   SS       7722    314.2         58.7
-core_clk     capture   FF       7722    216.7         45.7
-link_clk     func      SS       752     220.0         33.1
-link_clk     func      FF       752     149.8         32.2
-link_clk     capture   SS       752     274.5         33.1
-link_clk     capture   FF       752     182.8         32.2
-hclk         func      SS       91      139.1         10.5
-hclk         func      FF       91      90.1          11.0
-scan_clk     shift     SS       8565    316.8         58.7
-scan_clk     shift     FF       8565    217.2         45.7
-scan_clk     capture   SS       91      285.1         10.5
-scan_clk     capture   FF       91      204.8         11.0
+core_clk     func      SS       7722    301.2         58.6
+core_clk     func      FF       7722    205.0         41.1
+core_clk     capture   SS       7722    313.3         58.6
+core_clk     capture   FF       7722    210.3         41.1
+link_clk     func      SS       752     227.6         27.7
+link_clk     func      FF       752     159.0         29.8
+link_clk     capture   SS       752     269.2         27.7
+link_clk     capture   FF       752     183.5         29.8
+hclk         func      SS       91      153.7         13.3
+hclk         func      FF       91      97.3          10.9
+scan_clk     shift     SS       8565    312.5         58.6
+scan_clk     shift     FF       8565    209.4         41.4
+scan_clk     capture   SS       91      270.3         13.3
+scan_clk     capture   FF       91      189.4         10.9
 =========== ========= ======== ======= ============= ===========
 
-The earliest core_clk sinks are SRAM clock pins (bank 0 at SS, the ready
-queue at FF), and the latest is ``u_exchange.u_merge.s2_op[35]`` at SS and
-``u_tx.beats[5][28]`` at FF. The link tree runs from
-``u_ingress.entries[2][72]`` to ``tx_abort``, and the hclk tree from
-``u_ahb.u_contexts_ready_sync.stage1`` to ``u_ahb.bus_state[0]``. In shift
-the three trees run on scan_clk and span the same sinks as core_clk.
+The earliest core_clk sink is the clock pin of SRAM bank 0 at both
+corners, and the latest is ``u_exchange.u_inflight.entry[6].context_q[91]``
+at SS and ``u_exchange.u_bank_xbar.bank[4].u_bank.wdata[42]`` at FF. The
+link tree runs from ``u_ingress.entries[6][59]`` at SS and
+``u_ingress.entries[7][19]`` at FF to ``u_rst_link.stage[0]``, and the hclk
+tree from ``u_ahb.hold_addr[10]`` at SS and ``u_ahb.hold_addr[3]`` at FF to
+``u_rst_core_h.stage[2]``. In shift the three trees run on scan_clk from
+SRAM bank 0, and end at core_clk's latest sink at SS and at
+``u_rst_link.stage[0]`` at FF.
 
 The port budgets of section 6 are counted from the clock at one reference
 register of each clock, the one nearest the mean register arrival. The
@@ -293,12 +345,12 @@ arrives that much later than the clock at the block's pin.
 ========== ======== =================================================== ============ ===========
 Clock      Corner   Reference register                                  Early (ps)   Late (ps)
 ========== ======== =================================================== ============ ===========
-core_clk   SS       ``u_regs.counter[5][22]``                           231.8        271.9
-core_clk   FF       ``u_exchange.stage_xid[36]``                        160.5        186.2
-link_clk   SS       ``u_ingress.entries[5][60]``                        163.1        191.0
-link_clk   FF       ``u_ingress.entries[0][77]``                        110.3        128.4
-hclk       SS       ``u_ahb.hold_wdata[8]``                             91.8         109.8
-hclk       FF       ``ahb_hrdata[9]``                                   62.8         74.2
+core_clk   SS       ``pld_out_data[241]``                               229.6        271.9
+core_clk   FF       ``u_tx.u_write_sync.d[1]``                          159.4        184.4
+link_clk   SS       ``u_ingress.entries[0][25]``                        167.1        195.7
+link_clk   FF       ``u_ingress.entries[2][71]``                        113.9        131.9
+hclk       SS       ``u_ahb.hold_wdata[27]``                            102.9        120.6
+hclk       FF       ``u_ahb.hold_wdata[30]``                            68.3         79.4
 ========== ======== =================================================== ============ ===========
 
 5. Resets
@@ -361,7 +413,7 @@ because the AHB slave runs on scan_clk there. Scan and test ports are static
 outside shift. Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R``
 and every output as loaded with 10 fF.
 
-The timing models were compared with these budgets on run r15 (``make
+The timing models were compared with these budgets on run r18 (``make
 check-ports``). For every port the model's setup or clock-to-output arc at
 SS, and its hold arc at FF, fit the budget with the margins below, counted
 from the reference register's late arrival where it launches an input and
@@ -372,17 +424,17 @@ on the latest clock-to-output arc and are therefore upper bounds (section
 ============= =========== ======= ================ =============== ===============================
 Interface     Direction   Ports   Setup, SS (ps)   Hold, FF (ps)   Worst setup port
 ============= =========== ======= ================ =============== ===============================
-Payload in    input       577     213.7            26.5            ``pld_in_data[207]``
-Payload out   output      577     38.3             100.0           ``pld_out_data[114]``
-Descriptor    input       79      126.8            21.5            ``desc_valid``
-Descriptor    output      1       100.4            266.5           ``desc_ready``
-Transmit      input       1       112.3            45.5            ``tx_ready``
-Transmit      output      70      241.9            80.7            ``tx_valid``
-Command       input       83      141.7            18.0            ``cmd_cpl_ready``
-Command       output      24      31.4             160.2           ``cmd_cpl_data[2]``
-AHB-Lite      input       49      946.5            51.9            ``ahb_htrans[1]``
-AHB-Lite      output      34      1096.9           67.7            ``ahb_hreadyout``
-AHB-Lite      through     6       83.6             150.2           ``ahb_htrans[1]`` to ``ahb_hreadyout``
+Payload in    input       577     204.4            25.0            ``pld_in_valid``
+Payload out   output      577     19.8             100.9           ``pld_out_data[16]``
+Descriptor    input       79      162.5            18.0            ``desc_valid``
+Descriptor    output      1       195.8            223.3           ``desc_ready``
+Transmit      input       1       119.5            50.0            ``tx_ready``
+Transmit      output      70      225.8            89.2            ``tx_valid``
+Command       input       83      64.7             25.1            ``cmd_valid``
+Command       output      24      60.7             164.9           ``cmd_ready``
+AHB-Lite      input       49      1063.6           51.5            ``ahb_hsel``
+AHB-Lite      output      34      1036.9           64.4            ``ahb_hreadyout``
+AHB-Lite      through     6       16.9             149.1           ``ahb_hsel`` to ``ahb_hreadyout``
 ============= =========== ======= ================ =============== ===============================
 
 7. Scan and test
@@ -392,9 +444,9 @@ AHB-Lite      through     6       83.6             150.2           ``ahb_htrans[
 ---------------
 
 The block has 16 scan chains, chain *n* running from ``scan_in[n]`` to
-``scan_out[n]``. The chains of run r15 are listed below with their lengths
+``scan_out[n]``. The chains of run r18 are listed below with their lengths
 and polarity, as the shift simulation of the routed netlist found them. Each
-chain stays in one clock domain, so no chain of run r15 needs a lockup latch.
+chain stays in one clock domain, so no chain of run r18 needs a lockup latch.
 A chain that changed domain would pass a ``DLLx1`` lockup latch.
 
 ======== ========== ======== =============== ======== ========== ======== ===============
@@ -419,7 +471,7 @@ SRAMs have no built-in test.
 
 Shift runs at 100 MHz on scan_clk with ``test_mode`` and ``scan_en`` at 1, and
 every flop of the block is clocked by scan_clk. One load takes as many
-cycles as the longest chain (593 in run r15). ``scan_in`` is read only while
+cycles as the longest chain (593 in run r18). ``scan_in`` is read only while
 ``scan_en`` is 1, and ``scan_out`` is 0 while ``scan_en`` is 0. Inputs must
 arrive and outputs are valid within the 4.0 ns budgets of section 6.
 
@@ -472,7 +524,87 @@ synchronizers. ``test_mode``, ``scan_en`` and both enables are then set to 0,
 and the resets are released no sooner than their minimum lengths (section 5)
 later, with the functional clocks running.
 
-8. Estimates
+8. Metal-only fixes
+===================
+
+8.1 Spare cells
+---------------
+
+The spare cells stand in clusters, each holding one unit of the mix below,
+so a small fix of the logic can be made by changing metal and vias alone.
+Every input of a unit is tied to the unit's own tie-low cell and every
+output is open. The cells are named ``spare_sNN_uK_KIND_C`` (cluster NN, unit
+K, kind and copy), and the tie cell and its net ``spare_sNN_uK_tielo`` and
+``spare_sNN_uK_tie``.
+
+========= ========================== ============ ==========================================
+Kind       Cell                        Per unit     Block
+========= ========================== ============ ==========================================
+nand2      ``NAND2x1_ASAP7_75t_L``     2            142
+nor2       ``NOR2x1_ASAP7_75t_L``      2            142
+inv        ``INVx1_ASAP7_75t_L``       2            142
+buf        ``BUFx2_ASAP7_75t_L``       1            71
+aoi21      ``AOI21x1_ASAP7_75t_L``     1            71
+oai21      ``OAI21x1_ASAP7_75t_L``     1            71
+ao22       ``AO22x1_ASAP7_75t_L``      1            71 (two-input multiplexer with an inverter)
+xor2       ``XOR2x2_ASAP7_75t_L``      1            71
+flop       ``SDFHx1_ASAP7_75t_L``      1            71
+tiehi      ``TIEHIx1_ASAP7_75t_R``     1            71
+tielo      ``TIELOx1_ASAP7_75t_R``     1            71, one holding each unit's inputs
+========= ========================== ============ ==========================================
+
+Run r18 placed 994 spare cells in 71 units on 54 sites, 1.99% of the
+49,996 logic cells (taps and fill aside), and every register lies within
+22.0 um (Manhattan) of a whole unit, the farthest being
+``u_tx.frame_tail[0]``. The sites lie on a staggered lattice 20 um apart
+over the standard-cell area, with sites in the bank channels and along
+the edges where registers stand, and the seventeen units beyond one a site
+stand over the merge pipeline, the scheduler and the frame builder. The
+names and places of all spares are in the DEF and netlist views.
+``make check-spares`` lists them by type.
+
+A spare flop's CLK, D, SE and SI are tied, so it is no clock sink and is in
+no scan chain. A fix that uses it moves CLK to a leaf net of the wanted
+clock. SE and SI stay tied, so a used spare flop is not scanned, and the
+pattern set does not cover its logic.
+
+8.2 Asking for a fix
+--------------------
+
+The chip asks for a metal-only fix with a change request: the RTL change
+(and the testbench change that shows it), and the list of netlist edits
+that make the same change from spare cells, revision bits and existing
+nets, each a connect or a disconnect of a named pin. The block team writes
+the edits from the resynthesised netlist and runs ``make metal-eco
+ECO_REQUEST=folder`` on release 1.2's routed database. The stage reroutes
+only the nets whose pins changed, writes new views, and signs off with
+``signoff/griffin_xae_eco.toml``, whose frozen check keeps the base layers
+(every cell and fill cell in its place), ports, pins, pin order and outline
+of release 1.2. A fix is delivered only with SIGNOFF PASS of that
+configuration. The new views replace release 1.2's, and REVISION's METAL
+field is raised in the same change so that software can tell the revisions
+apart.
+
+8.3 Qualification
+-----------------
+
+The stage was qualified on release 1.2's build with the two changes below.
+They are qualification changes, not fixes, and neither is released.
+
+============================ =========================== ===========================
+Figure                        METAL from 0 to 1           Sticky cut flag on METAL[7]
+============================ =========================== ===========================
+Spare cells used              none (bit 0's tie cells)    1 flop, 1 AOI21, 1 INV
+Sign-off                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 29 passed
+Cells added, moved            0, 0                        0, 0
+Nets rerouted                 1                           7
+Setup at SS, hold at FF       +9.9 ps, +2.8 ps            +9.0 ps, +2.8 ps
+============================ =========================== ===========================
+
+Both ran on run r18's build, and the same edits with one cell moved or
+added failed the frozen check's base layers (``runs/r18_eco.rst``).
+
+9. Estimates
 ============
 
 The SRAMs are the platform's fakeram macros, whose Liberty views are typical
@@ -492,14 +624,14 @@ Power and static IR drop (section 3.3)            the SRAM power is taken from t
                                                   the 64x28
 ================================================ ================================================
 
-9. Open items
-=============
+10. Open items
+==============
 
-At run r15 every sign-off check and every own check of the block passes,
+At run r18 every sign-off check and every own check of the block passes,
 and the items below remain for the chip.
 
 - The SRAMs have no test of their own in the scan patterns.
-- The figures of section 8 rest on typical-only SRAM models.
+- The figures of section 9 rest on typical-only SRAM models.
 - The timing models keep no earliest clock-to-output arc and no derate
   (section 1.1). Hold at the chip's registers that receive the block's
   outputs is best checked with the routed netlist and SPEF.
@@ -509,3 +641,8 @@ and the items below remain for the chip.
   3.3). A response entry is dropped in that case.
 - A stale entry costs the frame builder four core cycles. The
   transfer-ready rate with stale entries in the stream was not measured.
+- A used spare flop is in no scan chain, so the pattern generator must
+  treat its output as unknown in capture (section 8.1).
+- A fix that needs two or three spare flops finds its second unit up to
+  47.5 um from some bank registers; the 25 um reach holds for one whole
+  unit only.

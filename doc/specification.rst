@@ -665,21 +665,21 @@ The mix covers the gates that a small fix of this design most likely needs,
 at the drives that synthesis already uses. ASAP7 has no two-input
 multiplexer, so ``AO22x1`` with an inverter on the select serves as one.
 
-========= ========================== ====== ==========================================
-Kind       Cell                        Count  Use
-========= ========================== ====== ==========================================
-nand2      ``NAND2x1_ASAP7_75t_L``     2      gating, decode
-nor2       ``NOR2x1_ASAP7_75t_L``      2      gating, decode
-inv        ``INVx1_ASAP7_75t_L``       2      polarity, multiplexer select
-buf        ``BUFx2_ASAP7_75t_L``       1      delay on a short path, drive
-aoi21      ``AOI21x1_ASAP7_75t_L``     1      set and hold terms of a flag
-oai21      ``OAI21x1_ASAP7_75t_L``     1      set and hold terms of a flag
-ao22       ``AO22x1_ASAP7_75t_L``      1      two-input multiplexer
-xor2       ``XOR2x2_ASAP7_75t_L``      1      parity, compare
-flop       ``SDFHx1_ASAP7_75t_L``      1      one register bit
-tiehi      ``TIEHIx1_ASAP7_75t_R``     1      a constant 1 for a used gate's input
-tielo      ``TIELOx1_ASAP7_75t_R``     1      holds every input of the unit
-========= ========================== ====== ==========================================
+========= ======================= ===== ====================================
+Kind      Cell                    Count Use
+========= ======================= ===== ====================================
+nand2     ``NAND2x1_ASAP7_75t_L`` 2     gating, decode
+nor2      ``NOR2x1_ASAP7_75t_L``  2     gating, decode
+inv       ``INVx1_ASAP7_75t_L``   2     polarity, multiplexer select
+buf       ``BUFx2_ASAP7_75t_L``   1     delay on a short path, drive
+aoi21     ``AOI21x1_ASAP7_75t_L`` 1     set and hold terms of a flag
+oai21     ``OAI21x1_ASAP7_75t_L`` 1     set and hold terms of a flag
+ao22      ``AO22x1_ASAP7_75t_L``  1     two-input multiplexer
+xor2      ``XOR2x2_ASAP7_75t_L``  1     parity, compare
+flop      ``SDFHx1_ASAP7_75t_L``  1     one register bit
+tiehi     ``TIEHIx1_ASAP7_75t_R`` 1     a constant 1 for a used gate's input
+tielo     ``TIELOx1_ASAP7_75t_R`` 1     holds every input of the unit
+========= ======================= ===== ====================================
 
 The spares come to about 2% of the block's logic cells, taps and fill
 aside. They are sized at placement on the placed logic cells grown by 27%,

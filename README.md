@@ -10,88 +10,100 @@ the block in two cycles. It is implemented flat in ASAP7 at 1.0 GHz, with
 eight 256x128 context banks, a 256x64 header template store and a 64x28
 ready queue.
 
-![Routed layout, run r15](runs/r15_route.png)
+![Routed layout, run r18](runs/r18_route.png)
 
-The picture shows the routed design of run r15, the release run of release
-1.1, with fill left out: the eight banks in back-to-back pairs along the south edge with
-their pin channels (brown), the template store at the south-east corner,
-the ready queue on the north edge of the bank field, the two payload stages
-(green) 60 um in from the west and east edges, and the clock controllers
-(red) in the central channel.
+The picture shows the routed design of run r18, the release run of release
+1.2, with fill left out: the eight banks in back-to-back pairs along the
+south edge with their pin channels (brown), the template store at the
+south-east corner, the ready queue on the north edge of the bank field,
+the two payload stages (green) 60 um in from the west and east edges, the
+clock controllers (red) in the central channel, and the spare cell
+clusters (magenta).
 
 ## Status
 
-**Release 1.1 is signed off.** Its release commit is `da2851d`, and its
-release run, run r15, was `make signoff` (8 threads) in a clean clone of
-that commit with an empty build folder, from 13:55 to 15:35 UTC on
-2026-12-25. It rebuilt everything from the RTL to the GDS and the hand-off
-views with the released scripts, floorplan and closure stages, ran the six
-own checks, which all passed, and the whole `signoff run`, which ended with
-`SIGNOFF PASS griffin_xae: 29 passed` (lock, antenna, rebuilt, levels and
-faults not applicable). `signoff/pending` is empty. On the same build,
-`signoff run --record` wrote the run's figures to `runs/signoff.csv`, and
-`signoff run --release`, which applies the release bars and allows nothing
-open, gave `SIGNOFF PASS griffin_xae: 29 passed`. The record is
-`runs/r15_release.rst`, which also compares run r15 with release 1.0's run
-r12. Commits after `da2851d` change the run records and the documents,
-the release equivalence check (`make equiv-release` now also compares
-parameters), which neither the flow nor `make signoff` runs, and
-`runs/signoff.csv`, which the sign-off's record check reads and `--record`
-rewrote with run r15's own figures.
+**Release 1.2 is signed off.** Its release commit is `5284edb`, and its
+release run, run r18, was `make signoff` (8 threads) in a clean clone of
+that commit with an empty build folder, from 22:34 to 00:26 UTC on
+2026-12-25/26. It rebuilt everything from the RTL to the GDS and the hand-off
+views with release 1.0's floorplan and the released closure stages, ran the
+seven own checks, which all passed, and the whole `signoff run`, which
+ended with `SIGNOFF PASS griffin_xae: 29 passed` (lock, antenna, rebuilt, levels and faults not applicable). `signoff/pending` is empty. The record is
+`runs/r18_release.rst`, which also compares run r18 with release 1.1's run
+r15.
 
-The first release run of release 1.1, run r14 of commit `2ab08eb`, ended
-with `SIGNOFF FAIL` (`runs/r14_release.rst`). Its link_clk tree spread
-83.8 ps at SS against the 80 ps target and its port registers 67.5 ps
-against the port skew limit of 55.6 ps; the record still held release
-1.0's excepted endpoints; and three completion-record bits that now carry
-the tag were still listed as constant outputs. Three commits followed:
+Release 1.2 makes the block ready for fixes in metal alone
+(specification section 15):
 
-- `3039f7f` took the three bits off the constant-output list.
-- `0d73ba4` fixed the link_clk skew at its cause in the clock tree stage:
-  a link leaf midway between two register groups 128 um apart had fed both
-  through split buffers, and those groups arrived last. The stage now
-  costs a tree net at each of its pins with that pin's own arrival, and
-  moves an outlier subtree's own subtrees where moving the subtree leaves
-  it outside. In run r15 the link_clk skew is 33.1 ps at SS and its port
-  registers spread 18.6 ps (func) and 19.2 ps (capture).
-- `da2851d` recorded release 1.1's 1,861 excepted endpoints (`signoff run
-  --only exceptions --record` on run r14's build; run r15 counted the same
-  1,861) and emptied `signoff/pending`.
+- 994 spare cells in 71 clusters of 14 (NAND2, NOR2, INV, BUF, AOI21,
+  OAI21, AO22 as a multiplexer, XOR2, a scan flop and tie cells), 1.99% of
+  the logic cells, placed after global placement on a 20 um lattice and
+  densest over the merge pipeline, the scheduler and the frame builder, so
+  that every register lies within 22.0 um of a whole cluster (limit
+  25 um). Inputs are tied, outputs open, and the spares are kept out of
+  repair and of the scan chains. `make check-spares` measures them.
+- The read-only REVISION register at 0x00C (Interface Specification 4.2):
+  RELEASE 0x12 and METAL 0, whose METAL bits each come from a tie-high and
+  a tie-low cell in the base layers, so a metal change can set them.
+- `make metal-eco`, a scripted stage that makes a change request on
+  release 1.2's routed database from spare cells and revision bits alone,
+  reroutes only the changed nets, writes the views and signs off with a
+  frozen check that keeps the base layers, ports, pins, pin order and
+  outline. It was qualified on run r18's build with two qualification
+  changes, not fixes and not released (`runs/r18_eco.rst`): METAL from 0
+  to 1 by metal alone, and a sticky cut flag on METAL bit 7 made from a
+  spare flop, a spare AOI21 and a spare inverter. Each gave `SIGNOFF PASS
+  griffin_xae: 29 passed` with the frozen base_layers item passing (cells
+  added, removed, resized and moved all 0; 1 and 7 nets rerouted) and the
+  six own checks passing on its layout, and `make metal-eco-bad` (one cell
+  moved, one added) failed base_layers as required.
 
-Release 1.0 (commit `9d6d2a9`, run r12) is the previous signed-off
-release.
+The first release run, run r16 of commit `bee6cc4`, ended with `SIGNOFF
+FAIL` (`runs/r16_release.rst`): the spares had been set dont_touch before
+`global_connect`, which skips such cells, so their 1,988 supply pins were
+on no net (grid and IR checks), and the spares added 2.5% of wire, beyond
+the record's 2%. Commit `ba814b0` joins the spares to the supplies first,
+and commit `5284edb` recorded the new wire length. Commits after
+`5284edb` add the ECO stage and its change requests, the records and
+documents, the review's fixes to the spare check (supply pins) and to a
+comment in `flow/spares.tcl`, and CI's spare check; none of them changes
+what the flow builds.
 
-The table gives run r15's figures. Figures of release 1.0 are in
-`runs/r12_release.rst`, and runs r12, r14 and r15 are compared in
-`runs/r15_release.rst`.
+The table gives run r18's figures. Runs r15 and r18 are compared in
+`runs/r18_release.rst`, and the metal-only ECO stage's qualification runs
+are in `runs/r18_eco.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +27.4 ps (func and capture), +803.1 ps (shift), all at SS | sign-off, run r15 |
-| Hold | clean at every corner | +4.7 ps at FF (capture), +5.3 ps (shift), +6.1 ps (func) | sign-off, run r15 |
-| Slew | 320 ps | 315.3 ps worst (SS), no pin over | sign-off, run r15 |
-| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.79% at the ready queue | sign-off, run r15 |
-| Power, workload at SS | | 86.2 mW, 64.1 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r15 |
-| Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge, run r15 |
-| Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload, run r15 |
-| Descriptor to ready queue | at most 7 core cycles | `desc_latency` assertion in every bench run | bench, run r15 |
-| Cells | about 48,000 placed | 38,761 at synthesis, 50,177 routed (taps included) | run r15 |
-| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2), release 1.0's | run r15, frozen check |
-| SLVT share | at most 25% | 2.0% | run r15, `make check-vt` |
-| Skew, insertion | 80 ps, 350 ps | skew at most 58.7 ps (core_clk at SS, and scan_clk in shift), link_clk 33.1 ps, hclk 10.5 ps; insertion at most 316.8 ps (scan_clk, shift, SS) | run r15, `make check-clocks` |
-| Port skew | sign-off limit | at most 19.2 ps on a functional clock (link_clk, capture, SS; limit 55.6 ps), 21.2 ps for scan_clk in shift (limit 500 ps) | sign-off, run r15 |
-| Scan chains | 16 of at most 800 flops | 16 chains, longest 593 flops, shift simulation passes | run r15, `make check-scan` |
-| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r15, `make check-occ` |
-| Control outputs known after reset | none unknown | 13 known from 20 ns | run r15, `make check-x` |
-| Port arcs of the timing models | within the port budgets | every port within; worst 31.4 ps (`cmd_cpl_data[2]`, setup at SS) | run r15, `make check-ports` |
-| DRC, LVS | clean | clean | sign-off, run r15 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r15 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r15 |
-| Equivalence with release 1.0, tag check off | proved | 3,385 of 3,385 partitions; 29 of 29 instances of unchanged units with equal parameters | `make equiv-release` on the release 1.1 RTL (unchanged since commit `cf2ba50`), with the script of the commit that adds the parameter comparison |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +9.9 ps (func and capture), +796.1 ps (shift), all at SS | sign-off, run r18 |
+| Hold | clean at every corner | +2.8 ps at FF (shift), +5.3 ps (capture), +5.9 ps (func) | sign-off, run r18 |
+| Slew | 320 ps | 308.3 ps worst (SS), no pin over | sign-off, run r18 |
+| Static IR drop | 3% per rail | VDD 2.71% at the template store, VSS 2.80% at the ready queue | sign-off, run r18 |
+| Power, workload at SS | | 86.3 mW, 64.2 mW of it in the SRAMs (estimate, typical-only SRAM models) | sign-off, run r18 |
+| Merge rate | at most 1,000 core cycles per 1,000 descriptors | 1,000 | bench run merge, run r18 |
+| Transfer-ready rate | at most 6 link cycles a frame | 6.00 | bench run workload, run r18 |
+| Descriptor to ready queue | at most 7 core cycles | `desc_latency` assertion in every bench run | bench, run r18 |
+| Cells | about 48,000 placed | 38,843 at synthesis, 50,990 routed (994 spares among them; taps and fill aside) | run r18 |
+| Outline | 1.6:1, long east-west; die at most 41,320 um2 | core 251.59 x 157.14 um, die 255.91 x 161.46 um (41,319 um2), release 1.0's | run r18, frozen check |
+| SLVT share | at most 25% | 2.1% | run r18, `make check-vt` |
+| Skew, insertion | 80 ps, 350 ps | skew at most 58.6 ps (core_clk at SS, and scan_clk in shift), link_clk 27.7 ps, hclk 13.3 ps; insertion at most 313.3 ps (core_clk, capture, SS) | run r18, `make check-clocks` |
+| Port skew | sign-off limit | at most 20.1 ps on a functional clock (link_clk, FF; limit 55.6 ps), 31.1 ps for scan_clk in shift (limit 500 ps) | sign-off, run r18 |
+| Scan chains | 16 of at most 800 flops | 16 chains, longest 593 flops, shift simulation passes; spare flops in none | run r18, `make check-scan` |
+| OCC pulses | two per enabled domain, none on a disabled one | pass on the routed netlist | run r18, `make check-occ` |
+| Control outputs known after reset | none unknown | 13 known from 20 ns | run r18, `make check-x` |
+| Port arcs of the timing models | within the port budgets | every port within; worst 16.9 ps (`ahb_hsel` to `ahb_hreadyout`, setup at SS) | run r18, `make check-ports` |
+| Spare cells | about 2% of the logic cells, every register within 25 um of a whole cluster | 994 cells in 71 units, 1.99% of 49,996 logic cells; 71 of 71 clusters whole; farthest register 22.0 um | run r18, `make check-spares` |
+| REVISION | read-only, METAL set by metal alone, 0 in release 1.2 | reads 0x00001200; writes have no effect | bench, run r18 |
+| Metal-only ECO | SIGNOFF PASS, base layers kept | two qualification changes: SIGNOFF PASS each, frozen base_layers passing, 0 cells added, removed, resized or moved; 1 and 7 nets rerouted; setup at SS +9.9 and +9.0 ps; the bad case fails base_layers | `runs/r18_eco.rst` |
+| DRC, LVS | clean | clean | sign-off, run r18 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, run r18 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor cannot be seen under the capture procedure (specification section 12) | sign-off, run r18 |
+| Equivalence with release 1.1, REVISION read off | proved | 323 of 323 partitions; 15 of 15 instances of unchanged units with equal parameters | `make equiv-release` on the release 1.2 RTL |
 
-### Defect of release 1.0, closed in release 1.1
+### Release 1.1 and the defect of release 1.0
 
-Release 1.0 took a frame's port and remote port from its ready-queue entry
+Release 1.1 (commit `da2851d`, run r15, `runs/r15_release.rst`) closed one
+defect of release 1.0. Release 1.0 took a frame's port and remote port from its ready-queue entry
 and every other field from the context read when the frame was built,
 without checking that the context was still the one the entry was queued
 for. An OPEN of an exchange that is already open replaces its context, so
@@ -115,20 +127,22 @@ off, the release 1.1 RTL is equivalent to release 1.0 (`make
 equiv-release`). The change was reviewed, and its findings are in
 `doc/design_review.rst`, section 3.
 
-### Release 1.0
+### Building earlier releases
 
-Release 1.0 stays buildable from its commit, `9d6d2a9`, since a worktree
-of that commit holds all that its build needs:
+Releases 1.1 and 1.0 stay buildable from their commits, since a worktree
+of a release commit holds all that its build needs:
+
+    git worktree add ../griffin_xae-1.1 da2851d
+    cd ../griffin_xae-1.1 && make signoff
 
     git worktree add ../griffin_xae-1.0 9d6d2a9
     cd ../griffin_xae-1.0 && make signoff
 
-Its release run, run r12 (`runs/r12_release.rst`), was that command in a
-clean clone. It has not been repeated since. `make release-1.0-floorplan`
-builds release 1.0's floorplan from the same commit into
-`build/release-1.0` (about 40 s), which the sign-off of release 1.1 uses to
-check that ports, pins and outline have not changed. Runs r14 and r15
-built it so.
+Their release runs, runs r15 and r12, were those commands in clean clones;
+neither has been repeated since. `make release-1.0-floorplan` builds
+release 1.0's floorplan from its commit into `build/release-1.0` (about
+40 s), which the sign-off of every later release uses to check that ports,
+pins and outline have not changed. Runs r14 to r18 built it so.
 
 Figures that rest on the SRAMs' typical-only Liberty views, which the slow
 and fast analyses derate by 10%, are estimates: the timing of paths that
