@@ -160,3 +160,25 @@ scheduler and the frame builder.
 ``signoff run --release`` and ``make open-views`` were not run on run
 r18's build; check-ports read both timing models. The lock comparison is
 not applicable in a clone.
+
+5. Tests ahead of the RTL
+=========================
+
+The bench's REVISION checks (commit ``71ab000``) were run on the release
+1.1 RTL (commit ``a9cd203``) before the RTL changed, with ``signoff run
+signoff/griffin_xae.toml --only design,bench``. Five of the twelve runs
+failed, every error a REVISION read of 0, and the other seven passed with
+their figures unchanged:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 18 items passed, 155 s
+     fail run/test=ahb: BENCH FAIL: 10 errors in test ahb, after: ERROR 1880.123 ns:
+       REVISION reads 0x00000000 (RELEASE 0x00, METAL 0x00), model 0x00001200 (RELEASE 0x12, METAL 0x00)
+     fail run/test=reset_core,...: BENCH FAIL: 12 errors in test reset_core
+     fail run/test=reset_link,...: BENCH FAIL: 9 errors in test reset_link
+     fail run/test=reset_ahb,...: BENCH FAIL: 12 errors in test reset_ahb
+     fail run/test=reset_min,...: BENCH FAIL: 23 errors in test reset_min
+
+On the release 1.2 RTL the bench passed 18 of 18 items, in ``make test``
+and in run r18.
