@@ -302,3 +302,71 @@ check fails a spare input left open. Two weaknesses stand: a fix that
 needs two or three spare flops finds its second unit up to 47.5 um away
 for some bank registers, and a used spare flop is not scanned, so the
 pattern generator must treat its output as unknown in capture.
+
+5. Review of the release 1.3 plan
+=================================
+
+Release 1.3 adds the memory test (Griffin-XAE Specification, section 16,
+and Interface Specification 4.4). Its plan was reviewed before any RTL was
+written, by a reviewer who had no part in it and read only the requirements,
+the plan and the two specifications, for about ten minutes. The table gives
+each finding and what it changed. The last column names the test or run
+that must show the fix.
+
+======  ========  ========================================  ========================================  ==============================
+ID      Severity  Failing case                              Fix                                       Covered by
+======  ========  ========================================  ========================================  ==============================
+MR-1    high      A stuck-at on bank 2's functional         None in this release. The collars sit at  No test. The gap is stated in
+                  address leg, between the D1 register and  the macros and the SRAM pin paths stay    Specification 16.3 and in the
+                  the walk select, is not seen by the       as they are timed, as the release         integration notes' open items.
+                  memory test, which drives the other leg,  requires. A scan bypass of the macros
+                  nor by scan, since the macro's inputs     would cover these nets but puts a select
+                  are unobservable. The same holds for the  on the most critical read paths. The
+                  read data's way from Q to D2. About       plan states the gap, which release 1.2
+                  2,200 nets are covered by neither.        already had.
+
+MR-2    high      Descriptors of an open exchange wait in   Every descriptor taken from the ingress   Testbench: descriptors waiting
+                  the ingress FIFO at the start. After      FIFO between the start and DONE is        in the ingress FIFO at the
+                  DONE software opens the exchange again,   dropped and counted in DESC_DROPPED.      start are counted as dropped,
+                  and the old descriptors merge into the                                              and a new OPEN after DONE
+                  new context or set its error bit.                                                   merges new data cleanly.
+
+MR-3    medium    An FCP_RSP waits in the transmit FIFO     The wait phase ends only when the         Testbench: start with a
+                  through the test while the link is in     transmit FIFO is empty and every          response queued and the link
+                  reset. The restore clears the tag, a new  completion has been returned.             in reset; the completion comes
+                  OPEN reuses tag 1, and the late                                                     before DONE.
+                  completion retires the new exchange.
+
+MR-4    medium    With the link down and 12 frames queued   The wait is bounded at about 0.7 us       Testbench: a core reset during
+                  the wait phase never ends, and BUSY,      while tx_ready is 1 and has no bound      the wait phase returns every
+                  desc_ready and cmd_ready stay stuck.      while the link holds frames back. A core  MBIST register to its reset
+                                                            reset then ends the test, as the          value.
+                                                            specifications state.
+
+MR-5    medium    The AHB slave gives ERROR while the       Only the walk after a core reset gives    Testbench: MBIST_STATUS reads
+                  synchronized contexts-ready flag is 0,    ERROR. The existing synchronizer carries  with OKAY through every phase,
+                  which the test holds at 0, so every       that walk's flag alone, so no crossing    the restore walk included.
+                  status poll during the test would end     is added. Interface 1.6 reworded.
+                  with ERROR.
+
+MR-6    medium    Averaged over all ten memories the power  The memory-test configuration is also     The memory-test power and IR
+                  run sees 0.86 accesses a cycle, lighter   run over one bank's test and over the     runs over the three windows.
+                  than the workload, so it cannot show the  restore walk, whose bounds the
+                  bank at full rate or the restore walk's   testbench prints.
+                  eight writes a cycle.
+
+MR-7    medium    An exchange merged just before the start  The restore empties every bank's          Testbench: an exchange merged
+                  sits dirty in the in-flight table and in  write-back register and frees every       just before the start reads
+                  a write-back register, which writes it    table entry, dirty or not, before the     closed after DONE.
+                  back after the walk, so it is open after  walk.
+                  DONE.
+
+MR-8    low       The test program allowed a core reset in  Step 6 asks for every template to be      Reading; the testbench checks
+                  place of rewriting the templates, but     rewritten.                                that a template reads the
+                  the store has no reset and would send                                               test's pattern after the
+                  the test's pattern as a header.                                                     test.
+======  ========  ========================================  ========================================  ==============================
+
+The reviewer found the cycle count (47,364 for all ten memories) and the
+fault-class table sound, including the claims for bits of one word at odd
+and even distance.

@@ -151,8 +151,9 @@ Port                          Dir   Width  Function
 ============================ ===== ====== ==========================================
 
 Every accepted NONSEQ or SEQ transfer crosses to core_clk, so it takes
-several wait states. While the core domain is in reset, or during its
-context walk, each such transfer ends with the two-cycle ERROR response and
+several wait states. While the core domain is in reset, or during the
+context walk after a core reset, each such transfer ends with the two-cycle
+ERROR response and
 has no effect. The end of the walk reaches the slave through a synchronizer,
 so a transfer whose address phase comes within 3 hclk cycles of it may still
 end with ERROR. ``ahb_hreadyout`` is 1 while ``hresetn`` is low.
@@ -199,7 +200,7 @@ Bits        Field                Meaning
 [110]       ``port``             FC port of the exchange
 [111]       ``nvme``             1 for FC-NVMe, 0 for FCP
 [112]       ``write``            1 when the exchange expects write data
-[113]       ``open``             set by OPEN, cleared only by the core reset walk
+[113]       ``open``             set by OPEN, cleared only by a context walk
 [114]       ``status_posted``    set by POST_STATUS
 [115]       ``error``            a frame broke the offset, length or sequence rules
 [123:116]   ``status``           status byte from POST_STATUS
@@ -468,7 +469,7 @@ Offset   Name             Type   Reset        Function
 0x004    STATUS           RO     0x00000001   [0] contexts ready (walk ended)
 0x008    MAX_BURST        RW     0x00010000   [21:0] largest burst in bytes; a write
                                               of 0 is ignored
-0x00C    REVISION         RO     0x00001200   [15:8] base-layer release, [7:0] metal
+0x00C    REVISION         RO     0x00001300   [15:8] base-layer release, [7:0] metal
                                               revision (section 4.2)
 0x020    DESC_MERGED      RC     0            descriptors merged
 0x024    DESC_DROPPED     RC     0            descriptors dropped (rule 1)
@@ -480,6 +481,17 @@ Offset   Name             Type   Reset        Function
 0x03C    STALE_DROPPED    RC     0            ready-queue entries that gave no frame
                                               because an OPEN replaced their context
                                               (section 3.3)
+0x040    MBIST_CONTROL    RW     0x000003FF   [9:0] SELECT, [31] START (section 4.4)
+0x044    MBIST_STATUS     RO     0            [0] BUSY, [1] DONE, [2] FAIL,
+                                              [25:16] MEMORY_FAIL
+0x048    MBIST_FAIL       RO     0            first failure: [7:0] ROW,
+                                              [12] BACKGROUND, [18:16] ELEMENT,
+                                              [27:24] MEMORY, [31] VALID
+0x04C    MBIST_CYCLES     RO     0            core cycles of the last run phase
+0x050    MBIST_FAIL_BITS0 RO     0            failing bits [31:0] of the first failure
+0x054    MBIST_FAIL_BITS1 RO     0            failing bits [63:32]
+0x058    MBIST_FAIL_BITS2 RO     0            failing bits [95:64]
+0x05C    MBIST_FAIL_BITS3 RO     0            failing bits [127:96]
 ======= ================ ====== ============ ===========================================
 
 RC counters are 32 bits and wrap. A write of any value clears one. A counter
@@ -493,8 +505,8 @@ counted only once the link side has taken them.
 
 REVISION tells software which layout of the block it runs on. RELEASE
 ([15:8]) is the release of the base layers, with the major number in
-[15:12] and the minor number in [11:8], so release 1.2 reads 0x12. METAL
-([7:0]) is the metal revision of that release, 0 in release 1.2. Each METAL
+[15:12] and the minor number in [11:8], so release 1.3 reads 0x13. METAL
+([7:0]) is the metal revision of that release, 0 in release 1.3. Each METAL
 bit is taken from a tie-high or a tie-low cell that stays in the base
 layers, so a metal-only change of the block can set it to 0 or 1 and a new
 metal revision is read here. Bits [31:16] read 0. A write to REVISION has
@@ -510,6 +522,59 @@ is entry 4``r`` + ``w``, at offset 0x800 + 8 x (4``r`` + ``w``). Its bits
 the lower half is held in a staging register, and a write to the upper half
 writes the entry with the staged lower half. A read returns the selected half
 of the entry. The store has no reset.
+
+4.4 Memory test
+---------------
+
+The memory test (MBIST) runs March C- with a solid and a checkerboard
+background over every word of the SRAMs that SELECT names, one memory at a
+time, at speed on core_clk. The Griffin-XAE Specification, section 16, gives
+the algorithm, the fault classes that it detects, the run time and the test
+program. The memories are numbered as below, and bit m of SELECT and of
+MEMORY_FAIL stands for memory m.
+
+======== =================== ======= ======
+Memory    SRAM                Words   Bits
+======== =================== ======= ======
+0 to 7    context bank 0..7   256     128
+8         template store      256     64
+9         ready queue         64      28
+======== =================== ======= ======
+
+A write to MBIST_CONTROL while BUSY is 0 sets SELECT. When it also has
+START = 1 and a SELECT other than 0, it starts the test with the new SELECT.
+BUSY then reads 1, and DONE, FAIL, MEMORY_FAIL, MBIST_FAIL, MBIST_CYCLES and
+MBIST_FAIL_BITS0 to 3 read 0, from the response of that write until the
+test ends. A write while BUSY is 1 has no effect, and START reads 0.
+
+The test first lets the block finish the operations that it holds and send
+its queued frames, with ``desc_ready`` and ``cmd_ready`` at 0, then runs,
+and then frees the in-flight table and clears every context by the
+256-cycle walk. The wait has no bound while the link holds frames back, and
+a core reset then ends the test.
+BUSY falls and DONE rises in the same cycle, when the block takes traffic
+again. MBIST_CYCLES then holds the cycles of the run phase, exactly 20N for
+each selected memory of N words plus 4 (47,364 for all ten). MEMORY_FAIL bit
+m is 1 when a read of memory m differed from the expected word, FAIL is the
+OR of MEMORY_FAIL, and a selected memory whose bit is 0 passed.
+
+MBIST_FAIL and MBIST_FAIL_BITS0 to 3 describe the first failing read of the
+run. VALID is 1 when there was one. MEMORY and ROW give the word, ELEMENT
+the March element (1 to 5) and BACKGROUND the background (0 solid, 1
+checkerboard) of the read. A failing-bits register holds 1 at each bit that
+was read wrong, and 0 above the memory's width.
+
+While BUSY is 1, STATUS bit 0 reads 0, and a template store access is not
+passed to the store: a write is dropped and a read returns 0, both with
+OKAY. Every other register is read and written as usual, and no transfer
+ends with ERROR because of the test, since only the walk after a core reset
+gives ERROR (section 1.6). Exchanges that were open at the start are closed
+afterwards. Every descriptor taken from the ingress FIFO between the start
+and DONE is dropped and counted in DESC_DROPPED. The counters and MAX_BURST
+keep their values. The template store holds the test's last pattern, so
+every template must be rewritten before an exchange is opened. A core reset
+stops the test and returns every MBIST register to its reset value. A link
+reset or an AHB reset leaves the test running.
 
 5. Clock controllers and test
 =============================

@@ -782,3 +782,244 @@ The two requests that qualified the stage are test inputs in
 ``tests/cases/eco_requests/``, and their RTL stands on the scratch branches
 ``eco-qual-revision-1`` and ``eco-qual-spare-logic``, which are not
 released.
+
+16. Memory test
+===============
+
+Release 1.3 adds a built-in self-test of the ten SRAMs (MBIST), so that the
+chip's production test can screen the context banks, the template store and
+the ready queue, which the scan patterns treat as black boxes. The test runs
+at speed on core_clk in functional mode and is started and read through the
+AHB-Lite slave (registers in Interface Specification 4.4), so the ports,
+pins, pin order and outline stay those of release 1.0. REVISION reads 0x13
+in RELEASE and 0 in METAL.
+
+16.1 Algorithm
+--------------
+
+Each memory is tested with March C-, whose six elements are given below in
+the usual notation. An element runs over every word of the memory, upwards
+(⇑) or downwards (⇓), and applies its operations to each word before it
+moves to the next. The ⇕ elements run upwards.
+
+======== ========================= ============
+Element   Operations                Order
+======== ========================= ============
+M0        w0                        ⇕
+M1        r0, w1                    ⇑
+M2        r1, w0                    ⇑
+M3        r0, w1                    ⇓
+M4        r1, w0                    ⇓
+M5        r0                        ⇕
+======== ========================= ============
+
+That is 10 operations a word. The macros have one port, so an operation
+takes one core cycle and the read and the write of a word go in consecutive
+cycles. Data 0 is the background word B and data 1 its complement. The
+algorithm is run twice on each memory, first with the solid background (B
+all zeros) and then with the checkerboard (bit i of B is i mod 2 XOR the
+row's bit 0, so neighbouring bits of a word and the same bit of neighbouring
+words differ). A memory of N words therefore takes 20N cycles.
+
+The fault classes below are those that March C- with these two backgrounds
+detects, under the usual single-fault models. A coupling fault within a word
+is modelled as a write that changes the aggressor bit and leaves the victim
+bit at the forced value instead of the written one.
+
+=============================== ============================================= ===========================
+Class                            Faults                                        Detected
+=============================== ============================================= ===========================
+Stuck-at                         a cell held at 0 or at 1                      all
+Transition                       a cell that cannot rise, or cannot fall      all
+Address decoder                  an address that reaches no word, a word       all four kinds
+                                 that no address reaches, an address that
+                                 reaches two words, two addresses that reach
+                                 one word
+Coupling between words           inversion, idempotent and state coupling      all, unlinked
+                                 between two cells of different words,
+                                 neighbouring words among them
+Coupling within a word           idempotent coupling between two bits at odd   both directions and both
+                                 distance (neighbouring bits among them)       forced values
+=============================== ============================================= ===========================
+
+Between two bits of a word at even distance, which both backgrounds write
+alike, only a forced value that differs from the aggressor's new value is
+detected. March C- has no pause and no repeated read, so retention faults,
+read-destructive faults that a second read would show, and linked coupling
+faults are not claimed.
+
+16.2 Schedule and power
+-----------------------
+
+The memories are tested one at a time, in the order bank 0 to bank 7, the
+template store and the ready queue, skipping those not selected. The choice
+follows from the power of the test. Under March C- a memory is accessed in
+every cycle, while the sustained workload reads and writes back about two
+bank words a cycle spread over eight banks, so each bank sees about a
+quarter of its cycles. Testing the eight banks together would give every
+bank four times its workload rate and the field eight accesses a cycle, four
+times the workload's, in the area that already sets the IR drop (section
+11). One memory at a time keeps the field at one access a cycle, half the
+workload's, and only the bank under test runs at four times its share.
+
+The test takes 20N cycles for each selected memory of N words, and 4 cycles
+more at the end for the last read to be compared and recorded. With all ten
+memories that is 20 x (8 x 256 + 256 + 64) + 4 = 47,364 core cycles, or
+47.4 us at 1.0 GHz. Running two banks at once would halve that at twice the
+field's access rate, and the whole run is well under a millisecond, so the
+shorter time is not worth the power.
+
+The test runs on core_clk at its functional period, in functional mode
+(``test_mode`` = 0), so every operation is at speed and every path of the
+test is timed by the ``func`` constraints at both corners. link_clk and hclk
+run as in functional mode.
+
+Sign-off holds every SRAM instance at its specified power estimate (4.0,
+2.5 and 1.0 mW, a limit of the specification) and adds the energy that the
+macros' Liberty gives for their pin activity. A second sign-off
+configuration, ``signoff/griffin_xae_mbist.toml``, takes its activity from
+the testbench's memory-test run over the fault-free test of all ten
+memories, and holds its power and static IR drop to the same 3% a rail. Its
+SRAM figures are estimates in the same way, and the access-dependent share
+of a real macro's power is covered by the schedule rather than by the
+figure. Averaged over all ten memories the field sees 0.86 accesses a cycle,
+so the same configuration is also run over the window of one bank's test,
+in which that bank is accessed in every cycle, and over the restore walk,
+in which all eight banks are written in every cycle for 256 cycles as after
+every core reset. The testbench prints the bounds of the three windows.
+
+16.3 Structure
+--------------
+
+The test is built from a controller and ten collars.
+
+================== ============================== ===============================================
+Module              Instance                       Function
+================== ============================== ===============================================
+``xae_mbist``       ``u_exchange.u_mbist``         sequencer, start and restore, results
+``xae_mbist_collar`` one beside each SRAM           pin registers, pattern, comparator, failure store
+================== ============================== ===============================================
+
+The controller steps through the selected memories, the two backgrounds,
+the six elements and the words, and sends each collar its next operation
+one cycle ahead: the memory, read or write, the row and the data value (0
+or 1) with the background. The collar registers the operation and drives the
+macro's ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` from those registers
+through the one select level that the reset walk already uses, so every SRAM
+input stays a register-to-pin path as in release 1.2, with at most that one
+select added. The collar generates the write word and the expected word from
+the data value, the background and the row's bit 0.
+
+Read data comes from the macro in the cycle after the read. The collar
+registers it beside the macro, as the functional read paths do, and in the
+following cycle compares the registered word with the expected word, so a
+read is judged two cycles after it was issued and reads follow at one a
+cycle. A mismatch sets the collar's sticky fail bit. On its first mismatch
+the collar keeps the registered word and its expected word, so its failing
+bits (read XOR expected) stay readable, and the controller records the
+first failing memory of the run with the row, element and background of the
+failing read. The collars are placed with their SRAMs, the banks' in the
+pin channels beside the bank crossbar's buffers, and read their macros'
+outputs over a few microns of wire.
+
+The collars test the macros and the few microns of wire between the collar
+registers and the pins. They do not test the functional legs of the SRAM
+input selects or the read data's way from the macro to its functional
+loads, such as the 8:1 bank select and the D2 register. Those nets end or
+start at a macro, which scan treats as a black box, so neither the memory
+test nor scan covers them, as in release 1.2. A scan bypass of the macros
+would cover them at the cost of a select on the SRAM read paths, the most
+critical of the block (section 13.2), and is left to a later release.
+
+Each collar holds about W + 16 flops for a memory of W bits, so the test
+adds about 1,300 flops and 4,000 cells to synthesis (estimate), 1,116 of the
+flops in the read registers. A parameter of the top, ``MBIST``, removes the
+controller and holds every collar idle when 0. It serves the equivalence
+check against release 1.2 alone and is 1 in the design.
+
+16.4 Block during and after the test
+------------------------------------
+
+A start takes the block out of traffic, lets it send what it holds, runs
+the test and clears every context. The test passes three phases.
+
+========= =================================================================
+Phase      Block
+========= =================================================================
+wait       D0 takes no operation and ``cmd_ready`` is 0. Operations in D1
+           to D5 complete, the in-flight table writes back, and the frame
+           builder builds the frames still queued. The phase ends in the
+           first cycle in which the merge pipeline, the ready queue and its
+           head are empty, the frame builder is idle, the transmit FIFO is
+           empty and every completion has been returned.
+run        The test owns the ten SRAM ports.
+restore    Every in-flight table entry is freed, dirty or not, every bank's
+           write-back register is emptied, and every context is cleared by
+           the 256-cycle walk of section 7.
+========= =================================================================
+
+``cmd_ready`` stays 0 from the start until DONE, and ``desc_ready`` from at
+most three link_clk cycles after the start (the synchronizer's delay) until
+DONE. STATUS bit 0 (contexts ready) reads 0 over the same time. Every
+descriptor taken from the ingress FIFO between the start and DONE, those
+already waiting there included, is dropped and counted in DESC_DROPPED, so
+none is merged later against a context that the restore cleared. The ready
+queue is empty when the run starts and keeps its pointers, so it needs no
+restore. Because the transmit FIFO and the completion path are empty before
+the run, no completion of an exchange from before the test arrives after
+it, when a new OPEN may have reused the exchange ID and its tag.
+
+Exchanges open at the start are closed by the restore and must be opened
+again. The counters, MAX_BURST and the MBIST registers keep their values.
+The template store holds the test's last pattern afterwards, and software
+must rewrite every template before it opens an exchange, because the store
+has no reset and a core reset does not restore it.
+
+The time from a start to DONE is the wait, the run (47,364 cycles for all
+ten memories) and the restore (256 cycles and a few for the hand-over).
+With the block idle, as after a core reset, the wait is a few cycles. With
+frames queued it lasts until they have been sent, at most 66 frames of at
+most 8 beats and an idle cycle, about 600 link_clk cycles or 0.7 us while
+``tx_ready`` is 1. It has no bound while the link holds frames back
+(``link_rst_n`` low or ``tx_ready`` 0), and a core reset then ends the test.
+
+A core reset during any phase stops the test and resets the block as
+section 7 states. The MBIST registers return to their reset values, so DONE
+reads 0 and no result is kept, and the walk clears the contexts that the test
+had overwritten. A link reset does not touch the test, which runs on and
+reports as usual, while the link side behaves as for any link reset. An AHB
+reset returns the slave to idle and leaves the test running.
+
+AHB transfers are served throughout, the restore walk included, since only
+the walk after a core reset ends them with ERROR. The synchronizer that
+tells the AHB slave the walk has ended carries that walk's flag alone, so the
+test adds no crossing. While the test is busy, a
+write to MBIST_CONTROL has no effect, and a template store access is not
+passed to the store: a write is dropped and a read returns 0, both with
+OKAY. Every other register behaves as in normal operation.
+
+16.5 Test program
+-----------------
+
+The chip's test program runs the test in functional mode with the AHB
+accesses below. core_clk must run at 1.0 GHz, and link_clk and hclk at their
+functional periods.
+
+#. Hold ``test_mode`` and ``scan_en`` at 0, assert ``core_rst_n``,
+   ``link_rst_n`` and ``hresetn`` for their minimum lengths (Interface
+   Specification 6) and release them.
+#. Poll STATUS until bit 0 reads 1 (256 core cycles after the core reset).
+#. Write 0x800003FF to MBIST_CONTROL to test all ten memories.
+#. Wait 50 us, or poll MBIST_STATUS until DONE reads 1.
+#. The block passes when MBIST_STATUS reads DONE = 1, FAIL = 0 and 0 in
+   MEMORY_FAIL. On a fail, read MBIST_FAIL and MBIST_FAIL_BITS0 to 3 into the
+   datalog.
+#. Rewrite every template before functional use. A core reset does not
+   restore them.
+
+The controller and collars are ordinary core_clk flops, replaced by scan
+flops and stitched into the 16 chains like every other flop, which raises
+the longest chain by about 80 flops (estimate). In capture the collars'
+read registers take the SRAMs' outputs, which the pattern generator must
+treat as unknown, since the SRAMs are black boxes to scan. The memory test
+is not used in the scan modes.
