@@ -67,10 +67,14 @@
   "bench": {
     "top": "griffin_xae_tb",
     "files": [
+      "sim/xae_sram_fault_pkg.sv",
       "tb/xae_ref_model.sv",
       "tb/griffin_xae_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "XAE_REVISION=32'h00001300"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -82,11 +86,11 @@
       "+test=ahb",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_link +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_ahb +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+6",
       "+test=random +seed=1",
       "+test=random +seed=2 +link_ns=0.95",
-      "+test=capture"
+      "+test=capture",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

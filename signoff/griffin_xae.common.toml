@@ -22,11 +22,16 @@ sdc  = ["constraints/capture.sdc"]
 # Macros
 # -----------------------------------------------------------------------------
 
+# The SRAM models are the project's own. A write replaces the word, as in the
+# kit's models once corrected, and the testbench injects faults into them
+# through xae_sram_fault_pkg.
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"

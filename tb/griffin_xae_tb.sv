@@ -5,6 +5,7 @@
 module griffin_xae_tb;
 
   import xae_ref_pkg::*;
+  import xae_sram_fault_pkg::*;
 
   // ==========================================================================
   // Run settings
@@ -12,8 +13,15 @@ module griffin_xae_tb;
 
   localparam real SAMPLE_LEAD = 0.01;
 
-  // REVISION of the release under test
-  localparam logic [31:0] EXPECTED_REVISION = 32'h0000_1200;
+  // REVISION of the release under test comes from the build, which defines
+  // XAE_REVISION once for every run. Without it every run fails.
+`ifdef XAE_REVISION
+  localparam logic [31:0] EXPECTED_REVISION = `XAE_REVISION;
+  localparam bit          REVISION_DEFINED  = 1'b1;
+`else
+  localparam logic [31:0] EXPECTED_REVISION = '0;
+  localparam bit          REVISION_DEFINED  = 1'b0;
+`endif
 
   string  test_name   = "workload";
   real    core_period = 1.0;
@@ -226,6 +234,36 @@ module griffin_xae_tb;
   int          xfer_log_xid[$];
   logic [63:0] xfer_log_beat[$];
   longint      cmd_log_cycle[$];
+  realtime     last_frame_time  = 0.0;
+  realtime     last_record_time = 0.0;
+
+  // ==========================================================================
+  // Memory test as seen at the ports
+  // ==========================================================================
+
+  // The start is the first core sample with cmd_ready 0 after the start
+  // write was issued, and DONE the first with cmd_ready 1 again, since the
+  // block takes no command from the start until DONE.
+  bit      mbist_watch        = 1'b0;
+  bit      mbist_ended        = 1'b0;
+  longint  mbist_start_cycle  = -1;
+  realtime mbist_start_time   = 0.0;
+  longint  mbist_done_cycle   = 0;
+  realtime mbist_done_time    = 0.0;
+  int      mbist_link_samples = 0;
+  realtime mbist_poll_issued[$];
+  realtime mbist_poll_ended[$];
+
+  // OPENs waiting at the command port through a test, which the engine
+  // follows from DONE on
+  logic [127:0] mbist_track[$];
+
+  // Descriptors accepted while D0 is held are counted as dropped. Those
+  // accepted around a start whose D0 slot is not known are left unsettled
+  // and reconciled with the counters after DONE.
+  bit      desc_dropping      = 1'b0;
+  bit      desc_unsettled_on  = 1'b0;
+  int      desc_unsettled     = 0;
 
   // ==========================================================================
   // Reopened exchanges
@@ -484,6 +522,13 @@ module griffin_xae_tb;
 
   function automatic void open_exchange(int xid, bit port, logic [15:0] ox_id, int rport, bit nvme,
                                         bit write, int unsigned length);
+    cmd_queue.push_back(open_word(xid, port, ox_id, rport, nvme, write, length));
+    track_exchange(xid, port, ox_id, rport, nvme, write, length);
+  endfunction
+
+  // The engine follows an exchange whose OPEN is queued
+  function automatic void track_exchange(int xid, bit port, logic [15:0] ox_id, int rport, bit nvme,
+                                         bit write, int unsigned length);
     x_port[xid]     = port;
     x_ox[xid]       = ox_id;
     x_rport[xid]    = rport;
@@ -493,7 +538,6 @@ module griffin_xae_tb;
     x_posted[xid]   = 1'b0;
     x_resends[xid]  = 0;
     x_requeued[xid] = 1'b0;
-    cmd_queue.push_back(open_word(xid, port, ox_id, rport, nvme, write, length));
     engine_active++;
     opened_total++;
     if (write && length != 0)
@@ -641,7 +685,8 @@ module griffin_xae_tb;
 
   // OPEN of an exchange with frames still owed. Its descriptors must all
   // have passed D0, because the model takes them at the link side and an
-  // OPEN that overtakes one at D0 would drop it.
+  // OPEN that overtakes one at D0 would drop it. The OPEN must also keep
+  // every owed entry of the exchange within the tag's span.
   function automatic void engine_reopen();
     int candidates[$];
     int xid;
@@ -650,7 +695,8 @@ module griffin_xae_tb;
       xid = model.owed[i].xid;
       if (xid < SPARE_XID && x_state[xid] != X_FREE && desc_stream[xid].size() == 0 &&
           !(desc_valid && int'(desc_data[10:0]) == xid) && !command_pending(xid) &&
-          $realtime - model.desc_time[xid] > 2000.0)
+          $realtime - model.desc_time[xid] > 2000.0 &&
+          model.ctx[xid].incarnation + 1 - model.oldest_owed(xid) < TAG_SPAN)
         candidates.push_back(xid);
     end
     if (candidates.size() == 0)
@@ -742,6 +788,14 @@ module griffin_xae_tb;
       desc_lost++;
       return;
     end
+    if (desc_unsettled_on) begin
+      desc_unsettled++;
+      return;
+    end
+    if (model.mbist_busy || desc_dropping) begin
+      model.drop_desc();
+      return;
+    end
     if (desc_defer) begin
       desc_deferred.push_back(word);
       return;
@@ -807,6 +861,7 @@ module griffin_xae_tb;
     if (text != "")
       fail(text);
     frames_seen++;
+    last_frame_time = $realtime;
     if (reopen_logging) begin
       log_xid.push_back(xid);
       log_kind.push_back(kind);
@@ -855,6 +910,9 @@ module griffin_xae_tb;
         fail("desc_ready is 1 less than two link cycles after the link reset ended");
       if (desc_ready === 1'b1 && core_rst_n && $realtime - core_rise_time < 256.0 * core_period)
         fail("desc_ready is 1 during the context walk");
+      mbist_link_samples = model.mbist_busy ? mbist_link_samples + 1 : 0;
+      if (desc_ready === 1'b1 && mbist_link_samples > 3)
+        fail("desc_ready is 1 during the memory test");
       if (core_rst_n && !walk_done && desc_ready === 1'b1) begin
         walk_done     = 1'b1;
         walk_ended();
@@ -986,6 +1044,14 @@ module griffin_xae_tb;
           $realtime - core_rise_time < 600.0 * core_period + 1.5 * core_period)
         fail("cmd_ready still 0 600 cycles after the core reset");
 
+      // memory test: cmd_ready falls at the start and rises at DONE
+      if (mbist_watch && mbist_start_cycle < 0 && cmd_ready !== 1'b1 && core_rst_n) begin
+        mbist_start_cycle = core_cycles;
+        mbist_start_time  = $realtime;
+      end
+      if (model.mbist_busy && mbist_start_cycle >= 0 && !mbist_ended && core_rst_n && cmd_ready === 1'b1)
+        mbist_done_seen();
+
       // a command held back while a descriptor waits: the descriptor took D0
       if (cmd_valid && cmd_ready !== 1'b1 && core_rst_n && !core_window && desc_defer) begin
         defer_holes++;
@@ -1025,6 +1091,7 @@ module griffin_xae_tb;
       cpl_last = cmd_cpl_data;
       if (cmd_cpl_valid === 1'b1 && cmd_cpl_ready && !core_window) begin
         records_seen++;
+        last_record_time = $realtime;
         if (cmd_cpl_data[13]) begin
           cut_records.push_back(cmd_cpl_data);
           pair_cuts();
@@ -1050,6 +1117,10 @@ module griffin_xae_tb;
     core_window    = 1'b1;
     stale = model.owed;
     model.core_reset();
+    mbist_watch       = 1'b0;
+    desc_dropping     = 1'b0;
+    desc_unsettled_on = 1'b0;
+    mbist_track.delete();
     desc_deferred.delete();
     desc_defer = 1'b0;
     engine_reset();
@@ -1141,8 +1212,38 @@ module griffin_xae_tb;
     end
   endtask
 
-  // Pipelined transfers: the next address phase overlaps the data phase
+  // Transfers are made by one process, to which ahb_run hands them in the
+  // same time step. Verilator copies a task into every place that calls it,
+  // and a copy of the whole transfer at each register access made the bench
+  // take many minutes to compile.
+  ahb_request_t  ahb_slot_requests[$];
+  ahb_response_t ahb_slot_responses[$];
+  bit            ahb_slot_full = 1'b0;
+  bit            ahb_slot_done = 1'b0;
+
   task automatic ahb_run(input ahb_request_t requests[$], output ahb_response_t responses[$]);
+    while (ahb_busy)
+      @(negedge hclk);
+    ahb_busy          = 1'b1;
+    ahb_slot_requests = requests;
+    ahb_slot_done     = 1'b0;
+    ahb_slot_full     = 1'b1;
+    wait (ahb_slot_done);
+    responses = ahb_slot_responses;
+    ahb_busy  = 1'b0;
+  endtask
+
+  task automatic ahb_server();
+    forever begin
+      wait (ahb_slot_full);
+      ahb_slot_full = 1'b0;
+      ahb_transfer(ahb_slot_requests, ahb_slot_responses);
+      ahb_slot_done = 1'b1;
+    end
+  endtask
+
+  // Pipelined transfers: the next address phase overlaps the data phase
+  task automatic ahb_transfer(input ahb_request_t requests[$], output ahb_response_t responses[$]);
     int            address_index;
     int            data_index;
     bit            error_first;
@@ -1151,9 +1252,6 @@ module griffin_xae_tb;
     bit            started;
     ahb_response_t response;
 
-    while (ahb_busy)
-      @(negedge hclk);
-    ahb_busy = 1'b1;
     responses.delete();
     address_index = 0;
     data_index    = -1;
@@ -1213,7 +1311,6 @@ module griffin_xae_tb;
     end
     ahb_hsel   <= 1'b0;
     ahb_htrans <= HTRANS_IDLE;
-    ahb_busy = 1'b0;
   endtask
 
   task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [2:0] size,
@@ -1260,12 +1357,22 @@ module griffin_xae_tb;
                      address, during));
   endtask
 
+  // One call of reg_check each, since Verilator copies a task into every
+  // place that calls it
   task automatic check_registers();
-    reg_check(REG_ID);
-    reg_check(REG_STATUS);
-    reg_check(REG_MAX_BURST);
+    logic [11:0] addresses[$];
+    addresses = '{REG_ID, REG_STATUS, REG_MAX_BURST, REG_REVISION};
     for (int i = 0; i < COUNTERS; i++)
-      reg_check(REG_DESC_MERGED + 12'(4 * i));
+      addresses.push_back(REG_DESC_MERGED + 12'(4 * i));
+    for (int k = 0; k < 8; k++)
+      addresses.push_back(REG_MBIST_CONTROL + 12'(4 * k));
+    foreach (addresses[i])
+      reg_check(addresses[i]);
+  endtask
+
+  task automatic check_mbist_registers();
+    for (int k = 0; k < 8; k++)
+      reg_check(REG_MBIST_CONTROL + 12'(4 * k));
   endtask
 
   task automatic read_stale(output logic [31:0] value);
@@ -1510,6 +1617,169 @@ module griffin_xae_tb;
   endtask
 
   // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  // Core cycles that an idle block may add to the run and the restore walk:
+  // the wait, the hand-over to the walk and the return to traffic
+  localparam int MBIST_SLACK = 32;
+
+  // the core_clk edge before a sample
+  function automatic realtime core_edge(realtime sample);
+    return sample + SAMPLE_LEAD - core_period;
+  endfunction
+
+  // DONE seen at the command port. Every frame and completion owed at the
+  // start must have gone in the wait phase, before the run and the walk.
+  function automatic void mbist_done_seen();
+    int unsigned cycles;
+    realtime     run_start;
+    mbist_ended      = 1'b1;
+    mbist_done_cycle = core_cycles;
+    mbist_done_time  = $realtime;
+    cycles           = mbist_run_cycles(model.mbist_select);
+    run_start        = $realtime - real'(cycles + WALK_CYCLES) * core_period;
+    if (model.owed.size() != 0)
+      fail($sformatf("memory test: %0d frames owed at DONE, the first for xid %0d kind %0d",
+                     model.owed.size(), model.owed[0].xid, model.owed[0].kind));
+    if (model.owed_completion.size() != 0)
+      fail($sformatf("memory test: %0d completion records owed at DONE, the first %s",
+                     model.owed_completion.size(), completion_text(model.owed_completion[0])));
+    if (last_frame_time > run_start)
+      fail($sformatf("memory test: a frame ended at %0.3f ns, less than the run and walk (%0d cycles) before DONE",
+                     last_frame_time, cycles + WALK_CYCLES));
+    if (last_record_time > run_start)
+      fail($sformatf("memory test: a completion record was taken at %0.3f ns, less than the run and walk (%0d cycles) before DONE",
+                     last_record_time, cycles + WALK_CYCLES));
+    model.mbist_finish();
+    if (model.mbist_unknown != "")
+      fail({"memory test prediction: ", model.mbist_unknown});
+    engine_reset();
+    while (mbist_track.size() != 0) begin
+      logic [127:0] word;
+      word = mbist_track.pop_front();
+      track_exchange(int'(word[14:4]), word[15], word[31:16], int'(word[37:32]), word[38], word[39],
+                     word[95:64]);
+    end
+    desc_dropping     = 1'b0;
+    desc_unsettled_on = 1'b0;
+  endfunction
+
+  // The start write, which must end OKAY once the block has stopped taking commands
+  task automatic mbist_begin(logic [9:0] select, bit expect_fall = 1'b1);
+    mbist_watch       = 1'b1;
+    mbist_ended       = 1'b0;
+    mbist_start_cycle = -1;
+    mbist_poll_issued.delete();
+    mbist_poll_ended.delete();
+    reg_write(REG_MBIST_CONTROL, MBIST_START | {22'h0, select});
+    if (expect_fall && mbist_start_cycle < 0)
+      fail("memory test: the start write ended OKAY while cmd_ready was still 1");
+    if (!model.mbist_busy)
+      fail($sformatf("memory test: the start write of SELECT 0x%03h was lost", select));
+  endtask
+
+  // A read while the test may end. The model's value is taken when the read
+  // is issued and when it ends, and the block's must be one of them.
+  task automatic reg_check_during(logic [11:0] address);
+    ahb_response_t response;
+    logic [31:0]   at_issue;
+    logic [31:0]   at_end;
+    bit            known;
+    realtime       issued;
+    known  = model.register_value(address, at_issue);
+    issued = $realtime;
+    ahb_access(1'b0, address, '0, 3'b010, response);
+    if (response.lost)
+      return;
+    if (address == REG_MBIST_STATUS && !mbist_ended) begin
+      mbist_poll_issued.push_back(issued);
+      mbist_poll_ended.push_back($realtime);
+    end
+    known = model.register_value(address, at_end) && known;
+    if (response.error)
+      fail($sformatf("AHB read of 0x%03h ended with ERROR while the memory test ran", address));
+    else if (known && response.rdata !== at_issue && response.rdata !== at_end)
+      fail({"during the memory test: ", model.read_error(address, response.rdata)});
+  endtask
+
+  // Polls MBIST_STATUS and STATUS until DONE
+  task automatic mbist_wait_done(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (!mbist_ended && mbist_watch) begin
+      for (int k = 0; k < 2; k++)
+        reg_check_during((k == 0) ? REG_MBIST_STATUS : REG_STATUS);
+      if ($realtime - start > limit) begin
+        fail($sformatf("memory test: no DONE %0.0f ns after the start", limit));
+        mbist_watch = 1'b0;
+        return;
+      end
+    end
+    mbist_watch = 1'b0;
+  endtask
+
+  // Registers after DONE, and the time from the start to DONE. With the
+  // block idle it is the run and the walk and at most MBIST_SLACK cycles.
+  task automatic mbist_check_done(bit idle);
+    longint measured;
+    longint least;
+    least    = longint'(mbist_run_cycles(model.mbist_select)) + WALK_CYCLES;
+    measured = mbist_done_cycle - mbist_start_cycle;
+    wait_core(4);
+    for (int k = 0; k < 9; k++)
+      reg_check((k == 8) ? REG_STATUS : REG_MBIST_CONTROL + 12'(4 * k));
+    note($sformatf("memory test of SELECT 0x%03h: DONE %0d core cycles after the start, run and walk %0d; %s, MEMORY_FAIL 0x%03h",
+                   model.mbist_select, measured, least, mbist_fail_text(model.mbist.fail),
+                   model.mbist.memory_fail));
+    if (measured < least)
+      fail($sformatf("memory test: DONE %0d core cycles after the start, the run and walk take %0d",
+                     measured, least));
+    if (idle && measured > least + MBIST_SLACK)
+      fail($sformatf("memory test of an idle block: DONE %0d core cycles after the start, at most %0d expected",
+                     measured, least + MBIST_SLACK));
+  endtask
+
+  // At least one MBIST_STATUS read lay in the restore walk, the last
+  // WALK_CYCLES before DONE
+  function automatic void mbist_check_walk_reads();
+    int in_walk;
+    in_walk = 0;
+    foreach (mbist_poll_issued[i])
+      if (mbist_poll_issued[i] > mbist_done_time - real'(WALK_CYCLES - 8) * core_period &&
+          mbist_poll_ended[i] < mbist_done_time - 16.0 * core_period)
+        in_walk++;
+    if (in_walk == 0)
+      fail("memory test: no MBIST_STATUS read lay in the restore walk");
+    else
+      note($sformatf("memory test: %0d MBIST_STATUS reads ended OKAY in the restore walk", in_walk));
+  endfunction
+
+  task automatic mbist_test(logic [9:0] select, realtime limit, bit idle = 1'b1);
+    mbist_begin(select);
+    mbist_wait_done(limit);
+    mbist_check_done(idle);
+  endtask
+
+  // One fault in one memory, tested alone so that the fault gives the first
+  // failure of the run. The model must predict a failure, so that a fault
+  // the test cannot see is not taken for a pass.
+  task automatic mbist_fault(int kind, int memory, int row, int column, int value = 0,
+                             int other_row = 0, int other_column = 0, int rise = 2);
+    string label;
+    clear_faults();
+    add_fault(kind, memory, row, column, value, other_row, other_column, rise);
+    label = fault_text(0);
+    wait_core(4);
+    mbist_test(10'(1 << memory), 20000.0);
+    if (!model.mbist.fail[31])
+      fail($sformatf("fault %s: the model predicts no failure", label));
+    note($sformatf("fault %s: %s, failing bits %032h", label, mbist_fail_text(model.mbist.fail),
+                   model.mbist.fail_bits));
+    clear_faults();
+  endtask
+
+  // ==========================================================================
   // Figures
   // ==========================================================================
 
@@ -1601,25 +1871,7 @@ module griffin_xae_tb;
     reg_write(REG_MAX_BURST, 4096);
     ahb_background_on = 1'b1;
     fork ahb_background(); join_none
-
-    // 200 writes of three bursts each, status held back: a pure FCP_XFER_RDY stream
-    engine_defaults();
-    engine_target  = 200;
-    opens_left     = 200;
-    p_write        = 100;
-    p_zero         = 0;
-    p_requeue_xfer = 0;
-    p_requeue_rsp  = 0;
-    p_bad_desc     = 0;
-    p_bad_cmd      = 0;
-    length_min     = 3 * 4096;
-    length_max     = 3 * 4096;
-    chunk_min      = 1024;
-    chunk_max      = 1024;
-    hold_status    = 1'b1;
-    engine_opening = 1'b1;
-    wait_frames(170, 20000.0);
-    xfer_rate(40);
+    xfer_stream();
 
     // then status, responses and a mixed second round
     hold_status    = 1'b0;
@@ -1643,18 +1895,50 @@ module griffin_xae_tb;
     check_registers();
   endtask
 
+  // 200 writes of three bursts each, status held back: a pure FCP_XFER_RDY
+  // stream with MAX_BURST at 4096
+  task automatic xfer_stream();
+    int first;
+    int base;
+    first = sof_cycles.size();
+    base  = frames_seen;
+    engine_defaults();
+    engine_target  = 200;
+    opens_left     = 200;
+    p_write        = 100;
+    p_zero         = 0;
+    p_requeue_xfer = 0;
+    p_requeue_rsp  = 0;
+    p_bad_desc     = 0;
+    p_bad_cmd      = 0;
+    length_min     = 3 * 4096;
+    length_max     = 3 * 4096;
+    chunk_min      = 1024;
+    chunk_max      = 1024;
+    hold_status    = 1'b1;
+    engine_opening = 1'b1;
+    wait_frames(base + 170, 20000.0);
+    xfer_rate(first + 40);
+  endtask
+
   // --------------------------------------------------------------------------
   // Merge rate: link_clk faster than core_clk
   // --------------------------------------------------------------------------
 
   task automatic test_merge();
+    start_up(40.0, 30.0, 40.0);
+    merge_streams();
+  endtask
+
+  // Descriptors of 64 exchanges over eight banks, then of one exchange, each
+  // stream with the crossing FIFO kept full by a faster link_clk
+  task automatic merge_streams();
     int unsigned offset[EXCHANGES];
     logic [95:0] spread_list[$];
     logic [95:0] single_list[$];
     real         spread;
     real         single;
 
-    start_up(40.0, 30.0, 40.0);
     reg_write(REG_MAX_BURST, LENGTH_MAX);
     engine_defaults();
     engine_data = 1'b0;
@@ -1676,7 +1960,7 @@ module griffin_xae_tb;
     for (int xid = 0; xid <= 64; xid++)
       open_exchange(xid, 1'(xid % 2), 16'(xid * 3 + 1), xid % rports_used, 1'(xid % 3 == 0), 1'b1,
                     offset[xid] + 100);
-    wait_frames(65, 5000.0);
+    wait_frames(frames_seen + 65, 5000.0);
 
     desc_times.delete();
     desc_direct  = spread_list;
@@ -2558,7 +2842,7 @@ module griffin_xae_tb;
 
     // reset values and unlisted offsets
     note("reset values and unlisted offsets");
-    unlisted = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h400, 12'h7FC};
+    unlisted = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h060, 12'h064, 12'h100, 12'h400, 12'h7FC};
     foreach (unlisted[i]) begin
       reg_write(unlisted[i], $urandom());
       reg_check(unlisted[i]);
@@ -2833,6 +3117,76 @@ module griffin_xae_tb;
     model.template_window = 0.0;
     rports_used = 8;
     check_registers();
+    test_ahb_mbist();
+  endtask
+
+  task automatic test_ahb_mbist();
+    ahb_response_t response;
+
+    // SELECT alone, START with SELECT 0, a byte write and the read-only registers
+    note("memory test registers");
+    check_mbist_registers();
+    reg_write(REG_MBIST_CONTROL, 32'h0000_0155);
+    reg_check(REG_MBIST_CONTROL);
+    reg_check(REG_MBIST_STATUS);
+    reg_write(REG_MBIST_CONTROL, MBIST_START);
+    reg_check(REG_MBIST_CONTROL);
+    reg_check(REG_MBIST_STATUS);
+    reg_check(REG_STATUS);
+    ahb_access(1'b1, REG_MBIST_CONTROL + 12'h003, MBIST_START | 32'h3FF, 3'b000, response);
+    if (!response.error)
+      fail("byte write to MBIST_CONTROL ended OKAY");
+    for (int k = 1; k < 8; k++)
+      reg_write(REG_MBIST_CONTROL + 12'(4 * k), 32'hFFFF_FFFF);
+    check_mbist_registers();
+    reg_check(REG_STATUS);
+
+    // Accesses while the test runs: all end OKAY, MBIST_CONTROL and the
+    // template store take no write, a template reads 0, and the other
+    // registers work as usual
+    note("AHB accesses during a memory test");
+    mbist_begin(10'h103);
+    reg_check_during(REG_MBIST_STATUS);
+    reg_check_during(REG_STATUS);
+    reg_write(REG_MBIST_CONTROL, MBIST_START | MBIST_ALL);
+    reg_check_during(REG_MBIST_CONTROL);
+    reg_check_during(REG_MBIST_STATUS);
+    reg_write(REG_TEMPLATE + 12'(8 * 5), 32'h1234_5678);
+    reg_write(REG_TEMPLATE + 12'(8 * 5) + 4, 32'h9ABC_DEF0);
+    reg_check_during(REG_TEMPLATE + 12'(8 * 5));
+    reg_check_during(REG_TEMPLATE + 12'(8 * 5) + 4);
+    reg_check_during(REG_TEMPLATE + 12'h7FC);
+    reg_write(REG_MAX_BURST, 32'h0000_0777);
+    reg_check_during(REG_MAX_BURST);
+    reg_check_during(REG_ID);
+    reg_check_during(REG_REVISION);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_check_during(REG_DESC_MERGED + 12'(4 * i));
+    reg_write(REG_CMD_REJECTED, 32'h0);
+    reg_check_during(REG_CMD_REJECTED);
+    reg_write(12'h060, 32'hFFFF_FFFF);
+    reg_check_during(12'h060);
+    for (int k = 2; k < 8; k++)
+      reg_check_during(REG_MBIST_CONTROL + 12'(4 * k));
+    if (mbist_ended)
+      fail("the memory test of banks 0 and 1 and the template store ended within the AHB accesses");
+    mbist_wait_done(30000.0);
+    mbist_check_done(1'b1);
+    mbist_check_walk_reads();
+
+    // the template written during the test holds the test's pattern
+    reg_check(REG_TEMPLATE + 12'(8 * 5));
+    reg_check(REG_TEMPLATE + 12'(8 * 5) + 4);
+    expect_word(REG_TEMPLATE + 12'(8 * 5), 32'h5555_5555, "template entry 5 written during the test");
+    write_templates(0, rports_used);
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+    engine_defaults();
+    opens_left     = 30;
+    engine_opening = 1'b1;
+    while (opens_left != 0)
+      wait_core(100);
+    drain(20000.0);
+    check_registers();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2899,6 +3253,44 @@ module griffin_xae_tb;
       restart_after_core_reset(MAX_BURST_RESET);
       reg_check(REG_REVISION);
     end
+
+    // A core reset in the run phase of a memory test, and one in its wait
+    // phase while the link reset holds frames back. Each stops the test,
+    // leaves the MBIST registers at their reset values and the block as
+    // after any core reset.
+    note("core reset in the run phase of a memory test");
+    drain(30000.0);
+    mbist_begin(10'h20F);
+    for (int k = 0; k < 100; k++)
+      reg_check_during(REG_MBIST_STATUS);
+    if (mbist_ended || !model.mbist_busy)
+      fail("the memory test of banks 0 to 3 ended within 100 status reads");
+    pulse_core_reset(20.0);
+    restart_after_core_reset(MAX_BURST_RESET);
+    reg_check(REG_REVISION);
+    engine_opening = 1'b1;
+    wait_core(3000);
+
+    note("core reset in the wait phase of a memory test, link in reset with frames queued");
+    drain(30000.0);
+    link_rst_n = 1'b0;
+    wait_link(10);
+    for (int k = 0; k < 12; k++)
+      cmd_queue.push_back(open_word(1950 + k, 1'(k % 2), 16'h1950, k % rports_used, 1'(k % 3 == 0), 1'b1,
+                                    600));
+    wait_core(300);
+    mbist_begin(10'h200);
+    for (int k = 0; k < 60; k++)
+      reg_check_during(REG_MBIST_STATUS);
+    if (mbist_ended || !model.mbist_busy)
+      fail("the memory test ended with frames held by the link reset");
+    pulse_core_reset(20.0);
+    restart_after_core_reset(MAX_BURST_RESET);
+    link_rst_n = 1'b1;
+    wait_link(20);
+    reg_check(REG_REVISION);
+    engine_opening = 1'b1;
+    wait_core(3000);
     drain(30000.0);
     check_registers();
   endtask
@@ -2936,6 +3328,21 @@ module griffin_xae_tb;
       #(step * link_period / 4.0);
       pulse_link_reset(10.0);
     end
+
+    // link resets in the run phase of a memory test, which runs on and passes
+    note("link resets in the run phase of a memory test");
+    drain(30000.0);
+    mbist_begin(10'h220);
+    for (int k = 0; k < 30; k++)
+      reg_check_during(REG_MBIST_STATUS);
+    pulse_link_reset(10.0);
+    for (int k = 0; k < 30; k++)
+      reg_check_during(REG_MBIST_STATUS);
+    pulse_link_reset(37.0);
+    mbist_wait_done(20000.0);
+    mbist_check_done(1'b1);
+    engine_opening = 1'b1;
+    wait_core(3000);
     drain(30000.0);
     check_registers();
     if (cuts_paired[KIND_XFER] == 0 || cuts_paired[KIND_RSP] + cuts_paired[KIND_ERSP] == 0)
@@ -2947,10 +3354,8 @@ module griffin_xae_tb;
   // AHB reset alone
   // --------------------------------------------------------------------------
 
-  task automatic test_reset_ahb();
+  task automatic reset_ahb_rounds();
     ahb_response_t response;
-    logic [31:0]   value;
-    start_up(40.0, 30.0, 40.0);
     engine_defaults();
     reg_write(REG_MAX_BURST, 8000);
     engine_opening = 1'b1;
@@ -2989,6 +3394,22 @@ module griffin_xae_tb;
       reg_check(REG_MAX_BURST);
     end
     drain(30000.0);
+    check_registers();
+
+    // an AHB reset, with a status read in flight, leaves a memory test running
+    note("AHB reset in a memory test");
+    mbist_begin(10'h201);
+    for (int k = 0; k < 20; k++)
+      reg_check_during(REG_MBIST_STATUS);
+    fork
+      reg_check_during(REG_MBIST_STATUS);
+      begin
+        repeat (3) @(negedge hclk);
+        pulse_ahb_reset(20.0);
+      end
+    join
+    mbist_wait_done(20000.0);
+    mbist_check_done(1'b1);
     check_registers();
   endtask
 
@@ -3050,6 +3471,9 @@ module griffin_xae_tb;
     end
     drain(30000.0);
     check_registers();
+
+    // the AHB reset alone, at its minimum length and longer
+    reset_ahb_rounds();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3086,6 +3510,269 @@ module griffin_xae_tb;
       wait_core(100);
     drain(30000.0);
     check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory test
+  // --------------------------------------------------------------------------
+
+  task automatic test_mbist();
+    realtime     run_start;
+    realtime     run_end;
+    realtime     bank_start;
+    int unsigned bank_cycles;
+
+    // the test program: resets, STATUS, then all ten memories
+    start_up(40.0, 30.0, 40.0);
+    engine_defaults();
+    clear_faults();
+    note("all ten memories, fault-free");
+    mbist_test(MBIST_ALL, 60000.0);
+    mbist_check_walk_reads();
+
+    // Power windows. The run is taken from the fall of cmd_ready for
+    // MBIST_CYCLES, so it opens the few cycles of an idle block's wait
+    // early. Bank 7 follows from the schedule, and the walk ends at DONE.
+    bank_cycles = 2 * 10 * memory_words(7);
+    run_start   = core_edge(mbist_start_time);
+    run_end     = run_start + real'(model.mbist.cycles) * core_period;
+    bank_start  = run_start + real'(7 * bank_cycles) * core_period;
+    $display("FIGURE mbist_start_ns %0.3f", run_start);
+    $display("FIGURE mbist_end_ns %0.3f", run_end);
+    $display("FIGURE mbist_bank_start_ns %0.3f", bank_start);
+    $display("FIGURE mbist_bank_end_ns %0.3f", bank_start + real'(bank_cycles) * core_period);
+    $display("FIGURE mbist_restore_start_ns %0.3f", run_end);
+    $display("FIGURE mbist_restore_end_ns %0.3f", core_edge(mbist_done_time));
+
+    // the templates hold the checkerboard that the last element read
+    note("templates after the test");
+    check_templates(0, 2);
+    check_templates(62, 2);
+    expect_word(REG_TEMPLATE + 12'(8 * 6), 32'hAAAA_AAAA, "template entry 6 after the test");
+    expect_word(REG_TEMPLATE + 12'(8 * 7) + 4, 32'h5555_5555, "template entry 7 after the test");
+    write_templates(0, rports_used);
+
+    mbist_frames_queued();
+    mbist_merged_before();
+    mbist_link_held();
+    mbist_faults();
+
+    // the workload after a test and a core reset, at the same rates
+    note("workload after the tests and a core reset");
+    pulse_core_reset(20.0);
+    restart_after_core_reset(MAX_BURST_RESET);
+    write_templates(0, rports_used);
+    reg_write(REG_MAX_BURST, 4096);
+    xfer_stream();
+    opens_left = 0;
+    drain(30000.0);
+    link_period = 0.8;
+    wait_link(100);
+    merge_streams();
+  endtask
+
+  task automatic expect_word(logic [11:0] address, logic [31:0] value, string label);
+    ahb_response_t response;
+    ahb_access(1'b0, address, '0, 3'b010, response);
+    if (response.error || response.rdata !== value)
+      fail($sformatf("%s: 0x%03h reads 0x%08h (error %0d), 0x%08h expected", label, address,
+                     response.rdata, response.error, value));
+  endtask
+
+  // Frames queued with the ready queue full, so that D0 is held, and eight
+  // descriptors of an open exchange waiting in the ingress FIFO. The frames
+  // must leave whole before the run, the descriptors are dropped, and an
+  // OPEN of that exchange with its old OX_ID, waiting at the command port,
+  // must see none of them.
+  task automatic mbist_frames_queued();
+    localparam int XID = 1500;
+    logic [127:0] reopen;
+    note("start with the ready queue full, frames held and descriptors in the ingress FIFO");
+    reg_write(REG_MAX_BURST, 512);
+    engine_data = 1'b0;
+    cmd_queue.push_back(open_word(XID, 1'b1, 16'h1500, 3, 1'b1, 1'b1, 3000));
+    settle();
+    tx_stall = 1'b1;
+    wait_link(20);
+    for (int k = 0; k < 80; k++)
+      cmd_queue.push_back(open_word(1520 + k, 1'(k % 2), 16'h0F00, k % rports_used, 1'b0, 1'b1, 200));
+    wait_core(1500);
+    if (cmd_ready !== 1'b0 || !cmd_valid)
+      fail($sformatf("the ready queue did not fill: cmd_ready %b, cmd_valid %b", cmd_ready, cmd_valid));
+    desc_dropping = 1'b1;
+    for (int k = 0; k < 8; k++)
+      desc_direct.push_back(desc_word(XID, 0, 1'b1, 100, 100 * k, 16'h1500));
+    wait_link(60);
+    if (desc_ready !== 1'b0 || desc_pending())
+      fail($sformatf("eight descriptors did not fill the ingress FIFO behind the held D0: desc_ready %b",
+                     desc_ready));
+    note($sformatf("%0d frames owed at the start", model.owed.size()));
+    mbist_begin(10'h208, 1'b0);
+
+    // the OPEN waits behind the command at the port
+    reopen = open_word(XID, 1'b1, 16'h1500, 3, 1'b1, 1'b1, 1000);
+    cmd_queue.push_front(reopen);
+    mbist_track.push_back(reopen);
+    engine_data = 1'b1;
+    for (int k = 0; k < 20; k++) begin
+      reg_check_during(REG_MBIST_STATUS);
+      reg_check_during(REG_STATUS);
+    end
+    if (mbist_ended)
+      fail("the memory test ended with frames held by tx_ready");
+    tx_stall = 1'b0;
+    mbist_wait_done(30000.0);
+    mbist_check_done(1'b0);
+    mbist_check_walk_reads();
+
+    // exchanges opened before the start are closed
+    for (int k = 0; k < 4; k++) begin
+      cmd_queue.push_back(post_word(1520 + k, 8'h00));
+      desc_direct.push_back(desc_word(1520 + k, 0, 1'(k % 2), 100, 0, 16'h0F00));
+    end
+    drain(30000.0);
+    check_registers();
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+  endtask
+
+  // A start in a merge stream over 24 exchanges of bank 1, whose entries sit
+  // dirty in the in-flight table. Bank 1 is tested, so that a write-back
+  // reaching it in the run fails the test. Which descriptors merged before
+  // the start is read from the counters, and every exchange must read
+  // closed.
+  task automatic mbist_merged_before();
+    logic [31:0] merged;
+    logic [31:0] dropped;
+    logic [31:0] errors;
+    int          merged_new;
+    int          dropped_new;
+    longint      accepted;
+    note("start in a merge stream over 24 exchanges of one bank");
+    reg_write(REG_MAX_BURST, LENGTH_MAX);
+    for (int k = 0; k < 24; k++)
+      cmd_queue.push_back(open_word(8 * k + 1, 1'b0, 16'(k), 0, 1'b0, 1'b1, 1000000));
+    settle();
+    desc_pause = 1'b1;
+    for (int round = 0; round < 20; round++)
+      for (int k = 0; k < 24; k++)
+        desc_direct.push_back(desc_word(8 * k + 1, 0, 1'b0, 100, 100 * round, 16'(k)));
+    desc_unsettled    = 0;
+    desc_unsettled_on = 1'b1;
+    accepted          = desc_accepted;
+    desc_pause        = 1'b0;
+    while (desc_accepted < accepted + 150)
+      wait_link(1);
+    mbist_begin(10'h202);
+    mbist_wait_done(30000.0);
+    mbist_check_done(1'b0);
+
+    // the rest of the stream waited at the port and is dropped by rule 1
+    wait_desc_sent();
+    wait_core(100);
+    read_counter(REG_DESC_MERGED, merged);
+    read_counter(REG_DESC_DROPPED, dropped);
+    read_counter(REG_DESC_ERRORS, errors);
+    merged_new  = int'(merged - model.counter[CNT_MERGED]);
+    dropped_new = int'(dropped - model.counter[CNT_DROPPED]);
+    note($sformatf("%0d descriptors accepted around the start: %0d merged before it, %0d dropped",
+                   desc_unsettled, merged_new, dropped_new));
+    if (merged_new < 1 || dropped_new < 1 || merged_new + dropped_new != desc_unsettled ||
+        errors != model.counter[CNT_ERRORS])
+      fail($sformatf("descriptors around the start: %0d accepted, DESC_MERGED %0d and DESC_DROPPED %0d more than the model, DESC_ERRORS %0d (model %0d)",
+                     desc_unsettled, merged_new, dropped_new, errors, model.counter[CNT_ERRORS]));
+    model.counter[CNT_MERGED]  += merged_new;
+    model.counter[CNT_DROPPED] += dropped_new;
+
+    for (int k = 0; k < 24; k++)
+      cmd_queue.push_back(post_word(8 * k + 1, 8'h00));
+    drain(10000.0);
+    check_registers();
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+  endtask
+
+  task automatic read_counter(logic [11:0] address, output logic [31:0] value);
+    ahb_response_t response;
+    ahb_access(1'b0, address, '0, 3'b010, response);
+    value = response.rdata;
+    if (response.error)
+      fail($sformatf("AHB read of 0x%03h ended with ERROR", address));
+  endtask
+
+  // A response queued while the link is in reset holds the wait phase. Its
+  // completion must come before the run, and a new OPEN after DONE starts
+  // again from tag 1.
+  task automatic mbist_link_held();
+    note("start with a response queued and the link in reset");
+    link_rst_n = 1'b0;
+    wait_link(10);
+    cmd_queue.push_back(open_word(1600, 1'b0, 16'h1600, 2, 1'b0, 1'b0, 0));
+    cmd_queue.push_back(post_word(1600, 8'h00));
+    wait_core(200);
+    if (model.owed.size() != 1)
+      fail($sformatf("%0d frames owed with the link in reset, one response expected", model.owed.size()));
+    mbist_begin(10'h200);
+    for (int k = 0; k < 40; k++)
+      reg_check_during(REG_MBIST_STATUS);
+    if (mbist_ended)
+      fail("the memory test ended with a response held by the link reset");
+    link_rst_n = 1'b1;
+    mbist_wait_done(30000.0);
+    mbist_check_done(1'b0);
+    open_exchange(1600, 1'b0, 16'h1601, 2, 1'b0, 1'b0, 0);
+    drain(10000.0);
+  endtask
+
+  // One fault of each class in every geometry, spread over the eight banks,
+  // and faults in three memories at once. Columns: kind, memory, row,
+  // column, value, other row, other column, rise. A coupling within a word
+  // that acts on one transition only and forces the aggressor's new value is
+  // seen only by the checkerboard, so two such faults test BACKGROUND.
+  task automatic mbist_faults();
+    int faults[$][8];
+    faults = '{
+      '{FAULT_ADDRESS_OTHER, 0,  45,   0, 0,  46,  0, 2},
+      '{FAULT_BITS_FORCE,    1,  40,  10, 1,   0, 11, 1},
+      '{FAULT_STUCK,         2,  17, 100, 0,   0,  0, 2},
+      '{FAULT_NO_FALL,       2, 200, 127, 0,   0,  0, 2},
+      '{FAULT_WORDS_INVERT,  3, 128,  64, 0, 129,  0, 1},
+      '{FAULT_BITS_FORCE,    3, 255,   0, 0,   0,  1, 2},
+      '{FAULT_WORDS_FORCE,   4,  10, 127, 1,  11,  0, 0},
+      '{FAULT_STUCK,         5,   0,   0, 1,   0,  0, 2},
+      '{FAULT_NO_RISE,       5,  99,  63, 0,   0,  0, 2},
+      '{FAULT_BITS_FORCE,    6,  77,  77, 1,   0, 76, 2},
+      '{FAULT_ADDRESS_NONE,  7, 255,   0, 0,   0,  0, 2},
+      '{FAULT_STUCK,         8,   5,  63, 1,   0,  0, 2},
+      '{FAULT_NO_RISE,       8, 254,   0, 0,   0,  0, 2},
+      '{FAULT_ADDRESS_BOTH,  8,   7,   0, 0, 200,  0, 2},
+      '{FAULT_WORDS_FORCE,   8,  64,  32, 0,  65,  0, 1},
+      '{FAULT_WORDS_FORCE,   8, 150,  40, 1,  20,  0, 0},
+      '{FAULT_BITS_FORCE,    8,  33,  31, 0,   0, 32, 2},
+      '{FAULT_STUCK,         9,  63,  27, 0,   0,  0, 2},
+      '{FAULT_NO_FALL,       9,   1,  13, 0,   0,  0, 2},
+      '{FAULT_ADDRESS_OTHER, 9,   0,   0, 0,  63,  0, 2},
+      '{FAULT_ADDRESS_NONE,  9,  31,   0, 0,   0,  0, 2},
+      '{FAULT_WORDS_INVERT,  9,  62,   5, 0,  63,  0, 0},
+      '{FAULT_BITS_FORCE,    9,  20,  27, 1,   0, 26, 2},
+      '{FAULT_BITS_FORCE,    9,  33,   4, 0,   0,  3, 0}
+    };
+    note("one fault of each class in the banks, the template store and the ready queue");
+    foreach (faults[i])
+      mbist_fault(faults[i][0], faults[i][1], faults[i][2], faults[i][3], faults[i][4], faults[i][5],
+                  faults[i][6], faults[i][7]);
+
+    // The template store is not selected, so its fault is not seen, and
+    // bank 6 passes
+    note("faults in bank 1, the template store and the ready queue; banks 1 and 6 and the ready queue tested");
+    clear_faults();
+    add_fault(FAULT_STUCK, 1, 30, 9, 1);
+    add_fault(FAULT_ADDRESS_NONE, 9, 12, 0);
+    add_fault(FAULT_STUCK, 8, 3, 3, 0);
+    wait_core(4);
+    mbist_test(10'h242, 30000.0);
+    if (model.mbist.memory_fail != 10'h202 || model.mbist.fail[27:24] != 4'd1)
+      fail($sformatf("faults in three memories: the model gives MEMORY_FAIL 0x%03h and %s",
+                     model.mbist.memory_fail, mbist_fail_text(model.mbist.fail)));
+    clear_faults();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3444,6 +4131,8 @@ module griffin_xae_tb;
   initial begin
     int failures;
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "mbist")
+      time_limit = 700000.0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("link_ns=%f", link_period));
@@ -3461,6 +4150,8 @@ module griffin_xae_tb;
     $display("test %s, seed %0d, core_clk %0.4f ns, link_clk %0.4f ns, hclk %0.4f ns", test_name, seed,
              core_period, link_period, hclk_period);
 
+    if (!REVISION_DEFINED)
+      fail("no expected REVISION: the bench must be built with XAE_REVISION defined");
     failures = self_test(EXPECTED_REVISION);
     if (failures != 0)
       fail("reference model self-test");
@@ -3469,6 +4160,7 @@ module griffin_xae_tb;
       run_core_clock();
       run_link_clock();
       run_hclk();
+      ahb_server();
       engine_loop();
       begin
         #(time_limit);
@@ -3485,9 +4177,9 @@ module griffin_xae_tb;
       "ahb":        test_ahb();
       "reset_core": test_reset_core();
       "reset_link": test_reset_link();
-      "reset_ahb":  test_reset_ahb();
       "reset_min":  test_reset_min();
       "random":     test_random();
+      "mbist":      test_mbist();
       "capture":    test_capture();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

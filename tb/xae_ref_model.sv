@@ -2,7 +2,11 @@
 // xae_ref_model.sv   Griffin-XAE reference model and scoreboard
 // ============================================================================
 
+`include "sim/xae_sram_fault_pkg.sv"
+
 package xae_ref_pkg;
+
+  import xae_sram_fault_pkg::*;
 
   // --------------------------------------------------------------------------
   // Constants
@@ -27,7 +31,19 @@ package xae_ref_pkg;
   localparam logic [11:0] REG_FRAMES_CUT   = 12'h034;
   localparam logic [11:0] REG_CMD_REJECTED = 12'h038;
   localparam logic [11:0] REG_STALE_DROPPED = 12'h03C;
+  localparam logic [11:0] REG_MBIST_CONTROL = 12'h040;
+  localparam logic [11:0] REG_MBIST_STATUS  = 12'h044;
+  localparam logic [11:0] REG_MBIST_FAIL    = 12'h048;
+  localparam logic [11:0] REG_MBIST_CYCLES  = 12'h04C;
+  localparam logic [11:0] REG_MBIST_BITS    = 12'h050;
   localparam logic [11:0] REG_TEMPLATE     = 12'h800;
+
+  // memory test
+  localparam logic [9:0]  MBIST_ALL         = 10'h3FF;
+  localparam logic [31:0] MBIST_START       = 32'h8000_0000;
+  localparam int          MARCH_ELEMENTS    = 6;
+  localparam int          MBIST_TAIL        = 4;
+  localparam int          WALK_CYCLES       = 256;
 
   // counter index, in register order
   localparam int CNT_MERGED   = 0;
@@ -295,6 +311,81 @@ package xae_ref_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Memory test
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [9:0]   memory_fail;
+    logic [31:0]  fail;
+    logic [127:0] fail_bits;
+    logic [31:0]  cycles;
+  } mbist_result_t;
+
+  function automatic int memory_words(int memory);
+    return (memory == MEMORY_READY_QUEUE) ? 64 : 256;
+  endfunction
+
+  function automatic int memory_bits(int memory);
+    return (memory == MEMORY_READY_QUEUE) ? 28 : (memory == MEMORY_TEMPLATE) ? 64 : 128;
+  endfunction
+
+  function automatic logic [127:0] width_mask(int bits);
+    logic [127:0] mask;
+    mask = '0;
+    for (int i = 0; i < bits; i++)
+      mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  // Data 0 is the background word, solid or checkerboard, and data 1 its complement
+  function automatic logic [127:0] march_word(int background, bit data, int address, int bits);
+    logic [127:0] word;
+    word = '0;
+    for (int i = 0; i < bits; i++)
+      word[i] = (background == 1) ? (1'(i % 2) ^ 1'(address % 2)) : 1'b0;
+    if (data)
+      word = ~word;
+    return word & width_mask(bits);
+  endfunction
+
+  function automatic logic [31:0] mbist_fail_word(int memory, int element, int background, int row);
+    logic [31:0] word;
+    word        = '0;
+    word[7:0]   = row[7:0];
+    word[12]    = background[0];
+    word[18:16] = element[2:0];
+    word[27:24] = memory[3:0];
+    word[31]    = 1'b1;
+    return word;
+  endfunction
+
+  function automatic string mbist_fail_text(logic [31:0] word);
+    string background;
+    if (!word[31])
+      return $sformatf("no failure (0x%08h)", word);
+    background = "solid";
+    if (word[12])
+      background = "checkerboard";
+    return $sformatf("memory %0d row %0d element M%0d, %s background (0x%08h)", word[27:24], word[7:0],
+                     word[18:16], background, word);
+  endfunction
+
+  function automatic string mbist_status_text(logic [31:0] word);
+    return $sformatf("BUSY %0d DONE %0d FAIL %0d MEMORY_FAIL 0x%03h (0x%08h)", word[0], word[1], word[2],
+                     word[25:16], word);
+  endfunction
+
+  // Core cycles of the run phase for a SELECT
+  function automatic int unsigned mbist_run_cycles(logic [9:0] select);
+    int unsigned cycles;
+    cycles = MBIST_TAIL;
+    for (int m = 0; m < MEMORIES; m++)
+      if (select[m])
+        cycles += 2 * 10 * memory_words(m);
+    return cycles;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Model of the block
   // --------------------------------------------------------------------------
 
@@ -334,6 +425,14 @@ package xae_ref_pkg;
     // whose tag it meets again.
     bit          alias_allowed;
 
+    // memory test registers, and the cells of the memory under test
+    logic [9:0]    mbist_select;
+    bit            mbist_busy;
+    bit            mbist_done;
+    mbist_result_t mbist;
+    logic [127:0]  march_cells[256];
+    string         mbist_unknown;
+
     function new(logic [31:0] revision_value);
       revision = revision_value;
       foreach (template_word[i]) begin
@@ -351,6 +450,18 @@ package xae_ref_pkg;
 
     // Core reset: the walk clears contexts, registers return to reset values
     function void core_reset();
+      clear_contexts();
+      max_burst = MAX_BURST_RESET;
+      foreach (counter[i])
+        counter[i] = 0;
+      mbist_select = MBIST_ALL;
+      mbist_busy   = 1'b0;
+      mbist_done   = 1'b0;
+      mbist        = '0;
+    endfunction
+
+    // Contexts as the walk leaves them, with nothing owed
+    function void clear_contexts();
       context_t empty;
       empty = '{default: '0};
       foreach (ctx[i]) begin
@@ -361,9 +472,6 @@ package xae_ref_pkg;
         history[i].push_back(empty);
         history_base[i] = 0;
       end
-      max_burst = MAX_BURST_RESET;
-      foreach (counter[i])
-        counter[i] = 0;
       owed.delete();
       owed_completion.delete();
     endfunction
@@ -459,6 +567,14 @@ package xae_ref_pkg;
 
     function int response_kind(int xid);
       return ctx[xid].nvme ? KIND_ERSP : KIND_RSP;
+    endfunction
+
+    // incarnation of the oldest entry owed for an exchange
+    function int oldest_owed(int xid);
+      foreach (owed[i])
+        if (owed[i].xid == xid)
+          return owed[i].incarnation;
+      return ctx[xid].incarnation;
     endfunction
 
     function int frames_owed(int xid);
@@ -626,11 +742,160 @@ package xae_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Memory test
+    // ------------------------------------------------------------------------
+
+    function void mbist_start();
+      mbist_busy = 1'b1;
+      mbist_done = 1'b0;
+      mbist      = '0;
+    endfunction
+
+    // A descriptor taken from the ingress FIFO between the start and DONE
+    function void drop_desc();
+      counter[CNT_DROPPED]++;
+    endfunction
+
+    // Reads and writes of the memory under test, with its armed faults
+    function logic [127:0] march_read(int memory, int address);
+      logic [127:0] word;
+      int           first;
+      int           second;
+      first  = reached(memory, address, 0);
+      second = reached(memory, address, 1);
+      if (first < 0)
+        return '0;
+      word = sense(memory, first, march_cells[first]);
+      if (second >= 0)
+        word = word & sense(memory, second, march_cells[second]);
+      return word & width_mask(memory_bits(memory));
+    endfunction
+
+    function void march_write_row(int memory, int row, logic [127:0] data);
+      logic [127:0] old_word;
+      logic [127:0] new_word;
+      int           victim;
+      int           column;
+      int           action;
+      old_word         = march_cells[row];
+      new_word         = store(memory, row, old_word, data) & width_mask(memory_bits(memory));
+      march_cells[row] = new_word;
+      for (int slot = 0; slot < armed; slot++) begin
+        action = disturb(slot, memory, row, old_word, new_word);
+        victim = fault_other_row[slot];
+        column = fault_column[slot];
+        if (action >= 0 && victim >= 0 && victim < memory_words(memory) && column < memory_bits(memory))
+          march_cells[victim][column] = (action == 2) ? ~march_cells[victim][column] : action[0];
+      end
+    endfunction
+
+    function void march_write(int memory, int address, logic [127:0] data);
+      int first;
+      int second;
+      first  = reached(memory, address, 0);
+      second = reached(memory, address, 1);
+      if (first >= 0)
+        march_write_row(memory, first, data);
+      if (second >= 0)
+        march_write_row(memory, second, data);
+    endfunction
+
+    // March C- over one memory from cells of fill, with the faults' preset
+    // cells, into result
+    function void march_memory(int memory, logic [127:0] fill, ref mbist_result_t result);
+      int words;
+      int bits;
+      words = memory_words(memory);
+      bits  = memory_bits(memory);
+      foreach (march_cells[row])
+        march_cells[row] = fill & width_mask(bits);
+      for (int slot = 0; slot < armed; slot++) begin
+        int value;
+        value = preset(slot);
+        if (fault_memory[slot] == memory && value >= 0 && fault_row[slot] < words &&
+            fault_column[slot] < bits)
+          march_cells[fault_row[slot]][fault_column[slot]] = value[0];
+      end
+      for (int background = 0; background < 2; background++)
+        for (int element = 0; element < MARCH_ELEMENTS; element++)
+          for (int step = 0; step < words; step++) begin
+            int address;
+            address = (element == 3 || element == 4) ? words - 1 - step : step;
+            if (element != 0) begin
+              logic [127:0] seen;
+              logic [127:0] expected;
+              bit           data;
+              data     = (element == 2 || element == 4);
+              seen     = march_read(memory, address);
+              expected = march_word(background, data, address, bits);
+              if (seen != expected) begin
+                result.memory_fail[memory] = 1'b1;
+                if (!result.fail[31]) begin
+                  result.fail      = mbist_fail_word(memory, element, background, address);
+                  result.fail_bits = seen ^ expected;
+                end
+              end
+            end
+            if (element != 5)
+              march_write(memory, address, march_word(background, element % 2 == 0 ? 1'b0 : 1'b1,
+                                                      address, bits));
+          end
+    endfunction
+
+    // Results of a run over select. Each memory is simulated from three
+    // fills, and a result that depends on the fill leaves mbist_unknown set.
+    // The template store's cells afterwards replace the model's templates.
+    function mbist_result_t march_predict(logic [9:0] select);
+      mbist_result_t result;
+      logic [127:0]  fills[3];
+      logic [127:0]  template_after[3][256];
+      fills         = '{'0, '1, {4{32'h5A3C_96E1}}};
+      mbist_unknown = "";
+      result        = '0;
+      result.cycles = mbist_run_cycles(select);
+      for (int f = 0; f < 3; f++) begin
+        mbist_result_t trial;
+        trial        = '0;
+        trial.cycles = result.cycles;
+        for (int m = 0; m < MEMORIES; m++)
+          if (select[m]) begin
+            march_memory(m, fills[f], trial);
+            if (m == MEMORY_TEMPLATE)
+              foreach (march_cells[row])
+                template_after[f][row] = march_cells[row];
+          end
+        if (f == 0)
+          result = trial;
+        else if (trial != result)
+          mbist_unknown = $sformatf("the result depends on the cells before the test: %s or %s",
+                                    mbist_fail_text(result.fail), mbist_fail_text(trial.fail));
+      end
+      if (select[MEMORY_TEMPLATE])
+        for (int e = 0; e < 256; e++) begin
+          template_word[e]   = template_after[0][e][63:0];
+          template_before[e] = template_word[e];
+          template_known[e]  = (template_after[0][e] == template_after[1][e] &&
+                                template_after[0][e] == template_after[2][e]);
+        end
+      return result;
+    endfunction
+
+    // DONE: results of the run, contexts cleared by the restore walk
+    function void mbist_finish();
+      mbist      = march_predict(mbist_select);
+      mbist_busy = 1'b0;
+      mbist_done = 1'b1;
+      clear_contexts();
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
 
     function void register_write(logic [11:0] address, logic [31:0] data, realtime now);
       int entry;
+      if (address >= REG_TEMPLATE && mbist_busy)
+        return;
       if (address >= REG_TEMPLATE) begin
         entry = int'(address[10:3]);
         if (!address[2]) begin
@@ -654,6 +919,12 @@ package xae_ref_pkg;
         REG_FRAMES_CUT:   counter[CNT_CUT]      = 0;
         REG_CMD_REJECTED: counter[CNT_REJECTED] = 0;
         REG_STALE_DROPPED: counter[CNT_STALE]   = 0;
+        REG_MBIST_CONTROL:
+          if (!mbist_busy) begin
+            mbist_select = data[9:0];
+            if (data[31] && data[9:0] != 0)
+              mbist_start();
+          end
         default: ;
       endcase
     endfunction
@@ -662,6 +933,8 @@ package xae_ref_pkg;
     function bit register_value(logic [11:0] address, output logic [31:0] value);
       int entry;
       value = '0;
+      if (address >= REG_TEMPLATE && mbist_busy)
+        return 1'b1;
       if (address >= REG_TEMPLATE) begin
         entry = int'(address[10:3]);
         value = address[2] ? template_word[entry][63:32] : template_word[entry][31:0];
@@ -669,7 +942,7 @@ package xae_ref_pkg;
       end
       case (address)
         REG_ID:           value = ID_VALUE;
-        REG_STATUS:       value = 32'h1;
+        REG_STATUS:       value = {31'h0, !mbist_busy};
         REG_MAX_BURST:    value = max_burst;
         REG_REVISION:     value = revision;
         REG_DESC_MERGED:  value = counter[CNT_MERGED];
@@ -680,7 +953,13 @@ package xae_ref_pkg;
         REG_FRAMES_CUT:   value = counter[CNT_CUT];
         REG_CMD_REJECTED: value = counter[CNT_REJECTED];
         REG_STALE_DROPPED: value = counter[CNT_STALE];
-        default:          value = '0;
+        REG_MBIST_CONTROL: value = {22'h0, mbist_select};
+        REG_MBIST_STATUS:  value = {6'h0, mbist.memory_fail, 13'h0, |mbist.memory_fail, mbist_done, mbist_busy};
+        REG_MBIST_FAIL:    value = mbist.fail;
+        REG_MBIST_CYCLES:  value = mbist.cycles;
+        default:
+          if (address >= REG_MBIST_BITS && address < REG_MBIST_BITS + 16)
+            value = mbist.fail_bits[32 * address[3:2] +: 32];
       endcase
       return 1'b1;
     endfunction
@@ -693,7 +972,25 @@ package xae_ref_pkg;
       if (address == REG_REVISION)
         return $sformatf("REVISION reads 0x%08h (RELEASE 0x%02h, METAL 0x%02h), model 0x%08h (RELEASE 0x%02h, METAL 0x%02h)",
                          rdata, rdata[15:8], rdata[7:0], value, value[15:8], value[7:0]);
-      return $sformatf("register 0x%03h reads 0x%08h, model 0x%08h", address, rdata, value);
+      if (address == REG_MBIST_STATUS)
+        return $sformatf("MBIST_STATUS reads %s, model %s", mbist_status_text(rdata),
+                         mbist_status_text(value));
+      if (address == REG_MBIST_FAIL)
+        return $sformatf("MBIST_FAIL reads %s, model %s", mbist_fail_text(rdata), mbist_fail_text(value));
+      return $sformatf("register 0x%03h%s reads 0x%08h, model 0x%08h", address, register_name(address), rdata,
+                       value);
+    endfunction
+
+    function string register_name(logic [11:0] address);
+      case (address)
+        REG_MBIST_CONTROL: return " (MBIST_CONTROL)";
+        REG_MBIST_CYCLES:  return " (MBIST_CYCLES)";
+        REG_STATUS:        return " (STATUS)";
+        default:
+          if (address >= REG_MBIST_BITS && address < REG_MBIST_BITS + 16)
+            return $sformatf(" (MBIST_FAIL_BITS%0d)", address[3:2]);
+      endcase
+      return "";
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1121,6 +1418,65 @@ package xae_ref_pkg;
         $display("ERROR model self-test: %0d alarms after %0d OPENs", model.alarms.size(), k + 1);
         failures++;
       end
+    end
+
+    // Memory test: cycles, fault-free and hand-worked failures, and reads
+    model = new(expected_revision);
+    clear_faults();
+    model.register_write(REG_MBIST_CONTROL, MBIST_START | MBIST_ALL, 0.0);
+    model.mbist_finish();
+    if (model.mbist.cycles != 47364 || model.mbist.fail != 0 || model.mbist.memory_fail != 0 ||
+        model.template_word[6] != 64'hAAAA_AAAA_AAAA_AAAA ||
+        model.template_word[7] != 64'h5555_5555_5555_5555) begin
+      $display("ERROR model self-test: fault-free memory test, %0d cycles, %s", model.mbist.cycles,
+               mbist_fail_text(model.mbist.fail));
+      failures++;
+    end
+    begin
+      int          kinds[4];
+      int          values[4];
+      logic [31:0] expected[4];
+      kinds  = '{FAULT_STUCK, FAULT_STUCK, FAULT_NO_FALL, FAULT_NO_RISE};
+      values = '{0, 1, 0, 0};
+      // stuck at 0 and cannot rise fail at r1 of M2, stuck at 1 at r0 of
+      // M1, and cannot fall at r0 of M3 after the rise of M1
+      expected[0] = mbist_fail_word(2, 2, 0, 3);
+      expected[1] = mbist_fail_word(2, 1, 0, 3);
+      expected[2] = mbist_fail_word(2, 3, 0, 3);
+      expected[3] = mbist_fail_word(2, 2, 0, 3);
+      for (int k = 0; k < 4; k++) begin
+        clear_faults();
+        add_fault(kinds[k], 2, 3, 5, values[k]);
+        model.register_write(REG_MBIST_CONTROL, MBIST_START | 32'h0000_0004, 0.0);
+        model.mbist_finish();
+        if (model.mbist.fail != expected[k] || model.mbist.fail_bits != 128'h20 ||
+            model.mbist.memory_fail != 10'h004 || model.mbist.cycles != 5124 || model.mbist_unknown != "") begin
+          $display("ERROR model self-test: %s gives %s, bits %032h; %s expected", fault_text(0),
+                   mbist_fail_text(model.mbist.fail), model.mbist.fail_bits, mbist_fail_text(expected[k]));
+          failures++;
+        end
+      end
+    end
+    clear_faults();
+    model.register_write(REG_MBIST_CONTROL, MBIST_START | 32'h0000_0200, 0.0);
+    if (model.read_error(REG_STATUS, 32'h1) == "" || model.read_error(REG_MBIST_STATUS, 32'h2) == "" ||
+        model.read_error(REG_MBIST_STATUS, 32'h1) != "" || model.read_error(REG_TEMPLATE, 32'h0) != "" ||
+        model.read_error(REG_MBIST_CONTROL, 32'h0000_0200) != "") begin
+      $display("ERROR model self-test: registers while the memory test is busy");
+      failures++;
+    end
+    model.register_write(REG_MBIST_CONTROL, MBIST_START | MBIST_ALL, 0.0);
+    model.mbist_finish();
+    if (model.read_error(REG_MBIST_CONTROL, 32'h0000_0200) != "" || model.read_error(REG_MBIST_STATUS, 32'h2) != "" ||
+        model.read_error(REG_MBIST_CYCLES, 32'd1284) != "" || model.read_error(REG_MBIST_CYCLES, 32'd1285) == "") begin
+      $display("ERROR model self-test: MBIST_CONTROL written while busy, or the result");
+      failures++;
+    end
+    model.core_reset();
+    if (model.read_error(REG_MBIST_CONTROL, 32'h0000_03FF) != "" || model.read_error(REG_MBIST_STATUS, 32'h0) != "" ||
+        model.read_error(REG_MBIST_CYCLES, 32'h0) != "") begin
+      $display("ERROR model self-test: MBIST registers after a core reset");
+      failures++;
     end
 
     if (failures == 0)
