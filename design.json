@@ -12,6 +12,8 @@
     "rtl/xae_payload_pipe.sv",
     "rtl/xae_ingress.sv",
     "rtl/xae_inflight.sv",
+    "rtl/xae_mbist_collar.sv",
+    "rtl/xae_mbist.sv",
     "rtl/xae_bank_xbar.sv",
     "rtl/xae_merge.sv",
     "rtl/xae_sched.sv",

@@ -1,9 +1,9 @@
 # ============================================================================
-# equiv.mk   Release 1.1 equivalence with the revision read off
+# equiv.mk   Release 1.2 equivalence with the memory test off
 # ============================================================================
 
 EQUIV_DIR      := $(BUILD)/equiv
-RELEASE_COMMIT := da2851d
+RELEASE_COMMIT := 5284edb
 EQUIV_PATCH    := tests/cases/equiv_unrelated.patch
 PARAM_PATCH    := tests/cases/equiv_param.patch
 
@@ -44,9 +44,10 @@ equiv-release-bad: equiv-gold
 	grep -q -E '^not equivalent: griffin_xae\.u_regs\.counter\.[45]$$' $(EQUIV_DIR)/bad/check.log
 	@echo "pass equiv-release-bad: the swapped counters were found not equivalent"
 
-# The top's INFLIGHT_ENTRIES changed, which reaches only the unchanged
-# exchange unit, a black box of the proof: the parameter comparison must
-# find its instance's parameters different (exit status 1) before EQY runs.
+# The top's INFLIGHT_ENTRIES changed. It reaches the in-flight table, which
+# is proved, and the number of its entries' clock gates, which are black
+# boxes of the proof: the parameter comparison must find gates on one side
+# only (exit status 1) before EQY runs.
 equiv-release-bad-param: equiv-gold
 	rm -rf $(EQUIV_DIR)/bad_param
 	mkdir -p $(EQUIV_DIR)/bad_param/gate
@@ -56,5 +57,5 @@ equiv-release-bad-param: equiv-gold
 	  $(EQUIV_DIR)/bad_param/work > $(EQUIV_DIR)/bad_param/check.log; \
 	  status=$$?; cat $(EQUIV_DIR)/bad_param/check.log; \
 	  if [ $$status -ne 1 ]; then echo "FAIL equiv-release-bad-param: exit $$status, expected 1 (parameters differ)"; exit 1; fi
-	grep -q -E '^parameters differ: griffin_xae/u_exchange \(xae_exchange\): .*INFLIGHT_ENTRIES' $(EQUIV_DIR)/bad_param/check.log
-	@echo "pass equiv-release-bad-param: the exchange unit's changed parameters were found"
+	grep -q -E '^parameters differ: .*u_inflight.*entry\[1[67]\]\.u_gate is on one side only$$' $(EQUIV_DIR)/bad_param/check.log
+	@echo "pass equiv-release-bad-param: the in-flight table's changed entry count was found"

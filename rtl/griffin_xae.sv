@@ -5,7 +5,8 @@
 module griffin_xae #(
   parameter int INFLIGHT_ENTRIES = 18,
   parameter bit TAG_CHECK        = 1'b1,
-  parameter bit REVISION_READ    = 1'b1
+  parameter bit REVISION_READ    = 1'b1,
+  parameter bit MBIST            = 1'b1
 ) (
   // clocks, resets and test
   input  logic         core_clk,
@@ -238,47 +239,98 @@ module griffin_xae #(
   logic         ev_rsp_sent;
   logic         ev_cut;
   logic         ev_stale;
+  logic         ev_discarded;
+
+  logic         walk_done;
+  logic         frame_idle;
+  logic         frame_pushed;
+  logic         mbist_write;
+  logic         mbist_write_start;
+  logic [9:0]   mbist_write_select;
+  logic         mbist_busy;
+  logic [9:0]   mbist_select;
+  logic [31:0]  mbist_status;
+  logic [31:0]  mbist_failure;
+  logic [15:0]  mbist_cycles;
+  logic [1:0]   mbist_fail_word;
+  logic [31:0]  exchange_fail_bits;
+  logic [31:0]  template_fail_bits;
+  logic         mbist_clear;
+  logic         mbist_op_valid;
+  logic [3:0]   mbist_op_memory;
+  logic         mbist_op_write;
+  logic [7:0]   mbist_op_row;
+  logic         mbist_op_value;
+  logic         mbist_op_background;
+  logic         mbist_show;
+  logic [3:0]   mbist_show_memory;
+  logic         template_fail;
 
   xae_exchange #(
     .INFLIGHT_ENTRIES (INFLIGHT_ENTRIES),
-    .TAG_CHECK        (TAG_CHECK)
+    .TAG_CHECK        (TAG_CHECK),
+    .MBIST            (MBIST)
   ) u_exchange (
-    .clk            (clk_core),
-    .rst            (rst_core),
-    .scan_en        (scan_en),
-    .max_burst      (max_burst),
-    .contexts_ready (contexts_ready),
-    .in_valid       (ing_valid),
-    .in_ready       (ing_ready),
-    .in_data        (ing_data),
-    .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
-    .cmd_data       (cmd_data),
-    .cpl_valid      (cmd_cpl_valid),
-    .cpl_ready      (cmd_cpl_ready),
-    .cpl_data       (cmd_cpl_data),
-    .rq_valid       (rq_valid),
-    .rq_ready       (rq_ready),
-    .rq_entry       (rq_entry),
-    .ctx_req_valid  (ctx_req_valid),
-    .ctx_req_ready  (ctx_req_ready),
-    .ctx_req_xid    (ctx_req_xid),
-    .ctx_rsp_valid  (ctx_rsp_valid),
-    .ctx_rsp_data   (ctx_rsp_data),
-    .done_valid     (done_valid),
-    .done_ready     (done_ready),
-    .done_xid       (done_xid),
-    .done_kind      (done_kind),
-    .done_port      (done_port),
-    .done_cut       (done_cut),
-    .done_tag       (done_tag),
-    .ev_merged      (ev_merged),
-    .ev_dropped     (ev_dropped),
-    .ev_error       (ev_error),
-    .ev_rejected    (ev_rejected),
-    .ev_xfer_sent   (ev_xfer_sent),
-    .ev_rsp_sent    (ev_rsp_sent),
-    .ev_cut         (ev_cut)
+    .clk                 (clk_core),
+    .rst                 (rst_core),
+    .scan_en             (scan_en),
+    .max_burst           (max_burst),
+    .contexts_ready      (contexts_ready),
+    .walk_done           (walk_done),
+    .in_valid            (ing_valid),
+    .in_ready            (ing_ready),
+    .in_data             (ing_data),
+    .cmd_valid           (cmd_valid),
+    .cmd_ready           (cmd_ready),
+    .cmd_data            (cmd_data),
+    .cpl_valid           (cmd_cpl_valid),
+    .cpl_ready           (cmd_cpl_ready),
+    .cpl_data            (cmd_cpl_data),
+    .rq_valid            (rq_valid),
+    .rq_ready            (rq_ready),
+    .rq_entry            (rq_entry),
+    .ctx_req_valid       (ctx_req_valid),
+    .ctx_req_ready       (ctx_req_ready),
+    .ctx_req_xid         (ctx_req_xid),
+    .ctx_rsp_valid       (ctx_rsp_valid),
+    .ctx_rsp_data        (ctx_rsp_data),
+    .done_valid          (done_valid),
+    .done_ready          (done_ready),
+    .done_xid            (done_xid),
+    .done_kind           (done_kind),
+    .done_port           (done_port),
+    .done_cut            (done_cut),
+    .done_tag            (done_tag),
+    .ev_merged           (ev_merged),
+    .ev_dropped          (ev_dropped),
+    .ev_error            (ev_error),
+    .ev_rejected         (ev_rejected),
+    .ev_xfer_sent        (ev_xfer_sent),
+    .ev_rsp_sent         (ev_rsp_sent),
+    .ev_cut              (ev_cut),
+    .ev_discarded        (ev_discarded),
+    .mbist_write         (mbist_write),
+    .mbist_write_start   (mbist_write_start),
+    .mbist_write_select  (mbist_write_select),
+    .mbist_busy          (mbist_busy),
+    .mbist_select        (mbist_select),
+    .mbist_status        (mbist_status),
+    .mbist_failure       (mbist_failure),
+    .mbist_cycles        (mbist_cycles),
+    .mbist_fail_word     (mbist_fail_word),
+    .mbist_fail_bits     (exchange_fail_bits),
+    .frame_idle          (frame_idle),
+    .frame_pushed        (frame_pushed),
+    .mbist_clear         (mbist_clear),
+    .mbist_op_valid      (mbist_op_valid),
+    .mbist_op_memory     (mbist_op_memory),
+    .mbist_op_write      (mbist_op_write),
+    .mbist_op_row        (mbist_op_row),
+    .mbist_op_value      (mbist_op_value),
+    .mbist_op_background (mbist_op_background),
+    .mbist_show          (mbist_show),
+    .mbist_show_memory   (mbist_show_memory),
+    .template_fail       (template_fail)
   );
 
   // --------------------------------------------------------------------------
@@ -305,37 +357,52 @@ module griffin_xae #(
   logic [2:0]  beat_tag;
 
   xae_frame #(
-    .TAG_CHECK (TAG_CHECK)
+    .TAG_CHECK (TAG_CHECK),
+    .MBIST     (MBIST)
   ) u_frame (
-    .clk           (clk_core),
-    .rst           (rst_core),
-    .scan_en       (scan_en),
-    .rq_valid      (rq_valid),
-    .rq_ready      (rq_ready),
-    .rq_entry      (rq_entry),
-    .ctx_req_valid (ctx_req_valid),
-    .ctx_req_ready (ctx_req_ready),
-    .ctx_req_xid   (ctx_req_xid),
-    .ctx_rsp_valid (ctx_rsp_valid),
-    .ctx_rsp_data  (ctx_rsp_data),
-    .tpl_valid     (tpl_valid),
-    .tpl_ready     (tpl_ready),
-    .tpl_write     (tpl_write),
-    .tpl_index     (tpl_index),
-    .tpl_wdata     (tpl_wdata),
-    .tpl_rvalid    (tpl_rvalid),
-    .tpl_rdata     (tpl_rdata),
-    .out_valid     (beat_valid),
-    .out_ready     (beat_ready),
-    .out_data      (beat_data),
-    .out_sof       (beat_sof),
-    .out_eof       (beat_eof),
-    .out_half      (beat_half),
-    .out_port      (beat_port),
-    .out_xid       (beat_xid),
-    .out_kind      (beat_kind),
-    .out_tag       (beat_tag),
-    .ev_stale      (ev_stale)
+    .clk                 (clk_core),
+    .rst                 (rst_core),
+    .scan_en             (scan_en),
+    .rq_valid            (rq_valid),
+    .rq_ready            (rq_ready),
+    .rq_entry            (rq_entry),
+    .ctx_req_valid       (ctx_req_valid),
+    .ctx_req_ready       (ctx_req_ready),
+    .ctx_req_xid         (ctx_req_xid),
+    .ctx_rsp_valid       (ctx_rsp_valid),
+    .ctx_rsp_data        (ctx_rsp_data),
+    .tpl_valid           (tpl_valid),
+    .tpl_ready           (tpl_ready),
+    .tpl_write           (tpl_write),
+    .tpl_index           (tpl_index),
+    .tpl_wdata           (tpl_wdata),
+    .tpl_rvalid          (tpl_rvalid),
+    .tpl_rdata           (tpl_rdata),
+    .out_valid           (beat_valid),
+    .out_ready           (beat_ready),
+    .out_data            (beat_data),
+    .out_sof             (beat_sof),
+    .out_eof             (beat_eof),
+    .out_half            (beat_half),
+    .out_port            (beat_port),
+    .out_xid             (beat_xid),
+    .out_kind            (beat_kind),
+    .out_tag             (beat_tag),
+    .ev_stale            (ev_stale),
+    .idle                (frame_idle),
+    .frame_pushed        (frame_pushed),
+    .mbist_clear         (mbist_clear),
+    .mbist_op_valid      (mbist_op_valid),
+    .mbist_op_memory     (mbist_op_memory),
+    .mbist_op_write      (mbist_op_write),
+    .mbist_op_row        (mbist_op_row),
+    .mbist_op_value      (mbist_op_value),
+    .mbist_op_background (mbist_op_background),
+    .mbist_fail          (template_fail),
+    .mbist_show          (mbist_show),
+    .mbist_show_memory   (mbist_show_memory),
+    .mbist_show_word     (mbist_fail_word),
+    .mbist_fail_bits     (template_fail_bits)
   );
 
   xae_tx #(
@@ -385,6 +452,8 @@ module griffin_xae #(
   logic        reg_rsp_valid;
   logic [31:0] reg_rsp_rdata;
 
+  // The slave answers with ERROR during the walk after a core reset alone.
+  // Through the memory test and its restore walk it serves as usual.
   xae_ahb u_ahb (
     .clk_h          (clk_h),
     .rst_h          (rst_h),
@@ -402,7 +471,7 @@ module griffin_xae #(
     .clk_core       (clk_core),
     .rst_core       (rst_core),
     .rst_h_core     (rst_h_core),
-    .contexts_ready (contexts_ready),
+    .contexts_ready (walk_done),
     .req_valid      (reg_req_valid),
     .req_write      (reg_req_write),
     .req_addr       (reg_req_addr),
@@ -413,33 +482,45 @@ module griffin_xae #(
 
   xae_regs #(
     .TAG_CHECK     (TAG_CHECK),
-    .REVISION_READ (REVISION_READ)
+    .REVISION_READ (REVISION_READ),
+    .MBIST         (MBIST)
   ) u_regs (
-    .clk            (clk_core),
-    .rst            (rst_core),
-    .req_valid      (reg_req_valid),
-    .req_write      (reg_req_write),
-    .req_addr       (reg_req_addr),
-    .req_wdata      (reg_req_wdata),
-    .rsp_valid      (reg_rsp_valid),
-    .rsp_rdata      (reg_rsp_rdata),
-    .contexts_ready (contexts_ready),
-    .max_burst      (max_burst),
-    .tpl_valid      (tpl_valid),
-    .tpl_ready      (tpl_ready),
-    .tpl_write      (tpl_write),
-    .tpl_index      (tpl_index),
-    .tpl_wdata      (tpl_wdata),
-    .tpl_rvalid     (tpl_rvalid),
-    .tpl_rdata      (tpl_rdata),
-    .ev_merged      (ev_merged),
-    .ev_dropped     (ev_dropped),
-    .ev_error       (ev_error),
-    .ev_rejected    (ev_rejected),
-    .ev_xfer_sent   (ev_xfer_sent),
-    .ev_rsp_sent    (ev_rsp_sent),
-    .ev_cut         (ev_cut),
-    .ev_stale       (ev_stale)
+    .clk                (clk_core),
+    .rst                (rst_core),
+    .req_valid          (reg_req_valid),
+    .req_write          (reg_req_write),
+    .req_addr           (reg_req_addr),
+    .req_wdata          (reg_req_wdata),
+    .rsp_valid          (reg_rsp_valid),
+    .rsp_rdata          (reg_rsp_rdata),
+    .contexts_ready     (contexts_ready),
+    .max_burst          (max_burst),
+    .tpl_valid          (tpl_valid),
+    .tpl_ready          (tpl_ready),
+    .tpl_write          (tpl_write),
+    .tpl_index          (tpl_index),
+    .tpl_wdata          (tpl_wdata),
+    .tpl_rvalid         (tpl_rvalid),
+    .tpl_rdata          (tpl_rdata),
+    .ev_merged          (ev_merged),
+    .ev_dropped         (ev_dropped),
+    .ev_error           (ev_error),
+    .ev_rejected        (ev_rejected),
+    .ev_xfer_sent       (ev_xfer_sent),
+    .ev_rsp_sent        (ev_rsp_sent),
+    .ev_cut             (ev_cut),
+    .ev_stale           (ev_stale),
+    .ev_discarded       (ev_discarded),
+    .mbist_write        (mbist_write),
+    .mbist_write_start  (mbist_write_start),
+    .mbist_write_select (mbist_write_select),
+    .mbist_busy         (mbist_busy),
+    .mbist_select       (mbist_select),
+    .mbist_status       (mbist_status),
+    .mbist_failure      (mbist_failure),
+    .mbist_cycles       (mbist_cycles),
+    .mbist_fail_word    (mbist_fail_word),
+    .mbist_fail_bits    (exchange_fail_bits | template_fail_bits)
   );
 
   // AMBA wants HREADYOUT high for the whole reset, which the synchronized

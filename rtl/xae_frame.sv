@@ -3,7 +3,8 @@
 // ============================================================================
 
 module xae_frame #(
-  parameter bit TAG_CHECK = 1'b1
+  parameter bit TAG_CHECK = 1'b1,
+  parameter bit MBIST     = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -43,7 +44,23 @@ module xae_frame #(
   output logic [2:0]   out_tag,
 
   // entry dropped for a replaced context
-  output logic         ev_stale
+  output logic         ev_stale,
+
+  // memory test
+  output logic         idle,
+  output logic         frame_pushed,
+  input  logic         mbist_clear,
+  input  logic         mbist_op_valid,
+  input  logic [3:0]   mbist_op_memory,
+  input  logic         mbist_op_write,
+  input  logic [7:0]   mbist_op_row,
+  input  logic         mbist_op_value,
+  input  logic         mbist_op_background,
+  output logic         mbist_fail,
+  input  logic         mbist_show,
+  input  logic [3:0]   mbist_show_memory,
+  input  logic [1:0]   mbist_show_word,
+  output logic [31:0]  mbist_fail_bits
 );
 
   localparam logic [1:0] KIND_XFER = 2'd0;
@@ -242,7 +259,13 @@ module xae_frame #(
   logic        sram_ce;
   logic        sram_we;
   logic [7:0]  sram_addr;
+  logic [63:0] sram_wdata;
   logic [63:0] sram_rdata;
+  logic        test_ce;
+  logic        test_we;
+  logic [7:0]  test_addr;
+  logic        test_select;
+  logic [63:0] test_word;
 
   logic [1:0]  run_step;
   logic        run_wanted;
@@ -278,18 +301,54 @@ module xae_frame #(
     endcase
   end
 
-  assign sram_ce   = ahb_take | run_start | (run_step != 2'd0);
-  assign sram_we   = ahb_take & tpl_write;
-  assign sram_addr = ahb_take ? tpl_index : {slot_rport[run_slot], word_index};
+  xae_mbist_collar #(
+    .WORDS   (256),
+    .WIDTH   (64),
+    .MEMORY  (4'd8),
+    .PRELOAD (1'b0),
+    .ENABLE  (MBIST)
+  ) u_mbist_collar (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (mbist_clear),
+    .op_valid      (mbist_op_valid),
+    .op_memory     (mbist_op_memory),
+    .op_write      (mbist_op_write),
+    .op_row        (mbist_op_row),
+    .op_value      (mbist_op_value),
+    .op_background (mbist_op_background),
+    .sram_ce       (test_ce),
+    .sram_we       (test_we),
+    .sram_addr     (test_addr),
+    .write_select  (test_select),
+    .write_word    (test_word),
+    .sram_rdata    (sram_rdata),
+    .fail          (mbist_fail),
+    .show          (mbist_show),
+    .show_memory   (mbist_show_memory),
+    .show_word     (mbist_show_word),
+    .fail_bits     (mbist_fail_bits)
+  );
+
+  // The builder is idle and the registers pass no template access while
+  // the memory test owns the store, so the collar takes the port through
+  // one select.
+  assign sram_ce    = ahb_take | run_start | (run_step != 2'd0) | test_ce;
+  assign sram_we    = (ahb_take & tpl_write) | test_we;
+  assign sram_addr  = test_ce ? test_addr : (ahb_take ? tpl_index : {slot_rport[run_slot], word_index});
+  assign sram_wdata = test_select ? test_word : tpl_wdata;
 
   xae_sram_256x64 u_template (
     .clk   (clk),
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (tpl_wdata),
+    .wdata (sram_wdata),
     .rdata (sram_rdata)
   );
+
+  test_alone: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
+    !test_ce || !(ahb_take || run_start || run_step != 2'd0));
 
   assign tpl_rdata = sram_rdata;
 
@@ -554,5 +613,16 @@ module xae_frame #(
     if (!rst && skip_slot)
       emit_slot <= next_slot(emit_slot);
   end
+
+  // --------------------------------------------------------------------------
+  // Idle for the memory test
+  // --------------------------------------------------------------------------
+
+  // With every slot empty no context read is outstanding and every
+  // template run has been emitted.
+  assign idle = (slot_state[0] == SLOT_EMPTY) & (slot_state[1] == SLOT_EMPTY)
+              & (slot_state[2] == SLOT_EMPTY) & (run_step == 2'd0) & ~out_valid;
+
+  assign frame_pushed = out_valid & out_ready & out_sof;
 
 endmodule

@@ -47,7 +47,11 @@ module xae_inflight #(
   output logic [127:0]     drain_data,
   output logic             drain_urgent,
   input  logic [7:0]       wb_free,
-  input  logic [7:0]       wb_done
+  input  logic [7:0]       wb_done,
+
+  // memory test
+  input  logic             drain_stop,
+  input  logic             flush
 );
 
   localparam int ENTRIES     = INFLIGHT_ENTRIES;
@@ -260,7 +264,9 @@ module xae_inflight #(
 
   // The write-back copy and a frame copy share one read port. A frame hit
   // owns it in the next cycle, so no write-back is picked in its lookup.
-  assign pick_enable = ~(frame_lookup & frame_hit);
+  // The memory test stops picks while it loads pattern words into the
+  // write-back registers.
+  assign pick_enable = ~(frame_lookup & frame_hit) & ~drain_stop;
   assign drain_fire  = pick_enable ? drain_pick : '0;
 
   always_comb begin
@@ -274,7 +280,7 @@ module xae_inflight #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       copy_valid <= 1'b0;
       copy_bank  <= '0;
       frame_copy <= 1'b0;
@@ -322,8 +328,11 @@ module xae_inflight #(
   // A picked entry is still dirty, so the pick need not be part of this.
   assign entry_keep    = dirty_next | (entry_draining & ~entry_wb_done) | entry_held_next;
 
+  // The memory test's restore frees every entry, dirty or not, together
+  // with the banks' write-back registers, because the walk that follows
+  // clears every context.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       entry_valid    <= '0;
       entry_dirty    <= '0;
       entry_draining <= '0;

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module xae_sched #(
-  parameter bit TAG_CHECK = 1'b1
+  parameter bit TAG_CHECK = 1'b1,
+  parameter bit MBIST     = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -48,7 +49,24 @@ module xae_sched #(
   // counter events
   output logic         ev_xfer_sent,
   output logic         ev_rsp_sent,
-  output logic         ev_cut
+  output logic         ev_cut,
+  output logic         ev_discarded,
+
+  // memory test
+  input  logic         mbist_busy,
+  output logic         idle,
+  input  logic         mbist_clear,
+  input  logic         mbist_op_valid,
+  input  logic [3:0]   mbist_op_memory,
+  input  logic         mbist_op_write,
+  input  logic [5:0]   mbist_op_row,
+  input  logic         mbist_op_value,
+  input  logic         mbist_op_background,
+  output logic         mbist_fail,
+  input  logic         mbist_show,
+  input  logic [3:0]   mbist_show_memory,
+  input  logic [1:0]   mbist_show_word,
+  output logic [31:0]  mbist_fail_bits
 );
 
   localparam int QUEUE_ROWS = 64;
@@ -69,6 +87,8 @@ module xae_sched #(
   logic       cmd_room;
   logic       admit;
   logic       prefer_cmd;
+  logic       take_ready;
+  logic       discard_ready;
 
   assign queue_room = (queue_count + 7'(ops_in_flight)) < 7'(QUEUE_ROWS);
   assign cmd_room   = (cpl_count + 4'(cmds_in_flight)) <= 4'(CPL_DEPTH - 2);
@@ -77,10 +97,18 @@ module xae_sched #(
   // Descriptor and command take turns when both wait. The command's turn
   // is set only while a command waits, so in_ready never depends on the
   // cmd_valid port in the same cycle.
-  assign cmd_ready = admit & cmd_room & (prefer_cmd | ~in_valid);
-  assign take_cmd  = cmd_valid & cmd_ready;
-  assign in_ready  = admit & ~(prefer_cmd & cmd_room);
-  assign take_desc = in_valid & in_ready;
+  assign cmd_ready  = admit & cmd_room & (prefer_cmd | ~in_valid);
+  assign take_cmd   = cmd_valid & cmd_ready;
+  assign take_ready = admit & ~(prefer_cmd & cmd_room);
+  assign take_desc  = in_valid & take_ready;
+
+  // From the start of a memory test until it is done, descriptors are
+  // taken from the crossing FIFO and dropped, because the restore clears
+  // the contexts that they were sent for. They are taken only while D1 to
+  // D5 are empty, so the drop event never meets a D5 drop in one cycle.
+  assign discard_ready = mbist_busy & (ops_in_flight == 3'd0);
+  assign in_ready      = take_ready | discard_ready;
+  assign ev_discarded  = in_valid & discard_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,18 +142,63 @@ module xae_sched #(
   logic [27:0] head_in_entry;
   logic        head_pop;
   logic [27:0] queue_rdata;
+  logic        test_ce;
+  logic        test_we;
+  logic [5:0]  test_addr;
+  logic        test_select;
+  logic [27:0] test_word;
+  logic        queue_ce;
+  logic        queue_we;
+  logic [5:0]  queue_addr;
+  logic [27:0] queue_wdata;
 
   assign bypass     = d5_push & (queue_count == 7'd0) & ~refill_pending & (head_count != 2'd2);
   assign sram_write = d5_push & ~bypass;
   assign refill     = ~sram_write & (queue_count != 7'd0)
                     & ((head_count + 2'(refill_pending)) < 2'd2);
 
+  xae_mbist_collar #(
+    .WORDS   (64),
+    .WIDTH   (28),
+    .MEMORY  (4'd9),
+    .PRELOAD (1'b0),
+    .ENABLE  (MBIST)
+  ) u_mbist_collar (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (mbist_clear),
+    .op_valid      (mbist_op_valid),
+    .op_memory     (mbist_op_memory),
+    .op_write      (mbist_op_write),
+    .op_row        (mbist_op_row),
+    .op_value      (mbist_op_value),
+    .op_background (mbist_op_background),
+    .sram_ce       (test_ce),
+    .sram_we       (test_we),
+    .sram_addr     (test_addr),
+    .write_select  (test_select),
+    .write_word    (test_word),
+    .sram_rdata    (queue_rdata),
+    .fail          (mbist_fail),
+    .show          (mbist_show),
+    .show_memory   (mbist_show_memory),
+    .show_word     (mbist_show_word),
+    .fail_bits     (mbist_fail_bits)
+  );
+
+  // The queue is empty while the test owns the SRAM, so the collar's
+  // registers take the port through one select.
+  assign queue_ce    = sram_write | refill | test_ce;
+  assign queue_we    = sram_write | test_we;
+  assign queue_addr  = test_ce ? test_addr : (sram_write ? write_row : read_row);
+  assign queue_wdata = test_select ? test_word : d5_entry;
+
   xae_sram_64x28 u_ready_queue (
     .clk   (clk),
-    .ce    (sram_write | refill),
-    .we    (sram_write),
-    .addr  (sram_write ? write_row : read_row),
-    .wdata (d5_entry),
+    .ce    (queue_ce),
+    .we    (queue_we),
+    .addr  (queue_addr),
+    .wdata (queue_wdata),
     .rdata (queue_rdata)
   );
 
@@ -222,6 +295,15 @@ module xae_sched #(
   assign cpl_data  = {10'd0, cpl_tag, cpl_fifo[cpl_read_slot]};
 
   // --------------------------------------------------------------------------
+  // Idle for the memory test
+  // --------------------------------------------------------------------------
+
+  // No op in D1 to D5, the queue and its head empty, and every completion
+  // taken by the command processor.
+  assign idle = (ops_in_flight == 3'd0) & (queue_count == 7'd0) & (head_count == 2'd0)
+              & ~refill_pending & (cpl_count == 4'd0);
+
+  // --------------------------------------------------------------------------
   // Frame counter events
   // --------------------------------------------------------------------------
 
@@ -255,6 +337,9 @@ module xae_sched #(
 
   one_take: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !(take_desc && take_cmd));
+
+  test_alone: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
+    !test_ce || !(sram_write || refill));
 
   reject_is_command: assert property (@(posedge clk) disable iff (rst || !griffin_xae.core_rst_n)
     !d5_reject || d5_cmd);

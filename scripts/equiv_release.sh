@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equiv_release.sh   Release 1.1 equivalence with the revision read off
+# equiv_release.sh   Release 1.2 equivalence with the memory test off
 # ============================================================================
 #
 # Usage: equiv_release.sh GOLD_DIR GATE_DIR WORK_DIR
@@ -93,19 +93,24 @@ for lib in "${liberty[@]}"; do
   [ -f "$lib" ] || verdict FAIL "$lib not found" 2
 done
 
-# The new function is held off on the gate side only.
-gate_params="-G REVISION_READ=0"
+# REVISION reads another RELEASE on each side, so its read is held off on
+# both. The memory test is new and is held off on the gate side only.
+gold_params="-G REVISION_READ=0"
+gate_params="-G REVISION_READ=0 -G MBIST=0"
 gold_paths=$(echo $gold_files | sed "s|[^ ]*|$(realpath "$gold")/&|g")
 gate_paths=$(echo $gate_files | sed "s|[^ ]*|$(realpath "$gate")/&|g")
 
 mkdir -p "$work"
 config=$work/release.eqy
 template=$(dirname "$0")/equiv_release.eqy
+gate_only=$work/gate_only.sel
 sed -e "s|@LIBERTY@|${liberty[*]}|" \
     -e "s|@BLACKBOXES@|${blackboxes[*]}|" \
     -e "s|@GOLD_FILES@|$gold_paths|" \
     -e "s|@GATE_FILES@|$gate_paths|" \
+    -e "s|@GOLD_PARAMS@|$gold_params|" \
     -e "s|@GATE_PARAMS@|$gate_params|" \
+    -e "s|@GATE_ONLY@|$gate_only|" \
     "$template" > "$config"
 
 # ----------------------------------------------------------------------------
@@ -122,7 +127,7 @@ elaborate() {
   yosys -q -p "read_liberty -lib ${liberty[*]}; read_slang --ignore-assertions --top $top $params ${blackboxes[*]} $paths; hierarchy -top $top; write_json $work/params_$side.json" \
     > "$work/params_$side.log" 2>&1
 }
-elaborate gold "" "$gold_paths" || verdict FAIL "the release RTL did not elaborate, see $work/params_gold.log" 2
+elaborate gold "$gold_params" "$gold_paths" || verdict FAIL "the release RTL did not elaborate, see $work/params_gold.log" 2
 elaborate gate "$gate_params" "$gate_paths" || verdict FAIL "the new RTL did not elaborate, see $work/params_gate.log" 2
 
 python3 - "$work/params_gold.json" "$work/params_gate.json" "${blackbox_modules[*]}" <<'PYTHON'
@@ -161,6 +166,28 @@ case $params_status in
   1) verdict FAIL "parameters of unchanged units differ" 1 ;;
   *) verdict FAIL "the parameter comparison did not run (exit $params_status)" 2 ;;
 esac
+
+# ----------------------------------------------------------------------------
+# Names of the new RTL alone
+# ----------------------------------------------------------------------------
+
+# Each side is read with the configuration's read_slang command, and every
+# wire name of the new RTL that the release does not have is listed, for
+# the gate side to hide before any pass can pick it to stand for a net.
+wire_names() {
+  local side=$1 params=$2 paths=$3
+  yosys -q -p "read_liberty -lib ${liberty[*]}; read_slang --ignore-assertions --top $top $params ${blackboxes[*]} $paths; tee -q -o $work/names_$side.txt select -list w:*" \
+    > "$work/names_$side.log" 2>&1
+}
+wire_names gold "$gold_params" "$gold_paths" || verdict FAIL "the release RTL did not read, see $work/names_gold.log" 2
+wire_names gate "$gate_params" "$gate_paths" || verdict FAIL "the new RTL did not read, see $work/names_gate.log" 2
+
+grep '/[^$]' "$work/names_gold.txt" | sort -u > "$work/names_gold.sorted"
+grep '/[^$]' "$work/names_gate.txt" | sort -u > "$work/names_gate.sorted"
+[ -s "$work/names_gold.sorted" ] || verdict FAIL "no wire names were read from the release RTL" 2
+[ -s "$work/names_gate.sorted" ] || verdict FAIL "no wire names were read from the new RTL" 2
+comm -13 "$work/names_gold.sorted" "$work/names_gate.sorted" > "$gate_only"
+echo "wires of the new RTL alone: $(wc -l < "$gate_only")"
 
 # ----------------------------------------------------------------------------
 # Proof
