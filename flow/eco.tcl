@@ -314,9 +314,12 @@ foreach net [$block getNets] {
 # Both corners are loaded, so each port budget takes one reference register
 # for the two. On r05 that read hold 1 to 2 ps worse than sign-off's
 # one-corner sessions and setup the same. The margins cover that and the
-# global route estimate of the changed nets until they are routed.
+# global route estimate of the changed nets until they are routed. In r18
+# the shift repair met its 5 ps at the estimate and extraction took 2.2 ps
+# of it (scan_in[10] to its chain head), so shift, with 10 ns of setup to
+# spare, repairs to 10 ps.
 set setup_margin [dict get {func 5 shift 0 capture 5} $mode]
-set hold_margin  5
+set hold_margin  [dict get {func 5 shift 10 capture 5} $mode]
 
 global_route -start_incremental
 

@@ -15,6 +15,7 @@
 # is on no net, and no cell may be created, removed, resized or moved.
 
 source flow/settings.tcl
+source flow/gds.tcl
 
 set start   [clock seconds]
 set base_db $::env(ECO_BASE_DB)
@@ -360,60 +361,12 @@ if {$supply_after > 0} {
 check_base_layers $release_cells
 
 # -----------------------------------------------------------------------------
-# Database, DEF and netlist
+# Database, netlist, parasitics and GDS
 # -----------------------------------------------------------------------------
 
-# Fill stays as the release placed it. Its masters and the taps are left
-# out of the netlist, as in finish.tcl.
-set all_fill_cells {}
-foreach vt $vt_all {
-  foreach cell $fill_cells {
-    lappend all_fill_cells [regsub {_L$} $cell _$vt]
-  }
-}
-
-write_db  $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells [concat $all_fill_cells [list $tap_cell]] $flow_dir/final.v
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-# Extracted after the database is written, since extraction drops the
-# router's patches, and with the release's own settings from finish.tcl.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-
-# -----------------------------------------------------------------------------
-# GDS
-# -----------------------------------------------------------------------------
-
-# These lines are finish.tcl's own, so that the stream matches the
-# release's: the fakeram views have no GDS and stay black boxes, and the
-# technology file counts its LEF paths from the DEF's folder.
-set gds_files {}
-foreach vt $vt_all {
-  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-set black_boxes {}
-foreach macro $macros {
-  if {[file exists $platform_dir/gds/$macro.gds]} {
-    lappend gds_files $platform_dir/gds/$macro.gds
-  } else {
-    lappend black_boxes $macro
-  }
-}
-set ::env(GDS_ALLOW_EMPTY) "^([join $black_boxes |])\$"
-
-exec python3 $flow_home/util/generate_klayout_tech.py \
-  --template $platform_dir/KLayout/asap7.lyt --output $flow_dir/klayout.lyt \
-  --lef-files {*}$lefs --reference-dir $flow_dir
-exec klayout -zz -rd design_name=$design_name -rd in_def=$flow_dir/final.def \
-  -rd in_files=[join $gds_files] -rd seal_file= -rd layer_map= \
-  -rd out_file=$flow_dir/final.gds -rd tech_file=$flow_dir/klayout.lyt \
-  -r $flow_home/util/def2stream.py > $flow_dir/logs/metal_eco_gds.log 2>@1
+# Fill stays as the release placed it. The outputs are written as finish.tcl
+# writes the release's, so the stream and parasitics compare one to one.
+write_final_views $flow_dir/logs/metal_eco_gds.log
 
 set report [open $report_dir/metal_eco.rpt a]
 puts $report [format "%-24s %10d s" runtime_with_outputs [expr {[clock seconds] - $start}]]

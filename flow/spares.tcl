@@ -12,8 +12,9 @@ set spare_pitch  20.0
 set spare_margin 2.0
 set spare_unit_cells [tcl::mathop::+ {*}[lmap {kind master copies} $spare_mix {set copies}]]
 
-# Logic cells grew by 27% from placement to routing in run r15 (39,341 to
-# 50,177), so the count is sized on the routed design's logic cells.
+# Logic cells grew by 27% from placement to routing, spares aside, in run
+# r15 (39,341 to 50,177) and again in run r18 (39,261 to 49,996), so the
+# count is sized on the routed design's logic cells.
 set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -52,7 +53,12 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lappend registers [list $x $y]
-    if {[regexp {^u_exchange\.u_(merge|inflight|sched)|^u_frame\.} [$inst getName]]} {
+
+    # The memory-test collars of the template store and the ready queue are
+    # named under u_frame and u_sched but stand beside their SRAMs. They
+    # count for reach and draw no extra units.
+    if {[regexp {^u_exchange\.u_(merge|inflight|sched)|^u_frame\.} [$inst getName]]
+        && ![string match *.u_mbist_collar.* [$inst getName]]} {
       lappend weighted [list $x $y]
     }
   }

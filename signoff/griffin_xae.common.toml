@@ -76,8 +76,8 @@ reason = "four-phase request and acknowledge flags of the AHB bridge"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rst_core.stage[2]_reg", "u_exchange.u_bank_xbar.walking_reg"]
-reason = "contexts ready, a level that changes only at a core reset and at the end of the reset walk"
+from   = ["u_rst_core.stage[2]_reg", "u_exchange.u_bank_xbar.walking_reg", "mbist_busy_reg"]
+reason = "contexts ready, a level that changes only at a core reset, at the end of the reset walk and at the start and end of a memory test"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -158,7 +158,6 @@ reason = "reserved bits of the descriptor and command, and the AHB address bits 
 # grid database (SOURCE_DB=build/flow/4_pdn.odb): points 4 um apart on every
 # M9 strap under each 16 um bump pad, pads at a 50 um pitch for each rail.
 [power]
-workload = "test=workload"
 sources.VDD = [["M9", 15.53, 24.86], ["M9", 15.53, 28.86], ["M9", 15.53, 32.86], ["M9", 15.53, 36.86], ["M9", 15.53, 74.86], ["M9", 15.53, 78.86], ["M9", 15.53, 82.86], ["M9", 15.53, 86.86], ["M9", 15.53, 124.87], ["M9", 15.53, 128.87], ["M9", 15.53, 132.87], ["M9", 15.53, 136.87], ["M9", 60.53, 24.86], ["M9", 60.53, 28.86], ["M9", 60.53, 32.86], ["M9", 60.53, 36.86], ["M9", 60.53, 74.86], ["M9", 60.53, 78.86], ["M9", 60.53, 82.86], ["M9", 60.53, 86.86], ["M9", 60.53, 124.87], ["M9", 60.53, 128.87], ["M9", 60.53, 132.87], ["M9", 60.53, 136.87], ["M9", 65.53, 24.86], ["M9", 65.53, 28.86], ["M9", 65.53, 32.86], ["M9", 65.53, 36.86], ["M9", 65.53, 74.86], ["M9", 65.53, 78.86], ["M9", 65.53, 82.86], ["M9", 65.53, 86.86], ["M9", 65.53, 124.87], ["M9", 65.53, 128.87], ["M9", 65.53, 132.87], ["M9", 65.53, 136.87], ["M9", 70.53, 24.86], ["M9", 70.53, 28.86], ["M9", 70.53, 32.86], ["M9", 70.53, 36.86], ["M9", 70.53, 74.86], ["M9", 70.53, 78.86], ["M9", 70.53, 82.86], ["M9", 70.53, 86.86], ["M9", 70.53, 124.87], ["M9", 70.53, 128.87], ["M9", 70.53, 132.87], ["M9", 70.53, 136.87], ["M9", 110.53, 24.86], ["M9", 110.53, 28.86], ["M9", 110.53, 32.86], ["M9", 110.53, 36.86], ["M9", 110.53, 74.86], ["M9", 110.53, 78.86], ["M9", 110.53, 82.86], ["M9", 110.53, 86.86], ["M9", 110.53, 124.87], ["M9", 110.53, 128.87], ["M9", 110.53, 132.87], ["M9", 110.53, 136.87], ["M9", 115.53, 24.86], ["M9", 115.53, 28.86], ["M9", 115.53, 32.86], ["M9", 115.53, 36.86], ["M9", 115.53, 74.86], ["M9", 115.53, 78.86], ["M9", 115.53, 82.86], ["M9", 115.53, 86.86], ["M9", 115.53, 124.87], ["M9", 115.53, 128.87], ["M9", 115.53, 132.87], ["M9", 115.53, 136.87], ["M9", 120.53, 24.86], ["M9", 120.53, 28.86], ["M9", 120.53, 32.86], ["M9", 120.53, 36.86], ["M9", 120.53, 74.86], ["M9", 120.53, 78.86], ["M9", 120.53, 82.86], ["M9", 120.53, 86.86], ["M9", 120.53, 124.87], ["M9", 120.53, 128.87], ["M9", 120.53, 132.87], ["M9", 120.53, 136.87], ["M9", 160.53, 24.86], ["M9", 160.53, 28.86], ["M9", 160.53, 32.86], ["M9", 160.53, 36.86], ["M9", 160.53, 74.86], ["M9", 160.53, 78.86], ["M9", 160.53, 82.86], ["M9", 160.53, 86.86], ["M9", 160.53, 124.87], ["M9", 160.53, 128.87], ["M9", 160.53, 132.87], ["M9", 160.53, 136.87], ["M9", 165.53, 24.86], ["M9", 165.53, 28.86], ["M9", 165.53, 32.86], ["M9", 165.53, 36.86], ["M9", 165.53, 74.86], ["M9", 165.53, 78.86], ["M9", 165.53, 82.86], ["M9", 165.53, 86.86], ["M9", 165.53, 124.87], ["M9", 165.53, 128.87], ["M9", 165.53, 132.87], ["M9", 165.53, 136.87], ["M9", 170.53, 24.86], ["M9", 170.53, 28.86], ["M9", 170.53, 32.86], ["M9", 170.53, 36.86], ["M9", 170.53, 74.86], ["M9", 170.53, 78.86], ["M9", 170.53, 82.86], ["M9", 170.53, 86.86], ["M9", 170.53, 124.87], ["M9", 170.53, 128.87], ["M9", 170.53, 132.87], ["M9", 170.53, 136.87], ["M9", 215.53, 24.86], ["M9", 215.53, 28.86], ["M9", 215.53, 32.86], ["M9", 215.53, 36.86], ["M9", 215.53, 74.86], ["M9", 215.53, 78.86], ["M9", 215.53, 82.86], ["M9", 215.53, 86.86], ["M9", 215.53, 124.87], ["M9", 215.53, 128.87], ["M9", 215.53, 132.87], ["M9", 215.53, 136.87]]
 sources.VSS = [["M9", 40.53, 24.86], ["M9", 40.53, 28.86], ["M9", 40.53, 32.86], ["M9", 40.53, 36.86], ["M9", 40.53, 74.86], ["M9", 40.53, 78.86], ["M9", 40.53, 82.86], ["M9", 40.53, 86.86], ["M9", 40.53, 124.87], ["M9", 40.53, 128.87], ["M9", 40.53, 132.87], ["M9", 40.53, 136.87], ["M9", 85.53, 24.86], ["M9", 85.53, 28.86], ["M9", 85.53, 32.86], ["M9", 85.53, 36.86], ["M9", 85.53, 74.86], ["M9", 85.53, 78.86], ["M9", 85.53, 82.86], ["M9", 85.53, 86.86], ["M9", 85.53, 124.87], ["M9", 85.53, 128.87], ["M9", 85.53, 132.87], ["M9", 85.53, 136.87], ["M9", 90.53, 24.86], ["M9", 90.53, 28.86], ["M9", 90.53, 32.86], ["M9", 90.53, 36.86], ["M9", 90.53, 74.86], ["M9", 90.53, 78.86], ["M9", 90.53, 82.86], ["M9", 90.53, 86.86], ["M9", 90.53, 124.87], ["M9", 90.53, 128.87], ["M9", 90.53, 132.87], ["M9", 90.53, 136.87], ["M9", 95.53, 24.86], ["M9", 95.53, 28.86], ["M9", 95.53, 32.86], ["M9", 95.53, 36.86], ["M9", 95.53, 74.86], ["M9", 95.53, 78.86], ["M9", 95.53, 82.86], ["M9", 95.53, 86.86], ["M9", 95.53, 124.87], ["M9", 95.53, 128.87], ["M9", 95.53, 132.87], ["M9", 95.53, 136.87], ["M9", 135.53, 24.86], ["M9", 135.53, 28.86], ["M9", 135.53, 32.86], ["M9", 135.53, 36.86], ["M9", 135.53, 74.86], ["M9", 135.53, 78.86], ["M9", 135.53, 82.86], ["M9", 135.53, 86.86], ["M9", 135.53, 124.87], ["M9", 135.53, 128.87], ["M9", 135.53, 132.87], ["M9", 135.53, 136.87], ["M9", 140.53, 24.86], ["M9", 140.53, 28.86], ["M9", 140.53, 32.86], ["M9", 140.53, 36.86], ["M9", 140.53, 74.86], ["M9", 140.53, 78.86], ["M9", 140.53, 82.86], ["M9", 140.53, 86.86], ["M9", 140.53, 124.87], ["M9", 140.53, 128.87], ["M9", 140.53, 132.87], ["M9", 140.53, 136.87], ["M9", 145.53, 24.86], ["M9", 145.53, 28.86], ["M9", 145.53, 32.86], ["M9", 145.53, 36.86], ["M9", 145.53, 74.86], ["M9", 145.53, 78.86], ["M9", 145.53, 82.86], ["M9", 145.53, 86.86], ["M9", 145.53, 124.87], ["M9", 145.53, 128.87], ["M9", 145.53, 132.87], ["M9", 145.53, 136.87], ["M9", 185.53, 24.86], ["M9", 185.53, 28.86], ["M9", 185.53, 32.86], ["M9", 185.53, 36.86], ["M9", 185.53, 74.86], ["M9", 185.53, 78.86], ["M9", 185.53, 82.86], ["M9", 185.53, 86.86], ["M9", 185.53, 124.87], ["M9", 185.53, 128.87], ["M9", 185.53, 132.87], ["M9", 185.53, 136.87], ["M9", 190.53, 24.86], ["M9", 190.53, 28.86], ["M9", 190.53, 32.86], ["M9", 190.53, 36.86], ["M9", 190.53, 74.86], ["M9", 190.53, 78.86], ["M9", 190.53, 82.86], ["M9", 190.53, 86.86], ["M9", 190.53, 124.87], ["M9", 190.53, 128.87], ["M9", 190.53, 132.87], ["M9", 190.53, 136.87], ["M9", 195.53, 24.86], ["M9", 195.53, 28.86], ["M9", 195.53, 32.86], ["M9", 195.53, 36.86], ["M9", 195.53, 74.86], ["M9", 195.53, 78.86], ["M9", 195.53, 82.86], ["M9", 195.53, 86.86], ["M9", 195.53, 124.87], ["M9", 195.53, 128.87], ["M9", 195.53, 132.87], ["M9", 195.53, 136.87], ["M9", 240.53, 24.86], ["M9", 240.53, 28.86], ["M9", 240.53, 32.86], ["M9", 240.53, 36.86], ["M9", 240.53, 74.86], ["M9", 240.53, 78.86], ["M9", 240.53, 82.86], ["M9", 240.53, 86.86], ["M9", 240.53, 124.87], ["M9", 240.53, 128.87], ["M9", 240.53, 132.87], ["M9", 240.53, 136.87]]
 

@@ -17,6 +17,10 @@ synth = "$flow/1_synth.v"
 odb   = "$flow/$stage.odb"
 gds   = "$flow/final.gds"
 
+# Power and static drop on the sustained workload
+[power]
+workload = "test=workload"
+
 # -----------------------------------------------------------------------------
 # Frozen against release 1.0
 # -----------------------------------------------------------------------------

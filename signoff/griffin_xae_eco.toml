@@ -19,6 +19,10 @@ synth = "$eco/flow/1_synth.v"
 odb   = "$layout/final.odb"
 gds   = "$layout/final.gds"
 
+# Power and static drop on the sustained workload
+[power]
+workload = "test=workload"
+
 # -----------------------------------------------------------------------------
 # Frozen against release 1.2
 # -----------------------------------------------------------------------------
