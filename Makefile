@@ -155,7 +155,23 @@ signoff: finish views release-1.0-floorplan
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF=$(BUILD)/flow/final.spef \
 	    CHECK_NETLIST=$(BUILD)/flow/final.v || misses=$$((misses + 1)); done; \
 	signoff run $(SIGNOFF_CFG) -j $(NUM_THREADS) || misses=$$((misses + 1)); \
-	echo "make signoff: $$misses of the own checks and the sign-off run failed"; [ $$misses -eq 0 ]
+	$(MAKE) --no-print-directory signoff-mbist || misses=$$((misses + 1)); \
+	echo "make signoff: $$misses of the own checks and the sign-off runs failed"; [ $$misses -eq 0 ]
+
+# Power and static drop of the memory test over the three windows that its
+# run prints, side by side
+MBIST_CFG     := signoff/griffin_xae_mbist.toml
+MBIST_WINDOWS := mbist mbist_bank mbist_restore
+
+.PHONY: signoff-mbist
+
+signoff-mbist:
+	@mkdir -p $(BUILD)/signoff; pids=(); for window in $(MBIST_WINDOWS); do \
+	  signoff run $(MBIST_CFG) --only power,ir -D flow=$(BUILD)/flow -D from=$${window}_start_ns -D to=$${window}_end_ns \
+	    --out $(BUILD)/signoff/$$window > $(BUILD)/signoff/$$window.log 2>&1 & pids+=($$!); done; \
+	misses=0; for pid in $${pids[@]}; do wait $$pid || misses=$$((misses + 1)); done; \
+	for window in $(MBIST_WINDOWS); do grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD)/signoff/$$window.log | sed "s/^/$$window: /"; done; \
+	echo "signoff-mbist: $$misses of $(words $(MBIST_WINDOWS)) windows failed"; [ $$misses -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*
