@@ -704,7 +704,10 @@ then legalized. Each site takes one unit, and the units left over go one
 at a time to the sites with the highest score, the count of registers
 within 20 um plus four times the count of those of the merge pipeline, the
 in-flight table, the scheduler and the frame builder, so the clusters are
-densest where that logic is.
+densest where that logic is. The memory-test collars count for reach but
+not for that weight, since they stand beside their SRAMs. Logic cells grew
+by 27% from placement to routing in run r18 too (39,261 to 49,996), so the
+factor stays.
 
 Every input of a unit, the spare flop's CLK, D, SE and SI included, is
 tied to the unit's own tie-low cell, and every output is left open. The tie
@@ -916,9 +919,12 @@ following cycle compares the registered word with the expected word, so a
 read is judged two cycles after it was issued and reads follow at one a
 cycle. A mismatch sets the collar's sticky fail bit. On its first mismatch
 the collar keeps the registered word and its expected word, so its failing
-bits (read XOR expected) stay readable, and the controller records the
+bits (read XOR expected) stay readable. The controller reads the collars'
+registered fail bits, four cycles after it sent the read, and records the
 first failing memory of the run with the row, element and background of the
-failing read. The collars are placed with their SRAMs, the banks' in the
+failing read from a four-cycle delayed copy of its operations. Only the
+collar of the recorded memory drives its 32-bit slice of failing bits, so
+the ten slices are ORed on their way to the registers. The collars are placed with their SRAMs, the banks' in the
 pin channels beside the bank crossbar's buffers, and read their macros'
 outputs over a few microns of wire.
 
@@ -931,9 +937,14 @@ test nor scan covers them, as in release 1.2. A scan bypass of the macros
 would cover them at the cost of a select on the SRAM read paths, the most
 critical of the block (section 13.2), and is left to a later release.
 
-Each collar holds about W + 16 flops for a memory of W bits, so the test
-adds about 1,300 flops and 4,000 cells to synthesis (estimate), 1,116 of the
-flops in the read registers. A parameter of the top, ``MBIST``, removes the
+Each collar holds about W + 16 flops for a memory of W bits, and the plan
+estimated 1,300 flops and 4,000 cells for the test. Synthesis of the RTL
+(commit 00776e8) gives 46,242 cells and 10,023 flops, 7,389 cells and 1,451
+flops more than release 1.2: about 935 cells and 148 flops in each bank's
+collar, 483 and 84 in the template store's, 243 and 46 in the ready queue's,
+525 and 136 in the controller and some 700 cells in the units that hand the
+SRAMs over. The collars' pattern selects and failing-bit slices cost more
+than the estimate allowed. A parameter of the top, ``MBIST``, removes the
 controller and holds every collar idle when 0. It serves the equivalence
 check against release 1.2 alone and is 1 in the design.
 
@@ -958,12 +969,19 @@ restore    Every in-flight table entry is freed, dirty or not, every bank's
            the 256-cycle walk of section 7.
 ========= =================================================================
 
+One cycle between the wait and the run lets the last write-back copy of
+the in-flight table land in its bank's register before the test loads its
+first pattern there. Completions count as returned once the command
+processor has taken them, so the wait also lasts while ``cmd_cpl_ready`` is
+held at 0.
+
 ``cmd_ready`` stays 0 from the start until DONE, and ``desc_ready`` from at
 most three link_clk cycles after the start (the synchronizer's delay) until
 DONE. STATUS bit 0 (contexts ready) reads 0 over the same time. Every
 descriptor taken from the ingress FIFO between the start and DONE, those
 already waiting there included, is dropped and counted in DESC_DROPPED, so
-none is merged later against a context that the restore cleared. The ready
+none is merged later against a context that the restore cleared. They are
+taken one a cycle while D1 to D5 are empty. The ready
 queue is empty when the run starts and keeps its pointers, so it needs no
 restore. Because the transmit FIFO and the completion path are empty before
 the run, no completion of an exchange from before the test arrives after
@@ -975,9 +993,10 @@ The template store holds the test's last pattern afterwards, and software
 must rewrite every template before it opens an exchange, because the store
 has no reset and a core reset does not restore it.
 
-The time from a start to DONE is the wait, the run (47,364 cycles for all
-ten memories) and the restore (256 cycles and a few for the hand-over).
-With the block idle, as after a core reset, the wait is a few cycles. With
+The time from a start to DONE is the wait, one cycle, the run (47,364
+cycles for all ten memories) and the restore walk (256 cycles). With the
+block idle, as after a core reset, the wait is one cycle and the whole test
+takes 47,622 cycles. With
 frames queued it lasts until they have been sent, at most 66 frames of at
 most 8 beats and an idle cycle, about 600 link_clk cycles or 0.7 us while
 ``tx_ready`` is 1. It has no bound while the link holds frames back
@@ -1019,7 +1038,7 @@ functional periods.
 
 The controller and collars are ordinary core_clk flops, replaced by scan
 flops and stitched into the 16 chains like every other flop, which raises
-the longest chain by about 80 flops (estimate). In capture the collars'
+the longest chain by about 91 flops (1,451 more flops over 16 chains). In capture the collars'
 read registers take the SRAMs' outputs, which the pattern generator must
 treat as unknown, since the SRAMs are black boxes to scan. The memory test
 is not used in the scan modes.
