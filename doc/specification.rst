@@ -509,6 +509,15 @@ the 72.5 / 0.048 + 72.5 / 0.064 = 2,640 horizontal tracks (22%). It never
 passes over the SRAM field, whose M5 to M7 tracks are left to the bank
 crossbar. Signals route on M1 to M7, and M8 and M9 carry power only.
 
+A frame waits while its exchange is in D1 to D4, so the frame builder's
+slot registers compare their exchange IDs with the stage IDs and the
+in-flight table's tags. With nothing holding either end, the command port
+pulled the stage IDs and tags to the west and the template store pulled
+the slots to the east, and the compare path ran 380 um in run r18, where it
+lost 17.5 ps of setup against run r15. Global placement therefore holds the
+231 stage ID and tag registers at the centre of the north band, where the
+plan puts the merge pipeline, and the path then runs about 70 um.
+
 11. Power grid
 ==============
 
@@ -924,9 +933,16 @@ registered fail bits, four cycles after it sent the read, and records the
 first failing memory of the run with the row, element and background of the
 failing read from a four-cycle delayed copy of its operations. Only the
 collar of the recorded memory drives its 32-bit slice of failing bits, so
-the ten slices are ORed on their way to the registers. The collars are placed with their SRAMs, the banks' in the
-pin channels beside the bank crossbar's buffers, and read their macros'
-outputs over a few microns of wire.
+the ten slices are ORed on their way to the registers.
+
+Left to itself, the placer put the collars 34 to 135 um from their SRAMs
+(run r19), between the macros and the merge pipeline that their read data
+also feeds. Global placement therefore holds every collar register on the
+free sites nearest the north end of its SRAM's read-data pins, above the
+field over its own bank so that the pin channels stay free, and releases
+them for legalization as it does the payload stages. The compare and
+select logic follows its registers. ``make check_floorplan`` holds every
+collar register within 20 um of its macro's read pins.
 
 The collars test the macros and the few microns of wire between the collar
 registers and the pins. They do not test the functional legs of the SRAM

@@ -194,7 +194,7 @@ $(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/7_3_eco.inputs
 ECO       ?= 1
 FINISH_DB := $(if $(filter 1,$(ECO)),7_3_eco,7_2_drt)
 
-$(eval $(call stamp,final,$(FLOW_DIR)/$(FINISH_DB).odb flow/settings.tcl flow/finish.tcl))
+$(eval $(call stamp,final,$(FLOW_DIR)/$(FINISH_DB).odb flow/settings.tcl flow/finish.tcl flow/gds.tcl))
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.inputs
 	$(call run_stage,flow/finish.tcl,FINISH_DB=$(FINISH_DB),final)
 

@@ -55,7 +55,7 @@ metal-eco-synth: metal-eco-source
 
 metal-eco-route: $(ECO_FLOW)/final.gds
 
-$(ECO_FLOW)/final.gds: $(ECO_BASE_DB) $(ECO_EDITS) flow/metal_eco.tcl flow/settings.tcl | metal-eco-source
+$(ECO_FLOW)/final.gds: $(ECO_BASE_DB) $(ECO_EDITS) flow/metal_eco.tcl flow/gds.tcl flow/settings.tcl | metal-eco-source
 	@mkdir -p $(ECO_FLOW)/logs
 	cd $(ECO_SOURCE) && BUILD=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DB) ECO_EDITS=$(ECO_EDITS) \
 	  $(OPENROAD) flow/metal_eco.tcl > $(ECO_FLOW)/logs/metal_eco.log 2>&1 \

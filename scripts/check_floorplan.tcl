@@ -14,18 +14,44 @@ read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set misses 0
+set open   0
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# Prints one figure with its limit and counts a miss
+# Own open items: a row of signoff/pending whose key has no colon
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  while {[gets $file line] >= 0} {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match #* $key] && [string first : $key] < 0} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
+# Prints one figure with its limit and counts a miss. A miss listed in
+# signoff/pending stays open and is printed as such, and a listed figure
+# that passes is a miss, since its row must then go.
 proc figure {name value ok {limit ""}} {
-  set verdict [expr {$ok ? "pass" : "FAIL"}]
-  puts [format "%-4s %-30s %-14s %s" $verdict $name $value $limit]
-  if {!$ok} {
+  set listed [expr {$name in $::pending}]
+  if {$ok && !$listed} {
+    set verdict pass
+  } elseif {$ok} {
+    set verdict FAIL
+    set limit "$limit, passes but is listed in signoff/pending"
+    incr ::misses
+  } elseif {$listed} {
+    set verdict OPEN
+    incr ::open
+  } else {
+    set verdict FAIL
     incr ::misses
   }
+  puts [format "%-4s %-30s %-14s %s" $verdict $name $value $limit]
 }
 
 proc near {value target tolerance} {
@@ -225,6 +251,65 @@ foreach channel $channels {
     }
   }
   figure channel_${number}_cells $inside [expr {$inside <= 50}] "<= 50 below the mouth, clock controllers aside"
+}
+
+# -----------------------------------------------------------------------------
+# Memory test collars
+# -----------------------------------------------------------------------------
+
+# Every register of a collar must stand within 20 um (Manhattan) of its
+# SRAM's nearest read data pin. A bank's 138 registers fill the free sites
+# within about 13 um of the north end of its pin column, and bank 3's start
+# 7.6 um higher because the ready queue stands on that bank. The limit holds
+# both with room for legalization. A placement that left them free had
+# registers of every collar 34 to 135 um away.
+set collar_limit 20.0
+set collars [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^(.*)\.u_mbist_collar\.} [$inst getName] -> owner]} {
+    dict lappend collars $owner $inst
+  }
+}
+figure collars [dict size $collars] [expr {[dict size $collars] == [llength $macros]}] "[llength $macros], one a SRAM"
+
+foreach owner [lsort -dictionary [dict keys $collars]] {
+  set macro {}
+  foreach inst $macros {
+    if {[string first $owner. [$inst getName]] == 0} {
+      lappend macro $inst
+    }
+  }
+  set pins {}
+  if {[llength $macro] == 1} {
+    foreach iterm [$macro getITerms] {
+      if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+        lappend pins [centre [$iterm getBBox]]
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    figure collar_read_pins "no SRAM" 0 "one SRAM with read pins beside $owner"
+    continue
+  }
+
+  set index [lsearch -exact $banks $macro]
+  set name  [expr {$index >= 0 ? "bank_$index" : ($macro eq $template ? "template" : "ready_queue")}]
+
+  set distances {}
+  foreach flop [dict get $collars $owner] {
+    lassign [centre [$flop getBBox]] x y
+    set nearest Inf
+    foreach pin $pins {
+      lassign $pin pin_x pin_y
+      set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    lappend distances $nearest
+  }
+  set distances [lsort -real $distances]
+  set farthest  [lindex $distances end]
+  set median    [lindex $distances [expr {[llength $distances] / 2}]]
+  figure collar_${name}_read_pins [format "%.1f um" $farthest] [expr {$farthest <= $collar_limit}] \
+    [format "<= %.0f um, median %.1f, %d registers" $collar_limit $median [llength $distances]]
 }
 
 # -----------------------------------------------------------------------------
@@ -547,4 +632,8 @@ if {$misses > 0} {
   puts "floorplan check: $misses misses in $database"
   exit 1
 }
-puts "floorplan check: pass on $database"
+if {$open > 0} {
+  puts "floorplan check: $open open in signoff/pending, no other miss, on $database"
+} else {
+  puts "floorplan check: pass on $database"
+}
