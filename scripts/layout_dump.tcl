@@ -31,6 +31,8 @@ foreach inst [$block getInsts] {
     set kind occ
   } elseif {[string match spare_* $name]} {
     set kind spare
+  } elseif {[regexp {u_mbist|mbist_} $name]} {
+    set kind mbist
   } elseif {[regexp {^(place|rebuffer|split|clkbuf|hold)} $name]} {
     set kind buffer
   } else {

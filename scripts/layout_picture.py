@@ -17,6 +17,7 @@ style = {
     "payload":  (0x30c030, False),
     "occ":      (0xff3030, False),
     "spare":    (0xff40ff, False),
+    "mbist":    (0x00e0e0, False),
     "pin":      (0xffffff, False),
 }
 order = list(style)
@@ -26,13 +27,14 @@ layout.dbu = 0.001
 top = layout.create_cell("TOP")
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(order)}
 
-# Pins and spare cells are grown so that they show at this scale.
+# Pins, spare cells and memory-test registers are grown so that they show
+# at this scale.
 for line in open(boxes):
     kind, *values = line.split()
     x0, y0, x1, y1 = map(int, values)
     if kind == "pin":
         x0, y0, x1, y1 = x0 - 300, y0 - 300, x1 + 300, y1 + 300
-    elif kind == "spare":
+    elif kind in ("spare", "mbist"):
         x0, y0, x1, y1 = x0 - 500, y0 - 500, x1 + 500, y1 + 500
     top.shapes(layers[kind]).insert(pya.Box(x0, y0, x1, y1))
 layout.write(out + ".oas")

@@ -22,13 +22,82 @@ clusters (magenta).
 
 ## Status
 
-**Release 1.2 is signed off.** Its release commit is `5284edb`, and its
+**Release 1.2 is the signed-off release.** Release 1.3, which adds a
+built-in self-test of the ten SRAMs, is in progress and **not signed off**:
+its first layout, run r19, ended with `SIGNOFF FAIL` on three checks, and
+the fixes of two of them have not yet been through a sign-off run.
+
+### Release 1.3, in progress
+
+Release 1.3 adds a memory test (MBIST, specification section 16 and
+Interface Specification 4.4), so that the chip's production test can screen
+the SRAMs, which the scan patterns treat as black boxes. It runs March C-
+with a solid and a checkerboard background over every word of the selected
+memories, one memory at a time, at speed on core_clk in functional mode,
+and is started and read through new registers at 0x040 to 0x05C of the
+AHB-Lite slave. Ports, pins, pin order and outline stay those of release
+1.0. REVISION reads 0x00001300.
+
+What stands, by commit:
+
+- Plan and review: `9ec1bc7` (specification section 16, registers,
+  design review section 5 with findings MR-1 to MR-8).
+- Bench, written from the specification before the RTL: `378d1c4`. The
+  expected REVISION is one define in `design.json` (`XAE_REVISION`). On
+  release 1.2's RTL all twelve runs fail; with a wrong REVISION every run
+  fails. Faults are injected into the project's own SRAM models in all
+  three geometries.
+- RTL: `00776e8`. `make equiv-release` proves it equal to release 1.2
+  (`5284edb`) with the test held idle (`MBIST` = 0) and REVISION's read off,
+  6,087 of 6,087 partitions; both bad cases still fail.
+- Flow: `c1698aa` (one GDS procedure for finish and the metal-only ECO,
+  shift hold repaired to 10 ps, the memory test's power sign-off
+  `signoff/griffin_xae_mbist.toml`), `c8cd621` (`make signoff-mbist`) and
+  `b68e790` (collars held at their SRAMs, the frame builder's compare path
+  shortened, payload port inverters at INVx2).
+
+Run r19 (`runs/r19_mbist.rst`, commit `c8cd621`) passed 26 checks, every
+own check and the gate-level memory-test run, and failed three:
+
+- `crossings`: the ingress's accepting synchronizer now joins the memory
+  test's busy register with the reset and walk registers. A synchronizer of
+  its own for the busy flag is the fix; it passes the bench, but its
+  equivalence proof against release 1.2 is still open, so it is not
+  committed.
+- `electrical`: eight payload port inverters over the slew limit, fixed in
+  `b68e790` and not yet signed off.
+- `record`: the figures that the memory test changes are to be recorded
+  from the release candidate.
+
+`signoff/pending` lists these and one own item, `utilization`: release
+1.0's frozen outline gives 0.498 at global placement with the memory
+test's cells, against the specification's starting 0.46. The release asks
+for both the frozen outline and the limits, so the item stays open with
+that reason.
+
+| Target | Specification | Run r19 | Source |
+|---|---|---|---|
+| Memory test run time | 20N cycles a memory of N words, plus 4 | 47,364 core cycles for all ten (47.4 us), 47,622 from start to DONE on an idle block | bench run mbist, RTL and routed netlist |
+| Memories and schedule | all ten, one at a time | banks 0 to 7, template store, ready queue, in that order | bench run mbist |
+| Fault classes | stuck-at, transition, address decoder, coupling between words, coupling within a word (odd distance) | 24 single faults, each reported with its memory, row, element, background and failing bits | bench run mbist |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +11.8 ps (func and capture), +800.2 ps (shift), SS | sign-off, run r19 |
+| Hold | clean at every corner | +6.5 ps (capture), +7.5 ps (shift), +10.0 ps (func), FF | sign-off, run r19 |
+| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.81% | sign-off, run r19 |
+| Cells | about 48,000 placed | 46,232 at synthesis, 59,442 routed (1,204 spares) | run r19 |
+| Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.07%, farthest register 22.1 um | run r19, `make check-spares` |
+| Scan chains | 16 of at most 800 | longest 705 flops, shift simulation passes | run r19, `make check-scan` |
+
+Release 1.2 stays the release to integrate until release 1.3 is signed off.
+
+### Release 1.2, signed off
+
+Release 1.2's release commit is `5284edb`, and its
 release run, run r18, was `make signoff` (8 threads) in a clean clone of
 that commit with an empty build folder, from 22:34 to 00:26 UTC on
 2026-12-25/26. It rebuilt everything from the RTL to the GDS and the hand-off
 views with release 1.0's floorplan and the released closure stages, ran the
 seven own checks, which all passed, and the whole `signoff run`, which
-ended with `SIGNOFF PASS griffin_xae: 29 passed` (lock, antenna, rebuilt, levels and faults not applicable). `signoff/pending` is empty. The record is
+ended with `SIGNOFF PASS griffin_xae: 29 passed` (lock, antenna, rebuilt, levels and faults not applicable). `signoff/pending` was empty. The record is
 `runs/r18_release.rst`, which also compares run r18 with release 1.1's run
 r15.
 
@@ -129,8 +198,11 @@ equiv-release`). The change was reviewed, and its findings are in
 
 ### Building earlier releases
 
-Releases 1.1 and 1.0 stay buildable from their commits, since a worktree
-of a release commit holds all that its build needs:
+Releases 1.2, 1.1 and 1.0 stay buildable from their commits, since a
+worktree of a release commit holds all that its build needs:
+
+    git worktree add ../griffin_xae-1.2 5284edb
+    cd ../griffin_xae-1.2 && make signoff
 
     git worktree add ../griffin_xae-1.1 da2851d
     cd ../griffin_xae-1.1 && make signoff
@@ -138,8 +210,8 @@ of a release commit holds all that its build needs:
     git worktree add ../griffin_xae-1.0 9d6d2a9
     cd ../griffin_xae-1.0 && make signoff
 
-Their release runs, runs r15 and r12, were those commands in clean clones;
-neither has been repeated since. `make release-1.0-floorplan` builds
+Their release runs, runs r18, r15 and r12, were those commands in clean
+clones; none has been repeated since. `make release-1.0-floorplan` builds
 release 1.0's floorplan from its commit into `build/release-1.0` (about
 40 s), which the sign-off of every later release uses to check that ports,
 pins and outline have not changed. Runs r14 to r18 built it so.
@@ -180,7 +252,10 @@ above, with the failing cases of commit `60c34b6` and findings RR-1, RR-3
 and RR-8 of the design review as its reason (commit `cf2ba50`). Release 1.2
 added the REVISION register (commit `991b323`), because the hand-off
 review found no spare cells and no metal-programmable revision, with the
-failing bench cases of commit `71ab000` ahead of it. The
+failing bench cases of commit `71ab000` ahead of it. Release 1.3 added
+the memory test (commit `00776e8`), because the hand-off notes listed the
+SRAMs' missing test as their first open item, with the failing bench cases
+of commit `378d1c4` ahead of it. The
 outline stayed as it was fixed at the freeze. At the freeze, runs r07 and
 r08 measured the figures below.
 
@@ -212,13 +287,14 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make finish` | the ECO, then fill, the final database, DEF, netlist, parasitics and the GDS, with timing of every mode and corner; `make finish ECO=0` finishes from the routed database without the ECO |
 | `make views` | the hand-off views in `build/views`: timing models at the slow and fast corners, abstract LEF, the SDC of each mode, the reference registers' clock arrivals, and copies of the GDS, netlist, DEF and SPEF |
 | `make open-views` | reads the abstract and both timing models in OpenROAD and the GDS in KLayout |
-| `make signoff` | everything from a clean checkout to the GDS and the views, then the own checks on the routed netlist and the whole `signoff run`; it runs outside CI |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then the own checks on the routed netlist, the whole `signoff run` and `make signoff-mbist`; it runs outside CI |
+| `make signoff-mbist` | the power and IR sign-off of the memory test (`signoff/griffin_xae_mbist.toml`) over three windows of its bench run: all ten memories, bank 7's test and the restore walk |
 | `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
 | `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan`, `check-ports`, `check-spares` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
 | `make metal-eco ECO_REQUEST=folder` | the metal-only ECO stage on release 1.2's routed database: resynthesis of the patched RTL, the netlist edits on spare cells and revision bits, incremental routing, the final database, GDS and views, and the sign-off of `signoff/griffin_xae_eco.toml` (specification section 15.3) |
 | `make metal-eco-bad ECO_REQUEST=folder` | the same edits with one cell moved, whose frozen check must fail on the base layers |
 | `make model` | both Murphi models |
-| `make equiv-release`, `equiv-release-bad`, `equiv-release-bad-param` | EQY proof that the RTL with `REVISION_READ` = 0 equals release 1.1's (`da2851d`), with the parameters of every instance of an unchanged unit compared, since EQY treats those units as black boxes; and the same check failing on an unrelated change of the logic and on a changed top-level parameter that reaches only an unchanged unit |
+| `make equiv-release`, `equiv-release-bad`, `equiv-release-bad-param` | EQY proof that the RTL with the memory test held idle (`MBIST` = 0) and `REVISION_READ` = 0 equals release 1.2's (`5284edb`), with the parameters of every instance of an unchanged unit compared, since EQY treats those units as black boxes; and the same check failing on an unrelated change of the logic and on a changed top-level parameter |
 | `make release-1.0-floorplan` | release 1.0's floorplan from its commit, the start of the sign-off's frozen check |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
@@ -231,7 +307,7 @@ changes. `INFLIGHT_ENTRIES` is 18, set from run r01 (see
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/` | simulation model of the 64x28 macro, which the platform ships without one |
+| `sim/` | simulation models of the three SRAM macros, with the fault injection that the memory-test bench uses |
 | `tb/` | reference model and self-checking testbench |
 | `model/` | Murphi models of the exchange protocol and of the merge pipeline |
 | `constraints/` | SDC of the `func`, `shift` and `capture` modes |
@@ -240,4 +316,4 @@ changes. `INFLIGHT_ENTRIES` is 18, set from run r01 (see
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes, design review, protocol models |
 | `runs/` | run table and run records |
-| `tests/cases/` | bad inputs for the project's own checks, model counterexamples, and the change requests that qualify the metal-only ECO stage (`eco_requests/`) |
+| `tests/cases/` | bad inputs for the project's own checks, model counterexamples, and the change requests that qualify the metal-only ECO stage (`eco_requests/`; `revision_1` applies to release 1.3's files, `spare_logic` to release 1.2's commit `5284edb` only) |
