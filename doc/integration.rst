@@ -123,12 +123,45 @@ views replace release 1.1's. The clock trees were rebuilt with the spares
 in place, so the insertion delays, reference registers and port margins of
 sections 4.2 and 6 are those of run r18.
 
-1.4 Register map
+1.4 Release 1.3, in progress
+----------------------------
+
+Release 1.3 adds a built-in self-test of the ten SRAMs (Griffin-XAE
+Specification, section 16). It is not signed off yet, and release 1.2's
+views remain the ones to integrate. Ports, pin shapes, pin order and
+outline stay those of release 1.0. The changes that the chip will see are
+listed below.
+
+================================= ==================================================================
+Item                               Change in release 1.3
+================================= ==================================================================
+MBIST registers, 0x040 to 0x05C    new (Interface Specification 4.1 and 4.4); release 1.2 read 0
+                                   there and ignored writes
+REVISION, offset 0x00C             RELEASE [15:8] = 0x13, METAL [7:0] = 0
+Behaviour during a test            ``desc_ready`` and ``cmd_ready`` 0 from the start until DONE,
+                                   descriptors taken meanwhile dropped and counted, every context
+                                   cleared afterwards, the template store left with the test's
+                                   pattern
+================================= ==================================================================
+
+The chip's test program runs the test in functional mode, with core_clk at
+1.0 GHz and link_clk and hclk running. After the three resets and the
+reset walk (STATUS bit 0 reads 1), it writes 0x800003FF to MBIST_CONTROL,
+waits 50 us or polls MBIST_STATUS until DONE reads 1, and passes the block
+when FAIL and MEMORY_FAIL read 0. On a fail it logs MBIST_FAIL and
+MBIST_FAIL_BITS0 to 3. The test takes 47,622 core cycles from the start
+on an idle block. Every template must be rewritten before functional use
+(Specification 16.5). The test logic is in the scan chains like every other
+flop, and its registers that take the SRAMs' outputs must be treated as
+unknown in capture.
+
+1.5 Register map
 ----------------
 
 The registers are reached over the AHB-Lite port on hclk and lie in the
 core domain. Their fields, reset values and access rules are given in the
-Griffin-XAE Interface Specification, section 4. Release 1.2's map is below.
+Griffin-XAE Interface Specification, section 4. Release 1.2's map is below,
+with the registers that release 1.3 adds.
 
 ======== ================== ====== ==============================================
 Offset    Name               Type   Since
@@ -145,6 +178,11 @@ Offset    Name               Type   Since
 0x034     FRAMES_CUT         RC     release 1.0
 0x038     CMD_REJECTED       RC     release 1.0
 0x03C     STALE_DROPPED      RC     release 1.1
+0x040     MBIST_CONTROL      RW     release 1.3
+0x044     MBIST_STATUS       RO     release 1.3
+0x048     MBIST_FAIL         RO     release 1.3
+0x04C     MBIST_CYCLES       RO     release 1.3
+0x050     MBIST_FAIL_BITS0   RO     release 1.3, and BITS1 to 3 at 0x054 to 0x05C
 0x800     header templates   RW     release 1.0, to 0xFFF
 ======== ================== ====== ==============================================
 
@@ -630,7 +668,11 @@ Power and static IR drop (section 3.3)            the SRAM power is taken from t
 At run r18 every sign-off check and every own check of the block passes,
 and the items below remain for the chip.
 
-- The SRAMs have no test of their own in the scan patterns.
+- The SRAMs have no test of their own in release 1.2. Release 1.3 adds the
+  memory test but is not signed off yet (section 1.4). Even then, the
+  functional legs of the SRAM input selects and the read data's way from
+  each macro to its functional loads are covered neither by the memory
+  test nor by scan (design review MR-1).
 - The figures of section 9 rest on typical-only SRAM models.
 - The timing models keep no earliest clock-to-output arc and no derate
   (section 1.1). Hold at the chip's registers that receive the block's
