@@ -1026,12 +1026,13 @@ reports as usual, while the link side behaves as for any link reset. An AHB
 reset returns the slave to idle and leaves the test running.
 
 AHB transfers are served throughout, the restore walk included, since only
-the walk after a core reset ends them with ERROR. The synchronizer that
-tells the AHB slave the walk has ended carries that walk's flag alone. The
-ingress's accepting synchronizer, which holds ``desc_ready`` at 0, carries
-contexts ready, which the RTL forms from the reset, the reset walk's flag
-and the test's busy flag. Sign-off found that this input can glitch (run
-r19), and the fix, a synchronizer of its own for the busy flag, is open. While the test is busy, a
+the walk after a core reset ends them with ERROR. The synchronizers that
+tell the AHB slave and the descriptor port that the walk has ended carry
+that walk's flag alone, as in release 1.2. The test's busy flag crosses to
+link_clk on a synchronizer of its own, whose output holds ``desc_ready`` at
+0 and masks ``desc_valid``, so that each synchronizer takes one register's
+level. In run r19 the busy flag was joined to the walk's flag ahead of one
+synchronizer, whose input could then glitch. While the test is busy, a
 write to MBIST_CONTROL has no effect, and a template store access is not
 passed to the store: a write is dropped and a read returns 0, both with
 OKAY. Every other register behaves as in normal operation.

@@ -188,16 +188,40 @@ module griffin_xae #(
   // --------------------------------------------------------------------------
 
   logic        contexts_ready;
+  logic        status_ready;
+  logic        mbist_busy;
+  logic        testing_link;
+  logic        ingress_valid;
+  logic        ingress_ready;
   logic        ing_valid;
   logic        ing_ready;
   logic [95:0] ing_data;
+
+  // The memory test's busy flag crosses on a synchronizer of its own, so
+  // that each synchronizer takes one register's level, and closes the
+  // descriptor port while the test runs.
+  if (MBIST) begin : g_testing
+    xae_sync #(
+      .WIDTH (1)
+    ) u_testing_sync (
+      .clk (clk_link),
+      .d   (mbist_busy),
+      .q   (testing_link)
+    );
+  end
+  else begin : g_no_testing
+    assign testing_link = 1'b0;
+  end
+
+  assign ingress_valid = desc_valid & ~testing_link;
+  assign desc_ready    = ingress_ready & ~testing_link;
 
   xae_ingress u_ingress (
     .clk_link       (clk_link),
     .rst_link       (rst_link),
     .rst_core_link  (rst_core_link),
-    .desc_valid     (desc_valid),
-    .desc_ready     (desc_ready),
+    .desc_valid     (ingress_valid),
+    .desc_ready     (ingress_ready),
     .desc_data      (desc_data),
     .clk_core       (clk_core),
     .rst_core       (rst_core),
@@ -241,13 +265,11 @@ module griffin_xae #(
   logic         ev_stale;
   logic         ev_discarded;
 
-  logic         walk_done;
   logic         frame_idle;
   logic         frame_pushed;
   logic         mbist_write;
   logic         mbist_write_start;
   logic [9:0]   mbist_write_select;
-  logic         mbist_busy;
   logic [9:0]   mbist_select;
   logic [31:0]  mbist_status;
   logic [31:0]  mbist_failure;
@@ -275,8 +297,8 @@ module griffin_xae #(
     .rst                 (rst_core),
     .scan_en             (scan_en),
     .max_burst           (max_burst),
-    .contexts_ready      (contexts_ready),
-    .walk_done           (walk_done),
+    .contexts_ready      (status_ready),
+    .walk_done           (contexts_ready),
     .in_valid            (ing_valid),
     .in_ready            (ing_ready),
     .in_data             (ing_data),
@@ -471,7 +493,7 @@ module griffin_xae #(
     .clk_core       (clk_core),
     .rst_core       (rst_core),
     .rst_h_core     (rst_h_core),
-    .contexts_ready (walk_done),
+    .contexts_ready (contexts_ready),
     .req_valid      (reg_req_valid),
     .req_write      (reg_req_write),
     .req_addr       (reg_req_addr),
@@ -493,7 +515,7 @@ module griffin_xae #(
     .req_wdata          (reg_req_wdata),
     .rsp_valid          (reg_rsp_valid),
     .rsp_rdata          (reg_rsp_rdata),
-    .contexts_ready     (contexts_ready),
+    .contexts_ready     (status_ready),
     .max_burst          (max_burst),
     .tpl_valid          (tpl_valid),
     .tpl_ready          (tpl_ready),

@@ -76,8 +76,13 @@ reason = "four-phase request and acknowledge flags of the AHB bridge"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rst_core.stage[2]_reg", "u_exchange.u_bank_xbar.walking_reg", "mbist_busy_reg"]
-reason = "contexts ready, a level that changes only at a core reset, at the end of the reset walk and at the start and end of a memory test"
+from   = ["u_rst_core.stage[2]_reg", "u_exchange.u_bank_xbar.walking_reg"]
+reason = "contexts ready, a level that changes only at a core reset and at the end of the reset walk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_testing.u_testing_sync.d_reg"]
+reason = "the memory test's busy flag, a level that changes at the start and at the end of a test"
 
 [[crossing]]
 scheme = "synchroniser"
