@@ -163,13 +163,34 @@ register (+11.8 ps in func and capture). Shift hold at FF rose from +2.8 to
 +7.5 ps with the ECO's 10 ps margin in shift. The worst hold at FF is
 +6.5 ps in capture (``desc_data[28]`` into the ingress FIFO).
 
-6. Not run or not yet known
-===========================
+6. Power and IR drop of the memory test
+=======================================
 
-The memory test's power and IR runs over its three windows are in section
-7 once finished. Run r19 was not a release run, so ``signoff run
---release``, ``make open-views`` and the metal-only ECO stage were not run
-on it.
+``make signoff-mbist`` ran ``signoff/griffin_xae_mbist.toml --only
+power,ir`` on run r19's layout over three windows of the bench's memory-test
+run on the routed netlist, side by side, from 05:37 to 06:00. All three
+passed.
+
+================================= ============ ========= ========= ==========
+Window                             Time (ns)    Power     VDD drop  VSS drop
+================================= ============ ========= ========= ==========
+Workload (main sign-off)           whole run    88.9 mW   2.71%     2.81%
+All ten memories                   2,050-49,414 83.3 mW   2.71%     2.76%
+Bank 7's test alone                37,890-43,010 83.4 mW  2.73%     2.76%
+Restore walk, eight banks written  49,414-49,672 92.4 mW  2.71%     2.81%
+================================= ============ ========= ========= ==========
+
+The worst points are those of the workload, at the template store (VDD)
+and the ready queue (VSS). The SRAMs are held at their specified estimates
+in every window, so these figures differ only in the logic's activity and
+the macros' pin energy, and the restore walk, which every core reset also
+runs, draws the most.
+
+7. Not run
+==========
+
+Run r19 was not a release run, so ``signoff run --release``, ``make
+open-views`` and the metal-only ECO stage were not run on it.
 
 The layout picture ``r19_route.png`` (``make picture`` on the final
 database) draws the memory test's named registers in cyan: the collars

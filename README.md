@@ -59,11 +59,12 @@ What stands, by commit:
 Run r19 (`runs/r19_mbist.rst`, commit `c8cd621`) passed 26 checks, every
 own check and the gate-level memory-test run, and failed three:
 
-- `crossings`: the ingress's accepting synchronizer now joins the memory
-  test's busy register with the reset and walk registers. A synchronizer of
-  its own for the busy flag is the fix; it passes the bench, but its
-  equivalence proof against release 1.2 is still open, so it is not
-  committed.
+- `crossings`: the ingress's accepting synchronizer joined the memory
+  test's busy register with the reset and walk registers. Commit `aceaf2c`
+  gives the busy flag a synchronizer of its own at the top, which masks
+  `desc_valid` and `desc_ready`; the bench passes, `make equiv-release`
+  proves 6,087 of 6,087 partitions, and the crossings check passes 17 of 17
+  items on its floorplan. It has not yet been through a layout.
 - `electrical`: eight payload port inverters over the slew limit, fixed in
   `b68e790` and not yet signed off.
 - `record`: the figures that the memory test changes are to be recorded
@@ -83,6 +84,7 @@ that reason.
 | core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +11.8 ps (func and capture), +800.2 ps (shift), SS | sign-off, run r19 |
 | Hold | clean at every corner | +6.5 ps (capture), +7.5 ps (shift), +10.0 ps (func), FF | sign-off, run r19 |
 | Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.81% | sign-off, run r19 |
+| Static IR drop, memory test | 3% per rail | all ten memories 2.71% and 2.76%, bank 7 alone 2.73% and 2.76%, restore walk 2.71% and 2.81% (VDD and VSS; 83.3, 83.4 and 92.4 mW) | `make signoff-mbist`, run r19 |
 | Cells | about 48,000 placed | 46,232 at synthesis, 59,442 routed (1,204 spares) | run r19 |
 | Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.07%, farthest register 22.1 um | run r19, `make check-spares` |
 | Scan chains | 16 of at most 800 | longest 705 flops, shift simulation passes | run r19, `make check-scan` |
