@@ -64,12 +64,15 @@ Crossings. The ingress's ``accepting`` synchronizer takes contexts ready,
 which release 1.3 forms as the reset walk's flag AND NOT the memory test's
 busy flag. Its input then joins three registers of the core domain, and the
 check cannot show that it never glitches. The fix is a synchronizer of its
-own for the busy flag, with ``desc_ready`` gated after both. That change
-passed the bench, but ``make equiv-release`` then left three partitions
-not proved (``u_sched.in_ready``, ``u_ingress.out_ready``, ``ing_ready``),
-because the new RTL's ingress is no longer a black box and EQY takes an
-alias of ``in_ready`` as a cut point. The change was set aside, and the
-item stands in ``signoff/pending``.
+own for the busy flag. Made inside the ingress, that change passed the
+bench, but ``make equiv-release`` then left three partitions not proved
+(``u_sched.in_ready``, ``u_ingress.out_ready``, ``ing_ready``), because the
+ingress was no longer a black box and EQY took an alias of ``in_ready`` as
+a cut point. Commit ``aceaf2c`` puts the synchronizer at the top instead,
+where it masks ``desc_valid`` and ``desc_ready``, and leaves the ingress as
+release 1.2 has it. The bench passes, ``make equiv-release`` proves 6,087
+of 6,087 partitions, both bad cases fail, and the crossings check passes
+17 of 17 items on that netlist's floorplan.
 
 Slew. Eight ``pld_out`` port inverters (INVx1) drive about 58 um to the
 east edge and reached 321 to 350 ps at SS, against 320 ps. The ECO leaves

@@ -47,9 +47,10 @@ What stands, by commit:
   release 1.2's RTL all twelve runs fail; with a wrong REVISION every run
   fails. Faults are injected into the project's own SRAM models in all
   three geometries.
-- RTL: `00776e8`. `make equiv-release` proves it equal to release 1.2
-  (`5284edb`) with the test held idle (`MBIST` = 0) and REVISION's read off,
-  6,087 of 6,087 partitions; both bad cases still fail.
+- RTL: `00776e8`, and `aceaf2c` for the busy flag's synchronizer. `make
+  equiv-release` proves it equal to release 1.2 (`5284edb`) with the test
+  held idle (`MBIST` = 0) and REVISION's read off, 6,087 of 6,087
+  partitions; both bad cases still fail.
 - Flow: `c1698aa` (one GDS procedure for finish and the metal-only ECO,
   shift hold repaired to 10 ps, the memory test's power sign-off
   `signoff/griffin_xae_mbist.toml`), `c8cd621` (`make signoff-mbist`) and
