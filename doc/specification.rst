@@ -555,9 +555,18 @@ Specification 5, ``scan_en`` stays low until both controllers have given
 their pulses, so that input never changes while the gate is open and a fault
 that holds it at 0 cannot be seen at the ports. The mutant run lists this
 fault (``u_occ_link``, ``scan_en_retimed`` stuck at 0 in ``select_capture``)
-as its one survivor for that reason. It shows only with ``scan_en`` rising
+as a survivor for that reason. It shows only with ``scan_en`` rising
 9 to 10 ns after its fall, which the procedure forbids: the design then
 gives 0 or 1 link pulses and the faulty one 2.
+
+With the memory test, the mutant run of run r19 lists a second survivor in
+control logic, ``banks_held`` stuck at 0 in the bank crossbar's
+``functional`` term. That term keeps functional accesses off the banks
+while the test runs them, but the wait phase ends only once the merge
+pipeline, the ready queue, the frame builder and the write-back picks are
+idle, so no functional access is asked for during the run and the fault
+cannot be seen at the ports. The guard is kept, since the wait phase's
+conditions are the kind of logic that a later change breaks.
 
 13. Budgets
 ===========
