@@ -568,6 +568,14 @@ idle, so no functional access is asked for during the run and the fault
 cannot be seen at the ports. The guard is kept, since the wait phase's
 conditions are the kind of logic that a later change breaks.
 
+A third survivor, ``frame_read_valid`` stuck at 1 in bank 0's
+``frame_here``, makes bank 0's write-backs wait for an urgent table while
+no frame read is pending. In the merge run the bank-0 entries then stay in
+the table and later descriptors hit them, so the rate stays at 1,000
+cycles per 1,000 descriptors. No test catches it yet. A stream in which
+every descriptor misses the table, or a check of frame-read latency, is
+the next candidate, and the survivor is an open item until then.
+
 13. Budgets
 ===========
 

@@ -90,6 +90,12 @@ that reason.
 | Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.07%, farthest register 22.1 um | run r19, `make check-spares` |
 | Scan chains | 16 of at most 800 | longest 705 flops, shift simulation passes | run r19, `make check-scan` |
 
+The mutant run of run r19 caught 28 of 30 and 19 of 20, above the bars,
+with two survivors in the memory test's hand-over of the banks: one a guard
+that no legal sequence reaches, and one (bank 0's write-backs waiting while
+no frame read is pending) that no test catches yet (specification section
+12). It is an open item.
+
 Release 1.2 stays the release to integrate until release 1.3 is signed off.
 
 ### Release 1.2, signed off
