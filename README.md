@@ -71,6 +71,11 @@ own check and the gate-level memory-test run, and failed three:
 - `record`: the figures that the memory test changes are to be recorded
   from the release candidate.
 
+Run r20 (`runs/r20_placement.rst`, commit `b68e790`, stopped by the end
+of the session after the func ECO) had every collar within 18.7 um of its
+SRAM's read pins, no slew miss and setup +4.5 ps at the func ECO's
+estimate; it has no sign-off figures.
+
 `signoff/pending` lists these and one own item, `utilization`: release
 1.0's frozen outline gives 0.498 at global placement with the memory
 test's cells, against the specification's starting 0.46. The release asks
