@@ -186,13 +186,18 @@ Bits        Field            Meaning
 
 Each exchange has one 128-bit context, held in bank ``xid[2:0]`` at row
 ``xid[10:3]``. Counts are 22 bits wide, so the largest transfer of one
-exchange is 4,194,303 bytes, which OPEN checks.
+exchange is 4,194,303 bytes, which OPEN checks. Every merged byte adds to
+``bytes_received`` and to the offset that the next frame must carry alike,
+so one field serves as both.
 
 ========== ==================== ==================================================
 Bits        Field                Meaning
 ========== ==================== ==================================================
-[21:0]      ``bytes_received``   payload bytes merged so far
-[43:22]     ``next_offset``      relative offset that the next frame must carry
+[21:0]      ``bytes_received``   payload bytes merged so far, and the relative
+                                 offset that the next frame must carry
+[22]        ``offset_error``     FCP: the first error was a frame whose offset
+                                 was not ``bytes_received``
+[43:23]     reserved             0
 [65:44]     ``burst_remaining``  bytes still owed in the current burst
 [87:66]     ``residual``         bytes of the transfer not received yet
 [103:88]    ``ox_id``            initiator's OX_ID, set by OPEN
@@ -203,10 +208,26 @@ Bits        Field                Meaning
 [113]       ``open``             set by OPEN, cleared only by a context walk
 [114]       ``status_posted``    set by POST_STATUS
 [115]       ``error``            a frame broke the offset, length or sequence rules
-[123:116]   ``status``           status byte from POST_STATUS
+[123:116]   ``status``           status from POST_STATUS: the SCSI status, or
+                                 bits [7:0] of the FC-NVMe status field
 [124]       ``rsp_queued``       the response has been queued
 [127:125]   ``tag``              incarnation, advanced by every OPEN that is not
                                  rejected
+========== ==================== ==================================================
+
+An FC-NVMe exchange needs no ``residual`` once its status is posted, since
+no further transfer-ready is queued and its response reports no residual.
+POST_STATUS of an FC-NVMe exchange therefore writes the rest of the
+completion into bits [43:22] and [87:66], which no later operation changes.
+
+========== ==================== ==================================================
+Bits        Field                Meaning (FC-NVMe, ``status_posted`` set)
+========== ==================== ==================================================
+[37:22]     ``command_id``       command identifier of the NVMe command
+[43:38]     ``status_high``      bits [13:8] of the status field (SCT, CRD, M)
+[81:66]     ``sq_head``          submission queue head pointer
+[82]        ``status_dnr``       bit 14 of the status field (DNR)
+[87:83]     reserved             0
 ========== ==================== ==================================================
 
 2.3 Command
@@ -225,14 +246,21 @@ Bits        Field            Meaning
 [37:32]     ``rport``        OPEN: remote-port index
 [38]        ``nvme``         OPEN: 1 for FC-NVMe
 [39]        ``write``        OPEN: 1 when write data is expected
-[47:40]     ``status``       POST_STATUS: status byte for the response
-[63:48]     reserved
+[47:40]     ``status``       POST_STATUS: SCSI status, or bits [7:0] of the
+                             FC-NVMe status field (SC)
+[54:48]     ``status_upper`` POST_STATUS, FC-NVMe: bits [14:8] of the status
+                             field (SCT, CRD, M, DNR)
+[63:55]     reserved
 [95:64]     ``length``       OPEN: transfer length in bytes, at most 4,194,303
+[79:64]     ``command_id``   POST_STATUS, FC-NVMe: command identifier
+[95:80]     ``sq_head``      POST_STATUS, FC-NVMe: submission queue head pointer
 [96]        ``frame``        REQUEUE: 0 the transfer-ready, 1 the response
 [127:97]    reserved
 ========== ================ ======================================================
 
-The effect of each command on the exchange's context is given in section 3.2.
+The status field is that of the NVMe completion queue entry without its
+phase tag. The effect of each command on the exchange's context is given in
+section 3.2.
 
 2.4 Completion record
 ---------------------
@@ -290,13 +318,15 @@ with ``end`` the frame's end of sequence (``kind`` = 1).
    or 3, the exchange is not open, it expects no write data, its
    ``rsp_queued`` is set, or ``ox_id`` or ``port`` differ from the context.
    The context does not change.
-#. A descriptor with ``offset`` equal to ``next_offset`` and ``length`` at
-   most ``burst_remaining`` is merged. ``length`` is added to
-   ``bytes_received`` and ``next_offset`` and taken from ``burst_remaining``
-   and ``residual``. If ``end`` is 1 and ``burst_remaining`` is not zero
-   afterwards, ``error`` is set. The descriptor is counted in DESC_MERGED.
+#. A descriptor with ``offset`` equal to ``bytes_received`` and ``length``
+   at most ``burst_remaining`` is merged. ``length`` is added to
+   ``bytes_received`` and taken from ``burst_remaining``, and from
+   ``residual`` unless the exchange is FC-NVMe with ``status_posted`` set.
+   If ``end`` is 1 and ``burst_remaining`` is not zero afterwards, ``error``
+   is set. The descriptor is counted in DESC_MERGED.
 #. Any other descriptor sets ``error``, changes no count, and is counted in
-   DESC_ERRORS.
+   DESC_ERRORS. On an FCP exchange whose ``error`` was clear, it sets
+   ``offset_error`` too when its ``offset`` is not ``bytes_received``.
 #. After rule 2, if ``burst_remaining`` has become zero: when
    ``status_posted`` is set, the response is queued and ``rsp_queued`` is
    set. Otherwise, when ``residual`` is not zero, a new burst of
@@ -314,7 +344,7 @@ The commands act on the context as follows.
 OPEN
    Rejected when ``length`` is over 4,194,303. Otherwise the whole context is
    written: ``open`` set, ``ox_id``, ``rport``, ``port``, ``nvme`` and
-   ``write`` from the command, ``bytes_received`` and ``next_offset`` zero,
+   ``write`` from the command, ``bytes_received`` zero,
    ``residual`` = ``length``, every flag and ``status`` zero, and ``tag``
    one more than before, modulo 8. When
    ``write`` is 1 and ``length`` is not zero, the first burst of
@@ -325,7 +355,9 @@ OPEN
    context or not at all (section 3.3).
 POST_STATUS
    Rejected when the exchange is not open or ``status_posted`` is already set.
-   Otherwise ``status`` is written and ``status_posted`` set. When
+   Otherwise ``status`` is written and ``status_posted`` set. On an FC-NVMe
+   exchange ``command_id``, ``sq_head`` and the upper status bits are
+   written too (section 2.2). When
    ``burst_remaining`` is zero, the response is queued and ``rsp_queued`` set.
    Otherwise the descriptor that ends the burst queues it (rule 4 above), and
    no further transfer-ready is queued for the exchange.
@@ -363,7 +395,10 @@ the ``tag`` of the context that it reads. The tag is three bits wide, so the
 compare is exact while fewer than 8 OPENs of the exchange are applied from
 the operation that queued the entry up to the builder's read. Beyond that,
 an entry can meet its own tag again in a later context, and then gives a
-whole frame from that context. A response entry whose context has no
+whole frame from that context. A response entry gives the response of the
+context that it reads, FCP_RSP when that context's ``nvme`` is 0 and ERSP
+when it is 1, whatever ``kind`` the entry holds, and its completion record
+has the same kind. A response entry whose context has no
 response queued (``rsp_queued`` clear) is always dropped. So no frame mixes
 fields of two contexts, and no response is sent for an exchange whose status
 has not been posted.
@@ -390,17 +425,32 @@ Response IU.
 ====== ===================================================================
 Frame   Payload beats after the header
 ====== ===================================================================
-XFER    3: {``next_offset`` as 32 bits, ``burst_remaining`` as 32 bits};
+XFER    3: {``bytes_received`` as 32 bits, ``burst_remaining`` as 32 bits};
         4: {32'h0, CRC}. Five beats, the last with ``tx_half`` = 0.
 RSP     3: 64'h0; 4: {16'h0, FLAGS, ``status``, ``residual`` as 32 bits};
         5: 64'h0; 6: {CRC, 32'h0} with ``tx_half`` = 1. Seven beats.
-ERSP    3: {16'h0, 16'd8, 32'h0}; 4: {``bytes_received`` as 32 bits, 32'h0};
-        5: 64'h0; 6: {32'h0, ``status``, 7'h0, ``error``, 16'h0};
+RSP,    3 and 4 as RSP; 5: {32'h0, 32'd8}; 6: {24'h0, RSP_CODE, 32'h0};
+error   7: {CRC, 32'h0} with ``tx_half`` = 1. Eight beats.
+ERSP    3: {32'h8, 32'h0}; 4: {``bytes_received`` as 32 bits, 32'h0};
+        5: 64'h0; 6: {SQHD, 16'h0, CID, STATUS};
         7: {CRC, 32'h0} with ``tx_half`` = 1. Eight beats.
 ====== ===================================================================
 
 FLAGS has bit 3 (FCP_RESID_UNDER) set when ``residual`` is not zero, and bit
-0 set when ``error`` is set. Every other bit is zero.
+0 (FCP_RSP_LEN_VALID) set when ``error`` is set. Every other bit is zero. A
+response with ``error`` set carries FCP_RSP_LEN = 8 in bytes 20 to 23 and
+an 8-byte FCP_RSP_INFO, whose RSP_CODE (byte 3) is 8'h03 (FCP_DATA
+parameter mismatch with FCP_DATA_RO) when ``offset_error`` is set and
+8'h01 (FCP_DATA length different from FCP_BURST_LEN) otherwise.
+
+The ERSP's bytes 16 to 31 are the NVMe completion queue entry, which is
+little-endian. Its command-specific dwords are zero. SQHD is ``sq_head``,
+CID is ``command_id``, each with its low byte first, and STATUS is the
+16-bit status word {``status_dnr``, ``status_high``, ``status``, 1'b0} with
+its low byte first, so the phase tag is 0. The ERSP reports an exchange's
+``error`` by its transferred length alone (bytes 8 to 11). The response
+sequence number (bytes 4 to 7) and the submission queue identifier (bytes
+26 and 27) are sent as zero, because the context has no room for them.
 
 The CRC is the FC CRC-32 of Fibre Channel Framing and Signaling (FC-FS-5),
 clause on the CRC. It covers the header and payload bytes in transmit order,
