@@ -10,8 +10,6 @@ source [file join [file dirname [info script]] common.sdc]
 
 # The tester holds test_mode at 1 for shift and capture.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds scan_en at 1 for the whole of a shift.
-set_case_analysis 1 [get_ports scan_en]
 # The controllers' capture counters are idle in shift and their enables are
 # static, so the link controller's start is constant.
 set_case_analysis 0 [get_ports test_occ_core_en]
@@ -52,3 +50,10 @@ set_input_delay  {*}$outside -max 4000.0 $data_inputs
 set_input_delay  {*}$outside -min 0.0    $data_inputs
 set_output_delay {*}$outside -max 4000.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0    [all_outputs]
+
+# scan_en is timed here, in both directions. Capture starts four core_clk
+# cycles after scan_en falls, and the next shift edge of scan_clk follows
+# its rise, so its net to every scan flop and clock gate is given 4.0 ns:
+# the tester changes it 6.0 ns after a scan_clk edge, which leaves four
+# core_clk cycles to that clock's next rising edge.
+set_input_delay  {*}$outside -max 6000.0 [get_ports scan_en]

@@ -650,7 +650,10 @@ must keep to the rules below.
 #. ``scan_en`` changes only while ``scan_clk`` is low. The controllers retime
    it through a latch that is open while ``scan_clk`` is low, so a change at
    another time takes effect at the next falling edge of ``scan_clk`` and
-   adds no clock edge.
+   adds no clock edge. It changes no later than 6 ns after a rising edge of
+   ``scan_clk``, so that it has settled at every scan flop and clock gate
+   before capture starts, four core_clk cycles after its fall, and before
+   the next shift edge after its rise.
 #. ``test_occ_core_en`` and ``test_occ_link_en`` are set to the domains of
    the next capture at least one ``scan_clk`` cycle before ``scan_en`` falls,
    and are held until ``scan_en`` has risen again. Earlier in shift they may

@@ -251,20 +251,27 @@ generated clock, and every clock keeps its port's name through the selects.
 
 The three modes and the values that their SDC holds by case analysis are
 listed below. The OCC select latches are held too, at the values the mode
-implies.
+implies, and ``shift`` leaves ``scan_en`` free so that its net is timed.
 
 ========= =========== ========= ================== ================== ======================================
 Mode       test_mode   scan_en   test_occ_core_en   test_occ_link_en   Clocks at the flops
 ========= =========== ========= ================== ================== ======================================
 func       0           0         0                  0                  core_clk, link_clk, hclk
-shift      1           1         0                  0                  scan_clk everywhere
+shift      1           timed     0                  0                  scan_clk everywhere
 capture    1           0         1                  1                  core_clk and link_clk through the
                                                                        capture gates, scan_clk at hclk flops
 ========= =========== ========= ================== ================== ======================================
 
 ``scan_in`` and ``scan_out`` are gated by ``scan_en`` at the ports. Every
-scan and test port is therefore constant in ``func`` and ``capture``, and is
-timed only in ``shift``. In ``capture`` the SDC also holds ``core_rst_n``,
+scan and test port is therefore constant in ``func`` and ``capture``. In
+``shift`` the scan data ports and ``scan_en`` are timed against scan_clk,
+while ``test_mode`` and the OCC enables, which are static through a whole
+pattern, stay held. Capture starts no earlier than four core_clk cycles
+after ``scan_en`` falls, and the next shift edge of scan_clk follows its
+rise, so ``scan_en`` is given 4.0 ns from the port to every scan flop's SE
+pin and every clock gate: its input delay is 6.0 ns of the 10 ns scan_clk
+period, and the tester changes it no later than that after a scan_clk
+edge. In ``capture`` the SDC also holds ``core_rst_n``,
 ``link_rst_n`` and ``hresetn`` at 1, since the tester keeps them deasserted
 through every pattern (Interface Specification 5) and in the test modes they
 bypass their synchronizers.

@@ -31,12 +31,6 @@ read_parasitics $flow_dir/[file rootname $source_db].spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# With scan_en held at 1 OpenSTA passes no clock edge through the clock
-# gates, so in shift the registers behind them would go untimed here while
-# sign-off times them. The case analysis is lifted, as in the shift repair.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 read_parasitics $flow_dir/[file rootname $source_db].spef
 source $rc_script
 set_wire_rc -clock -layer M5
@@ -484,15 +478,7 @@ write_db $flow_dir/$target_db
 # drops the router's patches.
 set target_spef $flow_dir/[file rootname $target_db].spef
 if {[dict size $rerouted] > 0} {
-  set rc_file [open $rc_script]
-  set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]]
-  close $rc_file
-  if {![llength $vias]} {
-    error "no via resistance found in $rc_script"
-  }
-  foreach {line via kohms} $vias {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
-  }
+  set_via_resistance
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -36,7 +36,9 @@ proc write_final_views {gds_log} {
   # Parasitics
   # ---------------------------------------------------------------------------
 
-  # ASAP7 has one extraction rule set, used for every corner.
+  # ASAP7 has one extraction rule set, used for every corner. The cut
+  # layers take their resistance only now, after the database is written.
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/final.spef

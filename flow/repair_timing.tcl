@@ -21,14 +21,6 @@ foreach lib $fast_libs {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, so with scan_en held in shift the gated registers went
-# untimed here, and sign-off found hold misses of up to 73 ps on their scan
-# inputs in run r07. The case analysis is lifted; the functional inputs of
-# the scan flops are then timed on scan_clk as well.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 source $rc_script
 set_wire_rc -clock -layer M5
 

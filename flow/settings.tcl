@@ -163,3 +163,19 @@ proc read_views {} {
     read_liberty -corner fast $lib
   }
 }
+
+# The technology LEF gives the vias no resistance, so the platform's own
+# values are set on the cut layers, as sign-off does. Extraction drops the
+# router's patches, so callers write their database first.
+proc set_via_resistance {} {
+  global rc_script
+  set rc_file [open $rc_script]
+  set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]]
+  close $rc_file
+  if {![llength $vias]} {
+    error "no via resistance found in $rc_script"
+  }
+  foreach {line via kohms} $vias {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohms * 1000.0}]
+  }
+}
