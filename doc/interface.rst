@@ -111,9 +111,11 @@ beat (section 6).
 
 Commands are accepted on a core_clk edge where ``cmd_valid`` and
 ``cmd_ready`` are both 1. Completion records are sent on a core_clk edge where
-``cmd_cpl_valid`` and ``cmd_cpl_ready`` are both 1. The command processor must
-be able to take completions while ``cmd_ready`` is 0, because a completion
-can be what frees the command path.
+``cmd_cpl_valid`` and ``cmd_cpl_ready`` are both 1. The block holds
+``cmd_cpl_valid`` and ``cmd_cpl_data`` until the record is taken, or until a
+core reset removes it (section 6). The command processor must be able to
+take completions while ``cmd_ready`` is 0, because a completion can be what
+frees the command path.
 
 ============================ ===== ====== ==========================================
 Port                          Dir   Width  Function
@@ -251,16 +253,18 @@ Bits        Field            Meaning
 [54:48]     ``status_upper`` POST_STATUS, FC-NVMe: bits [14:8] of the status
                              field (SCT, CRD, M, DNR)
 [63:55]     reserved
-[95:64]     ``length``       OPEN: transfer length in bytes, at most 4,194,303
+[95:64]     ``length``       OPEN: transfer length in bytes, at most 4,194,303,
+                             which for a read (``write`` 0) is the residual that
+                             the response reports
 [79:64]     ``command_id``   POST_STATUS, FC-NVMe: command identifier
 [95:80]     ``sq_head``      POST_STATUS, FC-NVMe: submission queue head pointer
 [96]        ``frame``        REQUEUE: 0 the transfer-ready, 1 the response
 [127:97]    reserved
 ========== ================ ======================================================
 
-The status field is that of the NVMe completion queue entry without its
-phase tag. The effect of each command on the exchange's context is given in
-section 3.2.
+Fields that an opcode does not use are ignored. The status field is that of
+the NVMe completion queue entry without its phase tag. The effect of each
+command on the exchange's context is given in section 3.2.
 
 2.4 Completion record
 ---------------------
@@ -307,12 +311,17 @@ Bits        Field            Meaning
 3.1 Descriptor merge
 --------------------
 
-Descriptors and commands are merged in the order in which they are accepted
-at stage D0. When a descriptor and a command are both waiting, D0 takes them
-in turn, so the order between a descriptor and a command that arrive in the
-same cycle is free. Each operation sees the result of every earlier one on the
-same exchange. A descriptor is applied to its exchange's context as follows,
-with ``end`` the frame's end of sequence (``kind`` = 1).
+Descriptors and commands are merged in the order in which they are accepted at
+stage D0. When a descriptor and a command are both waiting, D0 takes them in
+turn, so the order between a descriptor and a command that arrive in the same
+cycle is free. A descriptor reaches D0 through the two-flop synchronizer of
+the crossing FIFO. A command accepted before a descriptor, or less than 2
+core_clk cycles after it, is therefore applied first. On an otherwise idle
+block, a command accepted more than 3 core_clk cycles after a descriptor is
+applied after it. Between the two the order is free. Each operation sees the
+result of every earlier one on the same exchange. A descriptor is applied to
+its exchange's context as follows, with ``end`` the frame's end of sequence
+(``kind`` = 1).
 
 #. A descriptor is dropped, and counted in DESC_DROPPED, when ``kind`` is 2
    or 3, the exchange is not open, it expects no write data, its
@@ -363,9 +372,12 @@ POST_STATUS
    no further transfer-ready is queued for the exchange.
 REQUEUE
    With ``frame`` = 0, rejected unless the exchange is open, ``rsp_queued`` is
-   clear and ``burst_remaining`` is not zero. It queues FCP_XFER_RDY again for
-   the current burst. With ``frame`` = 1, rejected unless ``rsp_queued`` is
-   set. It queues the response again. The context does not change.
+   clear and ``burst_remaining`` is not zero. It queues FCP_XFER_RDY again and
+   is meant for a transfer-ready that was cut. The frame shows the burst that
+   is current when it is built (section 3.3). Once the burst's data has
+   merged, that is the next burst, or a BURST_LEN of 0 after the last burst.
+   With ``frame`` = 1, rejected unless ``rsp_queued`` is set. It queues the
+   response again. The context does not change.
 
 A rejected command changes no context, queues nothing and returns a
 completion record of kind 3. Each is counted in CMD_REJECTED.
@@ -456,9 +468,10 @@ The CRC is the FC CRC-32 of Fibre Channel Framing and Signaling (FC-FS-5),
 clause on the CRC. It covers the header and payload bytes in transmit order,
 ``tx_data[63:56]`` of beat 0 first. With the bytes taken in that order, the
 CRC word equals the standard reflected CRC-32 (polynomial 32'h04C11DB7,
-initial value all ones, result inverted) whose least significant byte is
-placed first, in bits [63:56] of the CRC word's half. A CRC-32 taken over
-the frame with its CRC word leaves the residue 32'h2144DF1C.
+initial value all ones, result inverted) whose least significant byte goes
+first, in the most significant byte of the CRC word ([63:56] in a response,
+[31:24] in FCP_XFER_RDY). A CRC-32 taken over the frame with its CRC word
+leaves the residue 32'h2144DF1C.
 
 The link side sends a frame only once its ``tx_sof`` beat is in the transmit
 FIFO. While link_clk is not faster than core_clk, beats of one frame follow
@@ -569,9 +582,11 @@ The template store holds four 64-bit words for each of the 64 remote ports,
 256 words in all, at offsets 0x800 to 0xFFF. Word ``w`` of remote port ``r``
 is entry 4``r`` + ``w``, at offset 0x800 + 8 x (4``r`` + ``w``). Its bits
 [31:0] are at the lower offset and bits [63:32] at the upper one. A write to
-the lower half is held in a staging register, and a write to the upper half
-writes the entry with the staged lower half. A read returns the selected half
-of the entry. The store has no reset.
+a lower half is held in a staging register, and a write to an upper half
+writes its entry with the staged lower half. One staging register serves the
+whole store, so a write to an upper half commits the lower half last written
+to any entry. A read returns the selected half of the entry. The store and
+the staging register have no reset.
 
 4.4 Memory test
 ---------------
@@ -719,7 +734,8 @@ Link reset alone
    Frames after it are sent normally.
 AHB reset alone
    The AHB slave returns to idle with ``ahb_hreadyout`` at 1. A transfer in
-   progress is lost. Registers keep their values.
+   progress gets no response, and a write may or may not have taken effect.
+   Registers keep their values.
 
 An access in the first cycle after a reset has ended is served normally
 once the port's ready is 1.

@@ -347,8 +347,9 @@ hresetn         hclk, core_clk               hclk, 2.5 ns    8 x 2.5 = 20.0 ns  
 
 Because both edges pass the synchronizer, a reset takes effect, and ends, two
 to four cycles of each domain after the pin changes, and the ports follow the
-synchronized reset. The context walk of 256 core cycles starts after the
-synchronized release and is not part of the minimum length.
+synchronized reset, except ``ahb_hreadyout``, which ``hresetn`` forces to 1
+directly. The context walk of 256 core cycles starts after the synchronized
+release and is not part of the minimum length.
 
 8. Crossings
 ============
@@ -1015,9 +1016,12 @@ first pattern there. Completions count as returned once the command
 processor has taken them, so the wait also lasts while ``cmd_cpl_ready`` is
 held at 0.
 
-``cmd_ready`` stays 0 from the start until DONE, and ``desc_ready`` from at
-most three link_clk cycles after the start (the synchronizer's delay) until
-DONE. STATUS bit 0 (contexts ready) reads 0 over the same time. Every
+The start is the core_clk cycle in which BUSY rises, before the START write's
+response. ``cmd_ready`` is 0 from that cycle until DONE, and ``desc_ready``
+from at most three link_clk cycles after it (the synchronizer's delay) until
+DONE. On an idle block ``desc_ready`` is still 1 at the first link_clk edge
+after ``cmd_ready`` falls. STATUS bit 0 (contexts ready) reads 0 over the same
+time. Every
 descriptor taken from the ingress FIFO between the start and DONE, those
 already waiting there included, is dropped and counted in DESC_DROPPED, so
 none is merged later against a context that the restore cleared. They are
