@@ -238,29 +238,29 @@ Bits        Field                Meaning (FC-NVMe, ``status_posted`` set)
 The command processor opens exchanges, posts their status and asks for a
 frame to be sent again.
 
-========== ================ ======================================================
-Bits        Field            Meaning
-========== ================ ======================================================
-[3:0]       ``opcode``       1 OPEN, 2 POST_STATUS, 3 REQUEUE, others rejected
-[14:4]      ``xid``          exchange ID
-[15]        ``port``         OPEN: FC port of the exchange
-[31:16]     ``ox_id``        OPEN: initiator's OX_ID
-[37:32]     ``rport``        OPEN: remote-port index
-[38]        ``nvme``         OPEN: 1 for FC-NVMe
-[39]        ``write``        OPEN: 1 when write data is expected
-[47:40]     ``status``       POST_STATUS: SCSI status, or bits [7:0] of the
-                             FC-NVMe status field (SC)
-[54:48]     ``status_upper`` POST_STATUS, FC-NVMe: bits [14:8] of the status
-                             field (SCT, CRD, M, DNR)
+========== ================== ======================================================
+Bits        Field              Meaning
+========== ================== ======================================================
+[3:0]       ``opcode``         1 OPEN, 2 POST_STATUS, 3 REQUEUE, others rejected
+[14:4]      ``xid``            exchange ID
+[15]        ``port``           OPEN: FC port of the exchange
+[31:16]     ``ox_id``          OPEN: initiator's OX_ID
+[37:32]     ``rport``          OPEN: remote-port index
+[38]        ``nvme``           OPEN: 1 for FC-NVMe
+[39]        ``write``          OPEN: 1 when write data is expected
+[47:40]     ``status``         POST_STATUS: SCSI status, or bits [7:0] of the
+                               FC-NVMe status field (SC)
+[54:48]     ``status_upper``   POST_STATUS, FC-NVMe: bits [14:8] of the status
+                               field (SCT, CRD, M, DNR)
 [63:55]     reserved
-[95:64]     ``length``       OPEN: transfer length in bytes, at most 4,194,303,
-                             which for a read (``write`` 0) is the residual that
-                             the response reports
-[79:64]     ``command_id``   POST_STATUS, FC-NVMe: command identifier
-[95:80]     ``sq_head``      POST_STATUS, FC-NVMe: submission queue head pointer
-[96]        ``frame``        REQUEUE: 0 the transfer-ready, 1 the response
+[95:64]     ``length``         OPEN: transfer length in bytes, at most 4,194,303,
+                               which for a read (``write`` 0) is the residual that
+                               the response reports
+[79:64]     ``command_id``     POST_STATUS, FC-NVMe: command identifier
+[95:80]     ``sq_head``        POST_STATUS, FC-NVMe: submission queue head pointer
+[96]        ``frame``          REQUEUE: 0 the transfer-ready, 1 the response
 [127:97]    reserved
-========== ================ ======================================================
+========== ================== ======================================================
 
 Fields that an opcode does not use are ignored. The status field is that of
 the NVMe completion queue entry without its phase tag. The effect of each
@@ -525,37 +525,37 @@ The registers below lie in the core domain. Offsets are byte addresses in
 ``ahb_haddr``. A read of an offset not listed returns 0 and a write to it has
 no effect. Both end with an OKAY response.
 
-======= ================ ====== ============ ===========================================
-Offset   Name             Type   Reset        Function
-======= ================ ====== ============ ===========================================
-0x000    ID               RO     0x58414531   block identifier
-0x004    STATUS           RO     0x00000001   [0] contexts ready (walk ended)
-0x008    MAX_BURST        RW     0x00010000   [21:0] largest burst in bytes; a write
-                                              of 0 is ignored
-0x00C    REVISION         RO     0x00001300   [15:8] base-layer release, [7:0] metal
-                                              revision (section 4.2)
-0x020    DESC_MERGED      RC     0            descriptors merged
-0x024    DESC_DROPPED     RC     0            descriptors dropped (rule 1)
-0x028    DESC_ERRORS      RC     0            descriptors that set ``error`` (rule 3)
-0x02C    XFER_SENT        RC     0            FCP_XFER_RDY frames sent whole
-0x030    RSP_SENT         RC     0            FCP_RSP and ERSP frames sent whole
-0x034    FRAMES_CUT       RC     0            frames cut by a link reset
-0x038    CMD_REJECTED     RC     0            commands rejected
-0x03C    STALE_DROPPED    RC     0            ready-queue entries that gave no frame
-                                              because an OPEN replaced their context
-                                              (section 3.3)
-0x040    MBIST_CONTROL    RW     0x000003FF   [9:0] SELECT, [31] START (section 4.4)
-0x044    MBIST_STATUS     RO     0            [0] BUSY, [1] DONE, [2] FAIL,
-                                              [25:16] MEMORY_FAIL
-0x048    MBIST_FAIL       RO     0            first failure: [7:0] ROW,
-                                              [12] BACKGROUND, [18:16] ELEMENT,
-                                              [27:24] MEMORY, [31] VALID
-0x04C    MBIST_CYCLES     RO     0            core cycles of the last run phase
-0x050    MBIST_FAIL_BITS0 RO     0            failing bits [31:0] of the first failure
-0x054    MBIST_FAIL_BITS1 RO     0            failing bits [63:32]
-0x058    MBIST_FAIL_BITS2 RO     0            failing bits [95:64]
-0x05C    MBIST_FAIL_BITS3 RO     0            failing bits [127:96]
-======= ================ ====== ============ ===========================================
+======= ================= ====== ============ ===========================================
+Offset   Name              Type   Reset        Function
+======= ================= ====== ============ ===========================================
+0x000    ID                RO     0x58414531   block identifier
+0x004    STATUS            RO     0x00000001   [0] contexts ready (walk ended)
+0x008    MAX_BURST         RW     0x00010000   [21:0] largest burst in bytes; a write
+                                               of 0 is ignored
+0x00C    REVISION          RO     0x00001300   [15:8] base-layer release, [7:0] metal
+                                               revision (section 4.2)
+0x020    DESC_MERGED       RC     0            descriptors merged
+0x024    DESC_DROPPED      RC     0            descriptors dropped (rule 1)
+0x028    DESC_ERRORS       RC     0            descriptors that set ``error`` (rule 3)
+0x02C    XFER_SENT         RC     0            FCP_XFER_RDY frames sent whole
+0x030    RSP_SENT          RC     0            FCP_RSP and ERSP frames sent whole
+0x034    FRAMES_CUT        RC     0            frames cut by a link reset
+0x038    CMD_REJECTED      RC     0            commands rejected
+0x03C    STALE_DROPPED     RC     0            ready-queue entries that gave no frame
+                                               because an OPEN replaced their context
+                                               (section 3.3)
+0x040    MBIST_CONTROL     RW     0x000003FF   [9:0] SELECT, [31] START (section 4.4)
+0x044    MBIST_STATUS      RO     0            [0] BUSY, [1] DONE, [2] FAIL,
+                                               [25:16] MEMORY_FAIL
+0x048    MBIST_FAIL        RO     0            first failure: [7:0] ROW,
+                                               [12] BACKGROUND, [18:16] ELEMENT,
+                                               [27:24] MEMORY, [31] VALID
+0x04C    MBIST_CYCLES      RO     0            core cycles of the last run phase
+0x050    MBIST_FAIL_BITS0  RO     0            failing bits [31:0] of the first failure
+0x054    MBIST_FAIL_BITS1  RO     0            failing bits [63:32]
+0x058    MBIST_FAIL_BITS2  RO     0            failing bits [95:64]
+0x05C    MBIST_FAIL_BITS3  RO     0            failing bits [127:96]
+======= ================= ====== ============ ===========================================
 
 RC counters are 32 bits and wrap. A write of any value clears one. A counter
 counts an event only while the core domain is out of reset. Counters are not

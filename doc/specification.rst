@@ -930,12 +930,12 @@ every core reset. The testbench prints the bounds of the three windows.
 
 The test is built from a controller and ten collars.
 
-================== ============================== ===============================================
-Module              Instance                       Function
-================== ============================== ===============================================
-``xae_mbist``       ``u_exchange.u_mbist``         sequencer, start and restore, results
-``xae_mbist_collar`` one beside each SRAM           pin registers, pattern, comparator, failure store
-================== ============================== ===============================================
+==================== ============================== ===============================================
+Module                Instance                       Function
+==================== ============================== ===============================================
+``xae_mbist``         ``u_exchange.u_mbist``         sequencer, start and restore, results
+``xae_mbist_collar``  one beside each SRAM           pin registers, pattern, comparator, failure store
+==================== ============================== ===============================================
 
 The controller steps through the selected memories, the two backgrounds,
 the six elements and the words, and sends each collar its next operation
