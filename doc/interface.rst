@@ -651,9 +651,10 @@ No port accepts a transfer while the logic behind it is in reset.
 Core reset alone
    Both crossing FIFOs are emptied and every context is cleared by a walk of
    256 core_clk cycles over all banks in parallel. ``desc_ready`` and
-   ``cmd_ready`` stay 0 until the walk has ended. A frame in flight on the
-   transmit bus is ended with an abort beat, and no completion is returned
-   for frames that the reset removed. Queued frames and completions are
+   ``cmd_ready`` stay 0 until the walk has ended. A frame whose start beat is
+   offered is in flight. A frame in flight on the transmit bus is ended with
+   an abort beat, and no completion is returned for frames that the reset
+   removed. Queued frames and completions are
    lost. MAX_BURST and the counters return to their reset values. AHB
    transfers end with ERROR until the walk has ended. The payload stages are
    not reset.

@@ -204,16 +204,23 @@ module xae_tx #(
   logic tx_full;
   logic in_frame;
   logic in_frame_next;
+  logic abort_owed;
+  logic core_flush;
   logic take;
   logic take_beat;
   logic load;
   logic discard;
   logic result_push;
 
-  // The abort beat is the only one shown while the core reset is in effect.
-  assign tx_valid  = tx_full & ~rst_link & (tx_abort | ~rst_core_link);
+  // A core reset empties the FIFO behind the output register but never
+  // withdraws the beat that it holds. abort_owed keeps that beat apart from
+  // the FIFO when the reset ends before the beat is taken, so its take frees
+  // no entry and pushes no result, and the abort beat still follows it.
+  assign core_flush = rst_core_link | abort_owed;
+
+  assign tx_valid  = tx_full & ~rst_link;
   assign take      = tx_valid & tx_ready;
-  assign take_beat = take & ~tx_abort;
+  assign take_beat = take & ~tx_abort & ~core_flush;
 
   always_comb begin
     in_frame_next = in_frame;
@@ -226,34 +233,34 @@ module xae_tx #(
   // One idle cycle follows the beat that ends a frame. A head beat without
   // sof outside a frame is the rest of a frame cut by a link reset.
   assign load        = (~tx_full | take) & ~(take & tx_eof) & head_available
-                     & (head_sof | in_frame_next);
+                     & (head_sof | in_frame_next) & ~core_flush;
   assign discard     = ~tx_full & head_available & ~head_sof & ~in_frame;
   assign result_push = (take_beat & tx_eof) | (discard & head_eof);
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      tx_full  <= 1'b0;
-      tx_abort <= 1'b0;
-      tx_sof   <= 1'b0;
-      tx_eof   <= 1'b0;
-      tx_half  <= 1'b0;
-      tx_port  <= 1'b0;
-      in_frame <= 1'b0;
-    end else if (rst_core_link) begin
-      if (tx_full & tx_abort) begin
-        if (tx_ready)
-          tx_full <= 1'b0;
-      end else if (in_frame) begin
+      tx_full    <= 1'b0;
+      tx_abort   <= 1'b0;
+      tx_sof     <= 1'b0;
+      tx_eof     <= 1'b0;
+      tx_half    <= 1'b0;
+      tx_port    <= 1'b0;
+      in_frame   <= 1'b0;
+      abort_owed <= 1'b0;
+    end else if (core_flush) begin
+      // held beat first, then the abort beat unless that beat ended the frame
+      in_frame   <= in_frame_next;
+      abort_owed <= tx_full & ~tx_abort & ~take;
+      if (tx_full ? (take & ~tx_eof) : in_frame) begin
         tx_full  <= 1'b1;
         tx_abort <= 1'b1;
         tx_sof   <= 1'b0;
         tx_eof   <= 1'b1;
         tx_half  <= 1'b0;
         tx_data  <= '0;
-      end else begin
+      end else if (take) begin
         tx_full <= 1'b0;
       end
-      in_frame <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
       if (load) begin
