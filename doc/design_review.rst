@@ -78,11 +78,11 @@ DR-07   high      A link reset alone flushes both crossing  The FIFOs' storage a
                   ID that is never freed.                   says so. A core reset ends a frame in     acceptance.
                                                             flight with an abort delimiter.
 
-DR-08   medium    Holding HREADYOUT low in reset breaks     HREADYOUT is high during hresetn. While   Testbench runs ahb, reset_core
-                  the AMBA rule, and a transfer caught by   the core is in reset every AHB transfer   and reset_ahb: AHB accesses
-                  a core reset ends OKAY with no effect     ends with the two-cycle ERROR response,   during and right after each
-                  once the core is back.                    and the handshake flags take both         reset.
-                                                            resets.
+DR-08   medium    Holding HREADYOUT low in reset breaks     HREADYOUT is high during hresetn. A       Testbench runs ahb, reset_core
+                  the AMBA rule, and a transfer caught by   transfer ends with the two-cycle ERROR    and reset_ahb: AHB accesses
+                  a core reset ends OKAY with no effect     response and no effect when a core reset  during and right after each
+                  once the core is back.                    comes before the core has made the        reset.
+                                                            access, and with OKAY otherwise.
 
 DR-09   medium    A core reset clears the payload stage     The payload stages have no reset and      Testbench run reset_core, with
                   valids, so beats that the receive DMA     pass data through a core reset in         the payload bus checked word

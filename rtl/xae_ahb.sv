@@ -32,10 +32,11 @@ module xae_ahb (
 );
 
   // The request and the response cross with a four-phase level handshake
-  // (req_flag, ack_flag). A reset on either side returns both flags to 0,
-  // which is never taken for a completion, so a reset cannot end a transfer
-  // with OKAY. The request fields and the read data are held in registers
-  // while their flag crosses.
+  // (req_flag, ack_flag). The request fields, the read data and the response
+  // are held in registers while their flag crosses. Only the AHB reset clears
+  // the flags. A core reset instead makes the core side answer with ERROR
+  // every request that the registers have not answered, so the response
+  // always tells whether the access took effect.
 
   // --------------------------------------------------------------------------
   // hclk side: address phase
@@ -56,6 +57,7 @@ module xae_ahb (
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
   logic [31:0] hold_rdata;
+  logic        hold_error;
   logic        address_taken;
   logic        address_good;
   logic        address_ready;
@@ -114,11 +116,13 @@ module xae_ahb (
             bus_state <= BUS_IDLE;
           end
         end
+        // A request already sent waits for the core's answer even in a core
+        // reset, because the core may have made the access before the reset.
         BUS_WAIT: begin
-          if (rst_core_h) begin
+          if (core_done) begin
+            bus_state <= hold_error ? BUS_ERROR_FIRST : BUS_IDLE;
+          end else if (rst_core_h && !req_flag) begin
             bus_state <= BUS_ERROR_FIRST;
-          end else if (core_done) begin
-            bus_state <= BUS_IDLE;
           end
         end
         BUS_ERROR_FIRST: begin
@@ -132,7 +136,7 @@ module xae_ahb (
   end
 
   always_ff @(posedge clk_h) begin
-    if (rst_h || rst_core_h) begin
+    if (rst_h) begin
       req_flag <= 1'b0;
     end else if (issue_h) begin
       req_flag <= 1'b1;
@@ -189,19 +193,27 @@ module xae_ahb (
 
   // request_pending follows the register access and takes only the core
   // reset. After an AHB reset it still blocks a new request until the
-  // abandoned one has answered.
-  assign issue_core = req_sync & ~request_taken & ~request_pending & ~rst_bridge;
+  // abandoned one has answered. A request answered ERROR in a core reset is
+  // never issued, although req_sync can outlast the reset.
+  assign issue_core = req_sync & ~request_taken & ~ack_flag & ~request_pending & ~rst_bridge;
 
+  // A response in a core reset cycle comes from an access made before the
+  // reset and is answered OKAY. Without one, the reset has dropped the
+  // request unmade or it was never issued, and the answer is ERROR.
   always_ff @(posedge clk_core) begin
-    if (rst_bridge || !req_sync) begin
+    if (rst_h_core || !req_sync) begin
       request_taken <= 1'b0;
       ack_flag      <= 1'b0;
     end else begin
       if (issue_core) begin
         request_taken <= 1'b1;
       end
-      if (rsp_valid && request_taken) begin
-        ack_flag <= 1'b1;
+      if (!ack_flag && rsp_valid && request_taken) begin
+        ack_flag   <= 1'b1;
+        hold_error <= 1'b0;
+      end else if (!ack_flag && rst_core) begin
+        ack_flag   <= 1'b1;
+        hold_error <= 1'b1;
       end
     end
   end
@@ -216,13 +228,19 @@ module xae_ahb (
     end
   end
 
+  // The core reset also masks a request issued in the cycle before it
+  // arrived, so that no register takes an access that is answered ERROR.
+  logic request_issued;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      req_valid <= 1'b0;
+      request_issued <= 1'b0;
     end else begin
-      req_valid <= issue_core;
+      request_issued <= issue_core;
     end
   end
+
+  assign req_valid = request_issued & ~rst_core;
 
   always_ff @(posedge clk_core) begin
     if (issue_core) begin
@@ -233,7 +251,7 @@ module xae_ahb (
   end
 
   always_ff @(posedge clk_core) begin
-    if (rsp_valid && request_taken) begin
+    if (!ack_flag && rsp_valid && request_taken) begin
       hold_rdata <= rsp_rdata;
     end
   end

@@ -112,8 +112,8 @@ reason = "AHB request held in hclk registers while the request flag crosses"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.hold_rdata[*]_reg"]
-reason = "read data held in core registers while the acknowledge flag crosses"
+from   = ["u_ahb.hold_rdata[*]_reg", "u_ahb.hold_error_reg"]
+reason = "read data and response held in core registers while the acknowledge flag crosses"
 
 # -----------------------------------------------------------------------------
 # Structure
