@@ -153,10 +153,10 @@ Port                          Dir   Width  Function
 ============================ ===== ====== ==========================================
 
 Every accepted NONSEQ or SEQ transfer crosses to core_clk, so it takes
-several wait states. While the core domain is in reset, or during the
-context walk after a core reset, each such transfer ends with the two-cycle
-ERROR response and
-has no effect. The end of the walk reaches the slave through a synchronizer,
+several wait states. A transfer that reaches the core domain while it is
+in reset, or during the context walk after a core reset, ends with the
+two-cycle ERROR response and has no effect. One whose access was made
+before the reset ends with OKAY, however late its response. The end of the walk reaches the slave through a synchronizer,
 so a transfer whose address phase comes within 3 hclk cycles of it may still
 end with ERROR. ``ahb_hreadyout`` is 1 while ``hresetn`` is low.
 
@@ -719,13 +719,14 @@ No port accepts a transfer while the logic behind it is in reset.
 Core reset alone
    Both crossing FIFOs are emptied and every context is cleared by a walk of
    256 core_clk cycles over all banks in parallel. ``desc_ready`` and
-   ``cmd_ready`` stay 0 until the walk has ended. A frame whose start beat is
-   offered is in flight. A frame in flight on the transmit bus is ended with
-   an abort beat, and no completion is returned for frames that the reset
-   removed. Queued frames and completions are
-   lost. MAX_BURST and the counters return to their reset values. AHB
-   transfers end with ERROR until the walk has ended. The payload stages are
-   not reset.
+   ``cmd_ready`` stay 0 until the walk has ended. A frame whose start beat
+   is offered is in flight. A beat offered on the transmit bus stays there
+   until it is taken, and a frame in flight is then ended with an abort
+   beat. No completion is returned and nothing is counted for a frame in
+   flight, even one whose last beat is taken during the reset. Queued frames
+   and completions are lost. MAX_BURST and the counters return to their
+   reset values. AHB transfers that reach the core domain end with ERROR
+   until the walk has ended. The payload stages are not reset.
 Link reset alone
    ``desc_ready`` and ``tx_valid`` are 0 while the link domain is in reset.
    No accepted descriptor and no queued frame is lost, because the crossing
