@@ -79,20 +79,22 @@ module xae_frame #(
   // Three slots let the context read run a whole frame ahead of the template
   // run and of emission. Each slot is popped, then has its context read, and
   // is freed once its last payload beat has been loaded for output.
-  logic [1:0]  slot_state    [3];
-  logic [10:0] slot_xid      [3];
-  logic [1:0]  slot_kind     [3];
-  logic [5:0]  slot_rport    [3];
-  logic        slot_port     [3];
-  logic [15:0] slot_ox_id    [3];
-  logic [21:0] slot_count    [3];
-  logic [21:0] slot_burst    [3];
-  logic [7:0]  slot_status   [3];
-  logic        slot_error    [3];
-  logic        slot_residual [3];
-  logic        slot_nvme     [3];
-  logic        slot_stale    [3];
-  logic [2:0]  slot_tag      [3];
+  logic [1:0]  slot_state        [3];
+  logic [10:0] slot_xid          [3];
+  logic [1:0]  slot_kind         [3];
+  logic [5:0]  slot_rport        [3];
+  logic        slot_port         [3];
+  logic [15:0] slot_ox_id        [3];
+  logic [21:0] slot_count        [3];
+  logic [21:0] slot_burst        [3];
+  logic [15:0] slot_command_id   [3];
+  logic [7:0]  slot_status       [3];
+  logic        slot_error        [3];
+  logic        slot_offset_error [3];
+  logic        slot_residual     [3];
+  logic        slot_nvme         [3];
+  logic        slot_stale        [3];
+  logic [2:0]  slot_tag          [3];
 
   logic [1:0]  pop_slot;
   logic [1:0]  ctx_slot;
@@ -138,71 +140,76 @@ module xae_frame #(
     );
 
     logic [10:0] xid;
-    logic [1:0]  kind;
+    logic        response;
     logic [5:0]  rport;
     logic        port;
+    logic [2:0]  tag;
+    logic        context_rsp;
+    logic        context_ersp;
+    logic [1:0]  kind;
     logic [15:0] ox_id;
     logic [21:0] count;
     logic [21:0] burst;
+    logic [15:0] command_id;
     logic [7:0]  status;
     logic        error;
+    logic        offset_error;
     logic        residual;
     logic        nvme;
-    logic [2:0]  tag;
     logic        stale;
     logic [5:0]  context_rport;
     logic        context_port;
 
     always_ff @(posedge entry_clk) begin
-      xid   <= rq_entry[10:0];
-      kind  <= rq_entry[12:11];
-      rport <= rq_entry[18:13];
-      port  <= rq_entry[19];
-      tag   <= rq_entry[22:20];
+      xid      <= rq_entry[10:0];
+      response <= rq_entry[12:11] != KIND_XFER;
+      rport    <= rq_entry[18:13];
+      port     <= rq_entry[19];
+      tag      <= rq_entry[22:20];
     end
+
+    // A response entry sends the response of the context it reads, so its
+    // frame kind is set here from the context's nvme bit.
+    assign context_rsp  = response & ~ctx_rsp_data[111];
+    assign context_ersp = response & ctx_rsp_data[111];
 
     // Only the fields that the frame kind sends are kept. count is
-    // next_offset, residual or bytes_received. Port and remote port come
-    // from the same context as the rest, so that a tag that has wrapped can
-    // give no mixed frame, and a response is dropped unless its context has
-    // one queued.
+    // bytes_received, or residual for the FCP_RSP. The ERSP keeps
+    // {status_high, sq_head} in burst and status_dnr in residual, and error
+    // is kept for the FCP_RSP alone. Port and remote port come from the
+    // same context as the rest, so that a tag that has wrapped can give no
+    // mixed frame, and a response is dropped unless its context has one
+    // queued.
     always_ff @(posedge context_clk) begin
-      ox_id    <= ctx_rsp_data[103:88];
-      burst    <= ctx_rsp_data[65:44];
-      status   <= ctx_rsp_data[123:116];
-      error    <= ctx_rsp_data[115];
-      residual <= (ctx_rsp_data[87:66] != 22'd0);
-      stale    <= TAG_CHECK && ((ctx_rsp_data[127:125] != tag) || (kind != KIND_XFER && !ctx_rsp_data[124]));
+      kind          <= context_ersp ? KIND_ERSP : (context_rsp ? KIND_RSP : KIND_XFER);
+      ox_id         <= ctx_rsp_data[103:88];
+      count         <= context_rsp ? ctx_rsp_data[87:66] : ctx_rsp_data[21:0];
+      burst         <= context_ersp ? {ctx_rsp_data[43:38], ctx_rsp_data[81:66]} : ctx_rsp_data[65:44];
+      command_id    <= ctx_rsp_data[37:22];
+      status        <= ctx_rsp_data[123:116];
+      error         <= context_rsp & ctx_rsp_data[115];
+      offset_error  <= ctx_rsp_data[22];
+      residual      <= context_ersp ? ctx_rsp_data[82] : (ctx_rsp_data[87:66] != 22'd0);
+      nvme          <= ctx_rsp_data[111];
+      stale         <= TAG_CHECK && ((ctx_rsp_data[127:125] != tag) || (response && !ctx_rsp_data[124]));
       context_rport <= ctx_rsp_data[109:104];
       context_port  <= ctx_rsp_data[110];
-      case (kind)
-        KIND_XFER: begin
-          count <= ctx_rsp_data[43:22];
-          nvme  <= ctx_rsp_data[111];
-        end
-        KIND_RSP: begin
-          count <= ctx_rsp_data[87:66];
-          nvme  <= 1'b0;
-        end
-        default: begin
-          count <= ctx_rsp_data[21:0];
-          nvme  <= 1'b1;
-        end
-      endcase
     end
 
-    assign slot_xid[i]      = xid;
-    assign slot_kind[i]     = kind;
-    assign slot_rport[i]    = TAG_CHECK ? context_rport : rport;
-    assign slot_port[i]     = TAG_CHECK ? context_port : port;
-    assign slot_ox_id[i]    = ox_id;
-    assign slot_count[i]    = count;
-    assign slot_burst[i]    = burst;
-    assign slot_status[i]   = status;
-    assign slot_error[i]    = error;
-    assign slot_residual[i] = residual;
-    assign slot_nvme[i]     = nvme;
-    assign slot_tag[i]      = TAG_CHECK ? tag : 3'd0;
+    assign slot_xid[i]          = xid;
+    assign slot_kind[i]         = kind;
+    assign slot_rport[i]        = TAG_CHECK ? context_rport : rport;
+    assign slot_port[i]         = TAG_CHECK ? context_port : port;
+    assign slot_ox_id[i]        = ox_id;
+    assign slot_count[i]        = count;
+    assign slot_burst[i]        = burst;
+    assign slot_command_id[i]   = command_id;
+    assign slot_status[i]       = status;
+    assign slot_error[i]        = error;
+    assign slot_offset_error[i] = offset_error;
+    assign slot_residual[i]     = residual;
+    assign slot_nvme[i]         = nvme;
+    assign slot_tag[i]          = TAG_CHECK ? tag : 3'd0;
 
     // With the check off, a slot that starts FULL out of reset is never stale
     if (TAG_CHECK) begin : g_stale
@@ -450,6 +457,7 @@ module xae_frame #(
 
   logic [2:0]  beat;
   logic [2:0]  next_beat;
+  logic [2:0]  frame_last;
   logic [2:0]  last_payload;
   logic        register_free;
   logic        in_payload;
@@ -466,11 +474,13 @@ module xae_frame #(
 
   assign frame_kind = slot_kind[emit_slot];
 
+  // The last payload beat is registered with beat 0, so that the slot's
+  // error flag stays off the beat count compare.
   always_comb begin
-    case (out_kind)
-      KIND_XFER: last_payload = 3'd3;
-      KIND_RSP:  last_payload = 3'd5;
-      default:   last_payload = 3'd6;
+    case (frame_kind)
+      KIND_XFER: frame_last = 3'd3;
+      KIND_RSP:  frame_last = slot_error[emit_slot] ? 3'd6 : 3'd5;
+      default:   frame_last = 3'd6;
     endcase
   end
 
@@ -514,16 +524,24 @@ module xae_frame #(
   logic [15:0] ox_id;
   logic [21:0] count;
   logic [21:0] burst;
+  logic [15:0] command_id;
   logic [7:0]  status;
   logic        error;
   logic [7:0]  flags;
+  logic [7:0]  rsp_code;
+  logic [15:0] sq_head;
+  logic [15:0] status_word;
 
-  assign ox_id  = slot_ox_id[emit_slot];
-  assign count  = slot_count[emit_slot];
-  assign burst  = slot_burst[emit_slot];
-  assign status = slot_status[emit_slot];
-  assign error  = slot_error[emit_slot];
-  assign flags  = {4'b0, slot_residual[emit_slot], 2'b0, error};
+  assign ox_id       = slot_ox_id[emit_slot];
+  assign count       = slot_count[emit_slot];
+  assign burst       = slot_burst[emit_slot];
+  assign command_id  = slot_command_id[emit_slot];
+  assign status      = slot_status[emit_slot];
+  assign error       = slot_error[emit_slot];
+  assign flags       = {4'b0, slot_residual[emit_slot], 2'b0, error};
+  assign rsp_code    = slot_offset_error[emit_slot] ? 8'h03 : 8'h01;
+  assign sq_head     = burst[15:0];
+  assign status_word = {slot_residual[emit_slot], burst[21:16], status, 1'b0};
 
   always_comb begin
     beat_data = '0;
@@ -535,7 +553,7 @@ module xae_frame #(
         if (frame_kind == KIND_XFER)
           beat_data = {10'b0, count, 10'b0, burst};
         else if (frame_kind == KIND_ERSP)
-          beat_data = {16'h0, 16'd8, 32'h0};
+          beat_data = {32'h8, 32'h0};
       end
       3'd4: begin
         if (frame_kind == KIND_RSP)
@@ -543,7 +561,17 @@ module xae_frame #(
         else
           beat_data = {10'b0, count, 32'h0};
       end
-      3'd6: beat_data = {32'h0, status, 7'h0, error, 16'h0};
+      3'd5: begin
+        if (error)
+          beat_data = {32'h0, 32'd8};
+      end
+      3'd6: begin
+        if (frame_kind == KIND_ERSP)
+          beat_data = {sq_head[7:0], sq_head[15:8], 16'h0, command_id[7:0], command_id[15:8],
+                       status_word[7:0], status_word[15:8]};
+        else
+          beat_data = {24'h0, rsp_code, 32'h0};
+      end
       default: beat_data = '0;
     endcase
   end
@@ -600,9 +628,10 @@ module xae_frame #(
         out_data  <= beat_data;
         beat      <= next_beat;
         if (~in_payload) begin
-          out_xid  <= slot_xid[emit_slot];
-          out_kind <= frame_kind;
-          out_tag  <= slot_tag[emit_slot];
+          out_xid      <= slot_xid[emit_slot];
+          out_kind     <= frame_kind;
+          out_tag      <= slot_tag[emit_slot];
+          last_payload <= frame_last;
         end
         if (free_slot)
           emit_slot <= next_slot(emit_slot);

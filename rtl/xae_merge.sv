@@ -56,6 +56,9 @@ module xae_merge #(
   localparam logic [1:0] KIND_FCP_RSP   = 2'd1;
   localparam logic [1:0] KIND_ERSP      = 2'd2;
 
+  // POST_STATUS of an FC-NVMe exchange writes {status_high, command_id} over
+  // completion_high and offset_error, and {status_dnr, sq_head} over
+  // residual, which no later merge changes.
   typedef struct packed {
     logic [2:0]  tag;
     logic        rsp_queued;
@@ -70,12 +73,14 @@ module xae_merge #(
     logic [15:0] ox_id;
     logic [21:0] residual;
     logic [21:0] burst_remaining;
-    logic [21:0] next_offset;
+    logic [20:0] completion_high;
+    logic        offset_error;
     logic [21:0] bytes_received;
   } context_t;
 
   // A descriptor keeps kind in code[1:0]. A command keeps its opcode in
-  // code and packs rport, nvme, write, status and frame into offset[16:0].
+  // code, packs rport, nvme, write, status, frame and status_upper into
+  // offset[23:0], and carries length, or command_id and sq_head, in length.
   typedef struct packed {
     logic        cmd;
     logic [10:0] xid;
@@ -107,7 +112,8 @@ module xae_merge #(
   assign cmd_op.port    = cmd_data[15];
   assign cmd_op.ox_id   = cmd_data[31:16];
   assign cmd_op.length  = cmd_data[95:64];
-  assign cmd_op.offset  = {15'd0, cmd_data[96], cmd_data[47:40], cmd_data[39], cmd_data[38], cmd_data[37:32]};
+  assign cmd_op.offset  = {8'd0, cmd_data[54:48], cmd_data[96], cmd_data[47:40], cmd_data[39], cmd_data[38],
+                           cmd_data[37:32]};
 
   logic        s1_valid;
   operation_t  s1_op;
@@ -190,7 +196,9 @@ module xae_merge #(
   // and selected afterwards, so the loop select drives only the data path.
   typedef struct packed {
     logic open;
+    logic nvme;
     logic status_posted;
+    logic completion_held;
     logic rsp_queued;
     logic drop;
     logic fits;
@@ -198,23 +206,29 @@ module xae_merge #(
     logic transfer_end;
     logic residual_short;
     logic burst_zero;
+    logic offset_error;
   } checks_t;
 
   function automatic checks_t check_context(context_t c, operation_t op, logic offset_high,
                                             logic [22:0] burst_limit);
     checks_t     k;
     logic [21:0] len;
-    len              = {6'd0, op.length[15:0]};
-    k.open           = c.open;
-    k.status_posted  = c.status_posted;
-    k.rsp_queued     = c.rsp_queued;
-    k.drop           = op.code[1] | ~c.open | ~c.write | c.rsp_queued
-                     | (op.ox_id != c.ox_id) | (op.port != c.port);
-    k.fits           = ~offset_high & (op.offset[21:0] == c.next_offset) & (len <= c.burst_remaining);
-    k.burst_end      = c.burst_remaining == len;
-    k.transfer_end   = c.residual == len;
-    k.residual_short = {1'b0, c.residual} < burst_limit;
-    k.burst_zero     = c.burst_remaining == 22'd0;
+    logic        offset_ok;
+    len               = {6'd0, op.length[15:0]};
+    offset_ok         = ~offset_high & (op.offset[21:0] == c.bytes_received);
+    k.open            = c.open;
+    k.nvme            = c.nvme;
+    k.status_posted   = c.status_posted;
+    k.completion_held = c.nvme & c.status_posted;
+    k.rsp_queued      = c.rsp_queued;
+    k.drop            = op.code[1] | ~c.open | ~c.write | c.rsp_queued
+                      | (op.ox_id != c.ox_id) | (op.port != c.port);
+    k.fits            = offset_ok & (len <= c.burst_remaining);
+    k.burst_end       = c.burst_remaining == len;
+    k.transfer_end    = c.residual == len;
+    k.residual_short  = {1'b0, c.residual} < burst_limit;
+    k.burst_zero      = c.burst_remaining == 22'd0;
+    k.offset_error    = ~offset_ok & ~c.nvme & ~c.error;
     return k;
   endfunction
 
@@ -230,6 +244,9 @@ module xae_merge #(
   logic [21:0] open_length;
   logic [21:0] open_burst;
   logic        open_write;
+  logic [6:0]  post_status_upper;
+  logic [15:0] post_command_id;
+  logic [15:0] post_sq_head;
   logic        changed;
   logic        push;
   logic        push_rsp;
@@ -254,6 +271,10 @@ module xae_merge #(
   assign open_write  = s3_op.offset[7];
   assign open_burst  = (open_length < max_burst) ? open_length : max_burst;
 
+  assign post_status_upper = s3_op.offset[23:17];
+  assign post_command_id   = s3_op.length[15:0];
+  assign post_sq_head      = s3_op.length[31:16];
+
   always_comb begin
     result   = base;
     changed  = 1'b0;
@@ -272,9 +293,9 @@ module xae_merge #(
         merged                 = 1'b1;
         changed                = 1'b1;
         result.bytes_received  = base.bytes_received + length;
-        result.next_offset     = base.next_offset + length;
-        result.residual        = residual_left;
         result.burst_remaining = burst_left;
+        if (!check.completion_held)
+          result.residual = residual_left;
         if (s3_op.code[0] && !check.burst_end)
           result.error = 1'b1;
         if (check.burst_end) begin
@@ -293,6 +314,8 @@ module xae_merge #(
         errored      = 1'b1;
         changed      = 1'b1;
         result.error = 1'b1;
+        if (check.offset_error)
+          result.offset_error = 1'b1;
       end
     end
     else begin
@@ -327,6 +350,10 @@ module xae_merge #(
             result.status        = s3_op.offset[15:8];
             result.status_posted = 1'b1;
             result.rsp_queued    = check.burst_zero;
+            if (check.nvme) begin
+              {result.completion_high, result.offset_error} = {post_status_upper[5:0], post_command_id};
+              result.residual                               = {5'd0, post_status_upper[6], post_sq_head};
+            end
           end
         end
         OP_REQUEUE: begin
