@@ -164,9 +164,10 @@ full, because the link side starts a frame once its first beat is seen.
 
 Each context carries a three-bit incarnation ``tag`` that every OPEN which is
 not rejected advances in D3, and D4 copies it into the ready-queue entry. The
-builder keeps the entry's tag and kind in its frame slot, and takes every
-field of the frame, port and remote port included, from the context as it
-arrives. The slot is marked stale when the two tags differ, or when a
+builder keeps the entry's tag, and whether it is a response, in its frame
+slot, and takes every field of the frame, port, remote port and the
+response's kind (FCP_RSP or ERSP, from ``nvme``) included, from the context
+as it arrives. The slot is marked stale when the two tags differ, or when a
 response entry finds ``rsp_queued`` clear. No frame may mix fields of two
 contexts, so a stale slot starts no template run and no beats. It is freed
 without a frame once both the template run and the emission have reached
