@@ -142,6 +142,17 @@ Behaviour during a test            ``desc_ready`` and ``cmd_ready`` 0 from the s
                                    descriptors taken meanwhile dropped and counted, every context
                                    cleared afterwards, the template store left with the test's
                                    pattern
+POST_STATUS of an FC-NVMe          new fields ``status_upper`` [54:48], ``command_id`` [79:64] and
+exchange                           ``sq_head`` [95:80] (Interface Specification 2.3), sent in the
+                                   ERSP's completion entry; the command processor fills them
+ERSP payload                       bytes 16 to 31 are the NVMe completion queue entry (SQHD, CID,
+                                   status field); the response sequence number and SQID are 0
+FCP_RSP with ``error`` set         eight beats: FCP_RSP_LEN_VALID, FCP_RSP_LEN 8 and FCP_RSP_INFO
+                                   with RSP_CODE 01h or 03h (Interface Specification 3.3)
+Response kind                      FCP_RSP or ERSP, and the completion record's kind, follow the
+                                   ``nvme`` of the context that the frame is built from
+Transmit bus at a core reset       an offered beat stays until it is taken, then the abort beat
+AHB transfer at a core reset       OKAY when its access was made, ERROR with no effect otherwise
 ================================= ==================================================================
 
 The chip's test program runs the test in functional mode, with core_clk at
@@ -677,10 +688,16 @@ and the items below remain for the chip.
 - The timing models keep no earliest clock-to-output arc and no derate
   (section 1.1). Hold at the chip's registers that receive the block's
   outputs is best checked with the routed netlist and SPEF.
-- An exchange opened eight more times while one of its transfer-ready
-  entries waits meets that entry's tag again, and the entry then gives a
-  whole transfer-ready of the latest context (Interface Specification
-  3.3). A response entry is dropped in that case.
+- An exchange opened eight more times while one of its entries waits
+  meets that entry's tag again, and the entry then gives a whole frame of
+  the latest context (Interface Specification 3.3). A transfer-ready entry
+  gives that context's transfer-ready. A response entry gives that
+  context's response, in its kind, if its status has been posted and its
+  response queued, and is dropped otherwise.
+- The ERSP sends the response sequence number and the submission queue
+  identifier as 0, because the 128-bit context has no room for them. A
+  host that checks either sees a wrong value. The ERSP of a read reports a
+  transferred length of 0, because the block sees no read data.
 - A stale entry costs the frame builder four core cycles. The
   transfer-ready rate with stale entries in the stream was not measured.
 - A used spare flop is in no scan chain, so the pattern generator must
