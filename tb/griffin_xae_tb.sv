@@ -292,7 +292,9 @@ module griffin_xae_tb;
   int           defer_holes     = 0;
 
   function automatic int frame_kind(const ref beat_t seen[$]);
-    return (seen.size() == 5) ? KIND_XFER : (seen.size() == 7) ? KIND_RSP : KIND_ERSP;
+    int kind;
+    kind = frame_kind_of(seen);
+    return (kind < 0) ? KIND_ERSP : kind;
   endfunction
 
   // ==========================================================================
@@ -423,11 +425,13 @@ module griffin_xae_tb;
 
   int tx_percent  = 100;
   bit tx_stall    = 1'b0;
+  int tx_budget   = -1;
   int cpl_percent = 100;
   bit cpl_stall   = 1'b0;
 
+  // tx_budget, when not negative, is the number of beats still to be taken
   always @(negedge link_clk)
-    tx_ready <= !tx_stall && percent(tx_percent);
+    tx_ready <= !tx_stall && tx_budget != 0 && percent(tx_percent);
 
   always @(negedge core_clk)
     cmd_cpl_ready <= !cpl_stall && percent(cpl_percent);
@@ -553,8 +557,10 @@ module griffin_xae_tb;
                   percent(p_nvme), percent(p_write), length);
   endfunction
 
+  // FCP exchanges get the FC-NVMe fields too, which they must ignore
   function automatic void post_status(int xid);
-    cmd_queue.push_back(post_word(xid, percent(70) ? 8'h00 : 8'($urandom())));
+    cmd_queue.push_back(post_word(xid, percent(70) ? 8'h00 : 8'($urandom()), 7'($urandom()),
+                                  16'($urandom()), 16'($urandom())));
     x_posted[xid] = 1'b1;
   endfunction
 
@@ -627,7 +633,7 @@ module griffin_xae_tb;
   function automatic void engine_on_desc(logic [95:0] word, int outcome);
     int xid;
     xid = int'(word[10:0]);
-    if (x_state[xid] == X_DATA && outcome == DESC_MERGED && model.ctx[xid].residual == 0 &&
+    if (x_state[xid] == X_DATA && outcome == DESC_MERGED && model.ctx[xid].bytes_received == x_length[xid] &&
         model.ctx[xid].burst_remaining == 0) begin
       if (x_posted[xid])
         x_state[xid] = X_POSTED;
@@ -774,6 +780,7 @@ module griffin_xae_tb;
   longint      frame_sof_cycle = 0;
   bit          tx_held         = 1'b0;
   beat_t       tx_last;
+  bit          abort_due       = 1'b0;
   bit          eof_taken       = 1'b0;
   beat_t       cut_beats[$];
   int          cut_lengths[$];
@@ -838,8 +845,8 @@ module griffin_xae_tb;
       logic [31:0] residue;
       int          found;
       int          count;
-      kind  = (frame_seen.size() == 5) ? KIND_XFER : (frame_seen.size() == 7) ? KIND_RSP : KIND_ERSP;
-      count = frame_crc_bytes(kind) + 4;
+      kind  = frame_kind(frame_seen);
+      count = frame_crc_bytes(frame_seen.size()) + 4;
       if (frame_seen.size() < 5 || frame_seen.size() > 8 || frame_seen.size() == 6) begin
         fail($sformatf("frame of %0d beats during a core reset", frame_seen.size()));
         return;
@@ -848,7 +855,7 @@ module griffin_xae_tb;
       xid     = int'(frame_seen[2].data[42:32]);
       found   = -1;
       foreach (stale[i])
-        if (found < 0 && stale[i].xid == xid && stale[i].kind == kind)
+        if (found < 0 && stale[i].xid == xid && same_class(stale[i].kind, kind))
           found = i;
       if (residue != CRC_RESIDUE || found < 0)
         fail($sformatf("frame for xid %0d kind %0d during a core reset was not owed or has a bad CRC",
@@ -939,18 +946,28 @@ module griffin_xae_tb;
                core_rst_n, desc_valid, desc_ready, tx_valid, tx_ready, beat_text(beat));
 
     if (judge) begin
+      bit still_held;
+      still_held = tx_held && tx_valid && beat == tx_last;
+
       if (tx_valid !== 1'b0 && tx_valid !== 1'b1)
         fail("tx_valid is unknown");
       if (tx_valid && link_low_link > 4)
         fail("tx_valid is 1 while the link reset is in effect");
       if (tx_valid && link_reset_took && link_rst_n)
         fail("tx_valid is 1 less than two link cycles after the link reset ended");
-      if (tx_valid && core_low_link > 4 && !(tx_eof && tx_abort))
-        fail("tx_valid is 1 during a core reset with no abort beat");
+      if (tx_valid && core_low_link > 4 && !(tx_eof && tx_abort) && !still_held)
+        fail("tx_valid is 1 during a core reset with neither the beat held from before it nor an abort beat");
       if (eof_taken && tx_valid)
         fail("no idle cycle between two frames");
-      if (tx_held && !relaxed && (!tx_valid || beat != tx_last))
-        fail("a beat or its controls changed before it was taken");
+
+      // Only a link reset may withdraw a beat, so a core reset does not relax this
+      if (tx_held && link_low_link == 0 && link_high_link > 1 && !still_held)
+        fail($sformatf("a beat or its controls changed before it was taken (1.4)%s: held %s, now tx_valid %b %s",
+                       core_window ? " at a core reset" : "", beat_text(tx_last), tx_valid, beat_text(beat)));
+
+      if (abort_due && core_low_link <= 4 && tx_valid && !(tx_eof && tx_abort) && !still_held)
+        fail($sformatf("the frame in flight at a core reset went on without its abort beat (6): %s",
+                       beat_text(beat)));
       // The builder makes a beat a core cycle and the link side starts a frame
       // on its first beat, so gaps are checked only with link_clk the slower.
       if (in_frame && !tx_valid && frame_ready_all && !relaxed && link_period > core_period)
@@ -965,6 +982,9 @@ module griffin_xae_tb;
       tx_idle = (tx_valid !== 1'b0 || in_frame || core_window) ? 0 : tx_idle + 1;
       if (tx_idle >= IDLE_RESOLVE && model.owed.size() != 0)
         model.drop_replaced();
+
+      if (taken && tx_budget > 0)
+        tx_budget--;
 
       if (taken) begin
         if (tx_eof && tx_abort) begin
@@ -1002,6 +1022,12 @@ module griffin_xae_tb;
           end
         end
       end
+
+      // the frame on the bus when a core reset takes effect ends with the abort beat
+      if (link_low_link > 4 || (taken && tx_eof && tx_abort))
+        abort_due = 1'b0;
+      else if (core_low_link == 5)
+        abort_due = in_frame || (tx_valid && !taken);
     end
   end
 
@@ -1996,6 +2022,7 @@ module griffin_xae_tb;
     p_requeue_rsp  = 0;
     p_bad_desc     = 0;
     p_early_post   = 0;
+    frame_rule_cases();
 
     // open, first FCP_XFER_RDY, data: FCP and FC-NVMe, one and several bursts
     note("first transfer-ready of FCP and FC-NVMe writes");
@@ -2233,8 +2260,9 @@ module griffin_xae_tb;
     else if (kind == KIND_RSP)
       text = {text, $sformatf(", status %02h, residual %0d", seen[4].data[39:32], seen[4].data[31:0])};
     else
-      text = {text, $sformatf(", status %02h, bytes received %0d", seen[6].data[31:24],
-                              seen[4].data[63:32])};
+      text = {text, $sformatf(", bytes received %0d, SQHD %04h, CID %04h, status %04h",
+                              seen[4].data[63:32], low_first(seen[6].data[63:48]),
+                              low_first(seen[6].data[31:16]), low_first(seen[6].data[15:0]))};
     return text;
   endfunction
 
@@ -2327,6 +2355,340 @@ module griffin_xae_tb;
     if (cmd_log_cycle.size() != gap + 1 || cmd_log_cycle[$] - cmd_log_cycle[0] != gap)
       fail($sformatf("%s: the OPEN was not taken %0d cycles after the first command", label, gap));
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Response contents: FCP_RSP_INFO, the ERSP's completion entry, and the kind
+  // of a response entry that meets its tag in a later context
+  // --------------------------------------------------------------------------
+
+  function automatic string payload_byte_name(int kind, int index);
+    if (kind == KIND_RSP)
+      case (index / 4)
+        2:       return (index == 10) ? "FLAGS" : (index == 11) ? "SCSI status" : "retry delay";
+        3:       return "FCP_RESID";
+        4:       return "FCP_SNS_LEN";
+        5:       return "FCP_RSP_LEN";
+        6:       return (index == 27) ? "RSP_CODE" : "FCP_RSP_INFO reserved";
+        7:       return "FCP_RSP_INFO reserved";
+        default: return "reserved";
+      endcase
+    case (index / 2)
+      0, 1:    return "ERSP IU length";
+      2, 3:    return "response sequence number";
+      4, 5:    return "transferred length";
+      12:      return "SQHD";
+      13:      return "SQID";
+      14:      return "CID";
+      15:      return "status";
+      default: return (index >= 16) ? "completion entry dwords 0 and 1" : "reserved";
+    endcase
+  endfunction
+
+  // Beats 3 onwards of a response against the payload given, byte by byte,
+  // then the CRC word, tx_half and the end of frame
+  function automatic void check_response(const ref beat_t seen[$], input logic [63:0] payload[$],
+                                         input int kind, input string label);
+    string text;
+    text = "";
+    if (seen.size() != payload.size() + 4) begin
+      fail($sformatf("%s: %s of %0d beats, %0d expected (IS 3.3)", label, frame_name(kind), seen.size(),
+                     payload.size() + 4));
+      return;
+    end
+    for (int b = 0; b < 8 * payload.size(); b++) begin
+      logic [7:0] got;
+      logic [7:0] want;
+      got  = seen[3 + b / 8].data[63 - 8 * (b % 8) -: 8];
+      want = payload[b / 8][63 - 8 * (b % 8) -: 8];
+      if (got !== want)
+        text = {text, $sformatf(" byte %0d (%s) %02h, %02h expected;", b, payload_byte_name(kind, b), got,
+                                want)};
+    end
+    if (seen[$].data[31:0] != 32'h0)
+      text = {text, $sformatf(" CRC beat low word %08h, 0 expected;", seen[$].data[31:0])};
+    if (~crc32_frame(seen, frame_crc_bytes(seen.size()) + 4) != CRC_RESIDUE)
+      text = {text, " CRC residue wrong;"};
+    if (!seen[$].eof || !seen[$].half)
+      text = {text, $sformatf(" last beat eof %0d half %0d, both 1 expected;", seen[$].eof, seen[$].half)};
+    for (int i = 0; i < seen.size() - 1; i++)
+      if (seen[i].eof)
+        text = {text, $sformatf(" tx_eof on beat %0d;", i)};
+    if (text != "")
+      fail($sformatf("%s: %s payload against IS 3.3:%s", label, frame_name(kind), text));
+  endfunction
+
+  // Responses logged for an exchange, checked against one payload each
+  function automatic void check_responses(int xid, int count, logic [63:0] payload[$], int kind,
+                                          string label);
+    beat_t seen[$];
+    int    found;
+    found = 0;
+    foreach (log_xid[i]) begin
+      if (log_xid[i] != xid)
+        continue;
+      logged_frame(i, seen);
+      if (seen[0].data[63:56] != 8'h07)
+        continue;
+      found++;
+      check_response(seen, payload, kind, $sformatf("%s, response %0d", label, found));
+    end
+    if (found != count)
+      fail($sformatf("%s: %0d responses for xid %0d, %0d expected", label, found, xid, count));
+  endfunction
+
+  // Completion records logged for an exchange: count of them, all of one kind and tag
+  function automatic void check_records(int xid, int count, int kind, int tag, string label);
+    int found;
+    found = 0;
+    foreach (log_records[i]) begin
+      if (int'(log_records[i][10:0]) != xid || log_records[i][12:11] == KIND_REJECT)
+        continue;
+      found++;
+      if (log_records[i][12:11] != kind || log_records[i][21:19] != tag)
+        fail($sformatf("%s: completion record %s, kind %0d (%s) with tag %0d expected (IS 2.4, IS 3.3)",
+                       label, completion_text(log_records[i]), kind, frame_name(kind), tag));
+    end
+    if (found != count)
+      fail($sformatf("%s: %0d completion records for xid %0d, %0d expected", label, found, xid, count));
+  endfunction
+
+  function automatic void rsp_error_payload(logic [7:0] flags, logic [7:0] status, int unsigned residual,
+                                            logic [7:0] code, ref logic [63:0] payload[$]);
+    payload.delete();
+    payload.push_back(64'h0);
+    payload.push_back({16'h0, flags, status, residual});
+    payload.push_back({32'h0, 32'd8});
+    payload.push_back({24'h0, code, 32'h0});
+  endfunction
+
+  function automatic void ersp_payload(int unsigned bytes_received, logic [7:0] status, logic [6:0] upper,
+                                       logic [15:0] command_id, logic [15:0] sq_head,
+                                       ref logic [63:0] payload[$]);
+    logic [15:0] word;
+    word = {upper, status, 1'b0};
+    payload.delete();
+    payload.push_back({32'h8, 32'h0});
+    payload.push_back({bytes_received, 32'h0});
+    payload.push_back(64'h0);
+    payload.push_back({sq_head[7:0], sq_head[15:8], 16'h0, command_id[7:0], command_id[15:8], word[7:0],
+                       word[15:8]});
+  endfunction
+
+  // FCP write exchanges whose errors select the RSP_CODE. Descriptors are
+  // given as offset, length and end flag.
+  task automatic rsp_error_case(int xid, int unsigned length, int unsigned descs[$], bit post_early,
+                                logic [7:0] status, logic [7:0] flags, int unsigned residual,
+                                logic [7:0] code, string label);
+    logic [63:0] payload[$];
+    note(label);
+    log_start();
+    cmd_queue.push_back(open_word(xid, 1'b0, 16'(xid), xid % rports_used, 1'b0, 1'b1, length));
+    settle();
+    if (post_early) begin
+      cmd_queue.push_back(post_word(xid, status, 7'h55, 16'hA1B2, 16'hC3D4));
+      settle();
+    end
+    for (int i = 0; i + 2 < descs.size(); i += 3)
+      desc_direct.push_back(desc_word(xid, descs[i + 2], 1'b0, descs[i + 1], descs[i], 16'(xid)));
+    wait_desc_sent();
+    wait_core(100);
+    if (!post_early)
+      cmd_queue.push_back(post_word(xid, status, 7'h55, 16'hA1B2, 16'hC3D4));
+    settle();
+    cmd_queue.push_back(requeue_word(xid, 1'b1));
+    settle();
+    rsp_error_payload(flags, status, residual, code, payload);
+    check_responses(xid, 2, payload, KIND_RSP, label);
+    check_records(xid, 2, KIND_RSP, model.ctx[xid].incarnation % 8, label);
+    reopen_logging = 1'b0;
+  endtask
+
+  task automatic ersp_case(int xid, bit write, int unsigned length, int unsigned descs[$],
+                           int unsigned bytes_received, logic [7:0] status, logic [6:0] upper,
+                           logic [15:0] command_id, logic [15:0] sq_head, string label);
+    logic [63:0] payload[$];
+    note(label);
+    log_start();
+    cmd_queue.push_back(open_word(xid, 1'b1, 16'(xid), xid % rports_used, 1'b1, write, length));
+    settle();
+    cmd_queue.push_back(post_word(xid, status, upper, command_id, sq_head));
+    settle();
+    for (int i = 0; i + 2 < descs.size(); i += 3)
+      desc_direct.push_back(desc_word(xid, descs[i + 2], 1'b1, descs[i + 1], descs[i], 16'(xid)));
+    wait_desc_sent();
+    settle();
+    cmd_queue.push_back(requeue_word(xid, 1'b1));
+    settle();
+    ersp_payload(bytes_received, status, upper, command_id, sq_head, payload);
+    check_responses(xid, 2, payload, KIND_ERSP, label);
+    check_records(xid, 2, KIND_ERSP, model.ctx[xid].incarnation % 8, label);
+    reopen_logging = 1'b0;
+  endtask
+
+  // A response entry queued in one context meets its tag again after eight
+  // OPENs, the last of the other nvme. Ten transfer-readies wait ahead on a
+  // stalled bus, so the builder reads the entry from the last context, which
+  // then gives both responses, each with a record of its own kind.
+  task automatic tag_kind_case(int xid, bit first_nvme);
+    logic [127:0] last;
+    context_t     expected;
+    context_t     owed[$];
+    int           kinds[$];
+    int           kind;
+    string        label;
+    kind  = first_nvme ? KIND_RSP : KIND_ERSP;
+    label = $sformatf("%s entry meeting its tag in a context of the other kind, sent as %s",
+                      frame_name(first_nvme ? KIND_ERSP : KIND_RSP), frame_name(kind));
+    note(label);
+    model.alias_allowed = 1'b1;
+    tx_stall = 1'b1;
+    wait_link(20);
+    for (int k = 0; k < 10; k++)
+      cmd_queue.push_back(open_word(100 + k, 1'b0, 16'(16'h0100 + k), k % rports_used, 1'b0, 1'b1, 1000));
+    cmd_queue.push_back(open_word(xid, 1'b0, 16'(xid), 2, first_nvme, 1'b0, 0));
+    cmd_queue.push_back(post_word(xid, 8'h31, 7'h2A, 16'h1C2D, 16'h3E4F));
+    for (int k = 1; k <= 8; k++) begin
+      last = open_word(xid, 1'(k % 2), 16'(16'h4000 + 16 * xid + k), (2 + k) % rports_used,
+                       (k == 8) ? !first_nvme : first_nvme, 1'b0, 0);
+      cmd_queue.push_back(last);
+    end
+    cmd_queue.push_back(post_word(xid, 8'h42, 7'h35, 16'h5A6B, 16'h7C8D));
+    while (cmd_queue.size() != 0 || cmd_valid)
+      wait_core(1);
+    wait_core(100);
+    log_start();
+    tx_stall = 1'b0;
+    settle();
+
+    expected               = open_context(last);
+    expected.incarnation   = model.ctx[xid].incarnation;
+    expected.status_posted = 1'b1;
+    expected.rsp_queued    = 1'b1;
+    expected.status        = 8'h42;
+    if (!first_nvme) begin
+      expected.status_high = 6'h35;
+      expected.status_dnr  = 1'b0;
+      expected.command_id  = 16'h5A6B;
+      expected.sq_head     = 16'h7C8D;
+    end
+    owed.push_back(expected);
+    owed.push_back(expected);
+    kinds.push_back(kind);
+    kinds.push_back(kind);
+    expect_frames(xid, owed, kinds, {label, " (IS 3.3: a response entry gives the response of the context it reads)"});
+    check_records(xid, 2, kind, model.ctx[xid].incarnation % 8, label);
+    reopen_logging      = 1'b0;
+    model.alias_allowed = 1'b0;
+  endtask
+
+  // Descriptors are given as offset, length and end flag. Each case task
+  // has one call site, since Verilator copies a task into each.
+  task automatic frame_rule_cases();
+    int unsigned descs[$];
+
+    // FCP_RSP with error: RSP_CODE 03h when an offset error came first, else 01h
+    for (int i = 0; i < 6; i++) begin
+      int          xid;
+      bit          post_early;
+      logic [7:0]  status;
+      logic [7:0]  flags;
+      int unsigned residual;
+      logic [7:0]  code;
+      string       label;
+      xid        = 30 + i;
+      post_early = 1'b0;
+      status     = 8'h00;
+      flags      = 8'h01;
+      residual   = 0;
+      code       = 8'h01;
+      case (i)
+        0: begin
+          descs = '{700, 500, 0, 0, 2000, 1};
+          code  = 8'h03;
+          label = "FCP_RSP with error, offset mismatch: RSP_CODE 03h";
+        end
+        1: begin
+          descs  = '{0, 2001, 0, 0, 2000, 1};
+          status = 8'h28;
+          label  = "FCP_RSP with error, descriptor longer than the burst: RSP_CODE 01h";
+        end
+        2: begin
+          descs = '{0, 1000, 1, 1000, 1000, 1};
+          label = "FCP_RSP with error, end of sequence inside the burst: RSP_CODE 01h";
+        end
+        3: begin
+          descs = '{0, 2001, 0, 300, 10, 0, 0, 2000, 1};
+          label = "FCP_RSP with error, length error before an offset mismatch: RSP_CODE 01h";
+        end
+        4: begin
+          descs  = '{300, 10, 0, 0, 2001, 0, 0, 2000, 1};
+          status = 8'h02;
+          code   = 8'h03;
+          label  = "FCP_RSP with error, offset mismatch before a length error: RSP_CODE 03h";
+        end
+        default: begin
+          reg_write(REG_MAX_BURST, 1024);
+          descs      = '{5, 10, 0, 0, 1024, 1};
+          post_early = 1'b1;
+          status     = 8'h02;
+          flags      = 8'h09;
+          residual   = 976;
+          code       = 8'h03;
+          label      = "FCP_RSP with error and residual, status posted inside the burst: RSP_CODE 03h";
+        end
+      endcase
+      rsp_error_case(xid, 2000, descs, post_early, status, flags, residual, code, label);
+    end
+
+    // ERSP completion entries, each field of distinct bytes
+    for (int i = 0; i < 5; i++) begin
+      bit          write;
+      int unsigned length;
+      int unsigned received;
+      logic [7:0]  status;
+      logic [6:0]  upper;
+      logic [15:0] command_id;
+      logic [15:0] sq_head;
+      string       label;
+      write    = (i >= 3);
+      length   = write ? 3000 : 0;
+      received = 0;
+      descs.delete();
+      case (i)
+        0: begin
+          {status, upper, command_id, sq_head} = {8'h02, 7'h4B, 16'h3A5C, 16'h91E7};
+          label = "ERSP of a read exchange";
+        end
+        1: begin
+          {status, upper, command_id, sq_head} = {8'hC5, 7'h3F, 16'h1E2D, 16'h4F60};
+          label = "ERSP with DNR clear";
+        end
+        2: begin
+          {status, upper, command_id, sq_head} = {8'h11, 7'h40, 16'hFE77, 16'h0C03};
+          label = "ERSP with DNR alone";
+        end
+        3: begin
+          {status, upper, command_id, sq_head} = {8'h0F, 7'h7F, 16'h5E4D, 16'h3B2A};
+          reg_write(REG_MAX_BURST, 1024);
+          descs    = '{0, 1024, 1};
+          received = 1024;
+          label    = "ERSP of a write exchange, status posted inside the first burst";
+        end
+        default: begin
+          {status, upper, command_id, sq_head} = {8'h06, 7'h25, 16'h6B7A, 16'h2C1D};
+          reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+          descs    = '{0, 1500, 0, 99, 10, 0, 1500, 1500, 1};
+          received = 3000;
+          label    = "ERSP of a write exchange with a bad offset, data merged after POST_STATUS";
+        end
+      endcase
+      ersp_case(50 + i, write, length, descs, received, status, upper, command_id, sq_head, label);
+    end
+
+    // response kind from the context read
+    for (int i = 0; i < 2; i++)
+      tag_kind_case(40 + i, 1'(i == 0));
+  endtask
 
   task automatic test_reopen();
     context_t    none[$];
@@ -2462,8 +2824,7 @@ module griffin_xae_tb;
       // frames of the old incarnation, then the OPEN's own transfer-ready
       old                 = open_context(open_word(x, port, 16'(x), rport, 1'(kind), 1'b1, 3000));
       old.bytes_received  = 1024;
-      old.next_offset     = 1024;
-      old.residual        = 3000 - 1024;
+      old.residual        = (kind == 0) ? 3000 - 1024 : 3000;
       old.burst_remaining = (kind == 0) ? 1024 : 0;
       old.status          = (kind == 0) ? 8'h00 : 8'h50;
       old.status_posted   = (kind == 1);
@@ -3190,12 +3551,270 @@ module griffin_xae_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // A beat held by tx_ready across a core reset
+  // --------------------------------------------------------------------------
+
+  function automatic beat_t bus_beat();
+    beat_t beat;
+    beat.data  = tx_data;
+    beat.sof   = tx_sof;
+    beat.eof   = tx_eof;
+    beat.half  = tx_half;
+    beat.abort = tx_abort;
+    beat.port  = tx_port;
+    return beat;
+  endfunction
+
+  // The sink takes position beats of the frame and holds the next one with
+  // tx_ready at 0. Three link cycles later core_rst_n falls for 20 ns, and
+  // tx_ready rises again release_after link cycles after the hold began. The held
+  // beat must stay on the bus unchanged until it is taken, and the next beat
+  // taken must be the abort beat.
+  task automatic held_beat_case(int kind, int position, int release_after);
+    int      x;
+    int      samples;
+    int      withdrawn;
+    bit      taken;
+    bit      ended;
+    beat_t   held;
+    beat_t   beat;
+    realtime start;
+    string   label;
+
+    x     = 10;
+    label = $sformatf("%s beat %0d held by tx_ready across a core reset, released after %0d link cycles",
+                      frame_name(kind), position, release_after);
+    note(label);
+    settle();
+    tx_budget = position;
+    wait_link(2);
+    cmd_queue.push_back(open_word(x, 1'(position % 2), 16'h0A10 + 16'(position), position % rports_used,
+                                  kind == KIND_ERSP, kind == KIND_XFER, (kind == KIND_XFER) ? 100 : 0));
+    if (kind != KIND_XFER)
+      cmd_queue.push_back(post_word(x, 8'h02, 7'h15, 16'h2B3C, 16'h4D5E));
+
+    // the beat at position, offered and held
+    start = $realtime;
+    while (!(tx_valid === 1'b1 && tx_ready === 1'b0 && tx_budget == 0 &&
+             (position == 0 ? (!in_frame && tx_sof) : (in_frame && frame_seen.size() == position)))) begin
+      wait_link(1);
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("%s: the beat was never offered", label));
+        tx_budget = -1;
+        return;
+      end
+    end
+    held = bus_beat();
+
+    fork
+      begin
+        wait_link(3);
+        pulse_core_reset(20.0);
+      end
+      begin
+        samples   = 0;
+        withdrawn = 0;
+        taken     = 1'b0;
+        ended     = 1'b0;
+        while (!ended && samples < 600) begin
+          @(link_sample);
+          samples++;
+          if (samples == release_after)
+            tx_budget = -1;
+          beat = bus_beat();
+          if (!taken) begin
+            if (tx_valid !== 1'b1 || beat != held) begin
+              withdrawn++;
+              if (withdrawn == 1)
+                fail($sformatf("%s: the held beat was withdrawn or changed %0d link cycles into the hold, against IS 1.4 (held until taken) and IS 6 (a frame in flight is ended with an abort beat): held %s, now tx_valid %b %s",
+                               label, samples, beat_text(held), tx_valid, beat_text(beat)));
+            end
+            taken = (tx_valid === 1'b1 && tx_ready === 1'b1 && beat == held);
+          end else if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
+            ended = 1'b1;
+            if (!(tx_eof && tx_abort && tx_data == 64'h0))
+              fail($sformatf("%s: the beat taken after the held one is %s, the abort beat expected (IS 6)",
+                             label, beat_text(beat)));
+          end
+        end
+        if (withdrawn != 0)
+          ;
+        else if (!taken)
+          fail($sformatf("%s: the held beat was never taken (IS 1.4)", label));
+        else if (!ended)
+          fail($sformatf("%s: no beat followed the held one, the abort beat expected (IS 6)", label));
+      end
+    join
+    tx_budget = -1;
+    restart_after_core_reset(MAX_BURST_RESET);
+  endtask
+
+  // Every beat of an FCP_RSP, the first and last of an FCP_XFER_RDY and the
+  // last of an ERSP. One call site, since Verilator copies a task into each.
+  task automatic held_beat_cases();
+    int kinds[10];
+    int positions[10];
+    int release_times[10];
+    kinds         = '{KIND_RSP, KIND_RSP, KIND_RSP, KIND_RSP, KIND_RSP, KIND_RSP, KIND_RSP, KIND_XFER,
+                      KIND_XFER, KIND_ERSP};
+    positions     = '{0, 1, 2, 3, 4, 5, 6, 0, 4, 7};
+    release_times = '{6, 14, 24, 40, 70, 100, 140, 180, 24, 70};
+    for (int i = 0; i < 10; i++)
+      held_beat_case(kinds[i], positions[i], release_times[i]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AHB writes caught by a core reset
+  // --------------------------------------------------------------------------
+
+  localparam int CAUGHT_LOWER     = 0;
+  localparam int CAUGHT_UPPER     = 1;
+  localparam int CAUGHT_MAX_BURST = 2;
+
+  // Two pipelined transfers, the second a write caught by a 20 ns core reset
+  // quarters/4 hclk cycles after its address phase. A write that ends with
+  // ERROR must have had no effect, one that ends OKAY must have taken effect
+  // (IS 1.6). The template store and its staging register have no reset
+  // (IS 4.3), MAX_BURST returns to its reset value.
+  task automatic caught_write_case(int target, int quarters, int entry, ref int errors);
+    ahb_request_t  requests[$];
+    ahb_response_t responses[$];
+    ahb_response_t response;
+    logic [11:0]   lower;
+    logic [11:0]   upper;
+    logic [31:0]   old_lower;
+    logic [31:0]   old_upper;
+    logic [31:0]   new_lower;
+    logic [31:0]   new_upper;
+    logic [31:0]   probe;
+    logic [31:0]   staged;
+    logic [63:0]   expected;
+    logic [63:0]   seen;
+    bit            first_error;
+    bit            caught_error;
+    string         label;
+
+    lower     = REG_TEMPLATE + 12'(8 * entry);
+    upper     = lower + 12'h4;
+    old_lower = $urandom();
+    old_upper = $urandom();
+    new_lower = ~old_lower;
+    new_upper = ~old_upper;
+    probe     = $urandom();
+    if (target != CAUGHT_MAX_BURST) begin
+      reg_write(lower, old_lower);
+      reg_write(upper, old_upper);
+    end
+
+    case (target)
+      CAUGHT_UPPER: begin
+        requests.push_back(ahb_single(1'b1, lower, new_lower));
+        requests.push_back(ahb_single(1'b1, upper, new_upper));
+      end
+      CAUGHT_LOWER: begin
+        requests.push_back(ahb_single(1'b0, REG_ID, '0));
+        requests.push_back(ahb_single(1'b1, lower, new_lower));
+      end
+      default: begin
+        requests.push_back(ahb_single(1'b0, REG_ID, '0));
+        requests.push_back(ahb_single(1'b1, REG_MAX_BURST, 32'h0000_0300 + 32'(quarters)));
+      end
+    endcase
+
+    fork
+      ahb_run(requests, responses);
+      begin
+        int cycles;
+        cycles = 0;
+        do begin
+          @(hclk_sample);
+          cycles++;
+        end while (!(ahb_hsel && ahb_htrans == HTRANS_NONSEQ && ahb_hwrite &&
+                     ahb_haddr == requests[1].address && ahb_hreadyout === 1'b1) && cycles < 5000);
+        #(SAMPLE_LEAD + real'(quarters) * hclk_period / 4.0);
+        pulse_core_reset(20.0);
+      end
+    join
+    wait_walk();
+    if (responses.size() != 2) begin
+      fail($sformatf("caught write %0d: %0d AHB responses for 2 transfers", target, responses.size()));
+      return;
+    end
+    first_error  = responses[0].error;
+    caught_error = responses[1].error;
+    if (caught_error)
+      errors++;
+    label = $sformatf("%s write %s at a core reset %0.2f hclk cycles after its address phase",
+                      (target == CAUGHT_UPPER) ? "upper-half template" :
+                      (target == CAUGHT_LOWER) ? "lower-half template" : "MAX_BURST",
+                      caught_error ? "ended with ERROR" : "ended OKAY", real'(quarters) / 4.0);
+
+    if (target == CAUGHT_MAX_BURST) begin
+      ahb_access(1'b0, REG_MAX_BURST, '0, 3'b010, response);
+      if (response.error)
+        fail($sformatf("%s: the MAX_BURST read after the walk ended with ERROR", label));
+      else if (caught_error && response.rdata !== MAX_BURST_RESET)
+        fail($sformatf("%s: MAX_BURST reads 0x%08h, the reset value 0x%08h expected since an ERROR write has no effect (IS 1.6)",
+                       label, response.rdata, MAX_BURST_RESET));
+      else if (!caught_error && response.rdata !== MAX_BURST_RESET && response.rdata !== requests[1].wdata)
+        fail($sformatf("%s: MAX_BURST reads 0x%08h, the reset value or 0x%08h expected", label,
+                       response.rdata, requests[1].wdata));
+      reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+      return;
+    end
+
+    // entry after the walk
+    if (target == CAUGHT_UPPER) begin
+      staged   = first_error ? old_lower : new_lower;
+      expected = caught_error ? {old_upper, old_lower} : {new_upper, staged};
+    end else begin
+      staged   = caught_error ? old_lower : new_lower;
+      expected = {old_upper, old_lower};
+    end
+    for (int h = 0; h < 2; h++) begin
+      ahb_access(1'b0, h ? upper : lower, '0, 3'b010, response);
+      seen[32 * h +: 32] = response.rdata;
+      if (response.error)
+        fail($sformatf("%s: the template read after the walk ended with ERROR", label));
+    end
+    if (seen !== expected)
+      fail($sformatf("%s: entry %0d reads 0x%016h, 0x%016h expected (IS 1.6: ERROR means no effect, OKAY the write done; the store has no reset)",
+                     label, entry, seen, expected));
+
+    // staging register, committed by an upper-half write
+    reg_write(upper, probe);
+    ahb_access(1'b0, lower, '0, 3'b010, response);
+    if (response.rdata !== staged)
+      fail($sformatf("%s: an upper-half write after the walk committed the lower half 0x%08h, 0x%08h expected (IS 1.6, IS 4.3: the staging register holds the last lower half that ended OKAY)",
+                     label, response.rdata, staged));
+  endtask
+
+  // Each caught write is swept from 0 to 14 hclk cycles in quarter steps
+  task automatic caught_write_cases();
+    int errors;
+    for (int target = 0; target < 3; target++) begin
+      errors = 0;
+      note($sformatf("%s write caught by a core reset, swept over 14 hclk cycles",
+                     (target == CAUGHT_UPPER) ? "upper-half template" :
+                     (target == CAUGHT_LOWER) ? "lower-half template" : "MAX_BURST"));
+      for (int quarters = 0; quarters <= 56; quarters += (target == CAUGHT_MAX_BURST) ? 2 : 1)
+        caught_write_case(target, quarters, 64 + (57 * target + quarters) % 192, errors);
+      if (errors == 0)
+        fail($sformatf("caught write %0d: no point of the sweep ended the write with ERROR", target));
+      note($sformatf("caught write %0d: %0d points of the sweep ended with ERROR", target, errors));
+    end
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Core reset alone
   // --------------------------------------------------------------------------
 
   task automatic test_reset_core();
     start_up(40.0, 30.0, 40.0);
     engine_defaults();
+    caught_write_cases();
+    held_beat_cases();
     engine_opening = 1'b1;
 
     for (int round = 0; round < 6; round++) begin

@@ -84,7 +84,7 @@ package xae_ref_pkg;
 
   typedef struct {
     int unsigned bytes_received;
-    int unsigned next_offset;
+    bit          offset_error;
     int unsigned burst_remaining;
     int unsigned residual;
     logic [15:0] ox_id;
@@ -98,6 +98,10 @@ package xae_ref_pkg;
     logic [7:0]  status;
     bit          rsp_queued;
     int          incarnation;
+    logic [15:0] command_id;
+    logic [5:0]  status_high;
+    logic [15:0] sq_head;
+    bit          status_dnr;
   } context_t;
 
   typedef struct {
@@ -156,10 +160,14 @@ package xae_ref_pkg;
     return word;
   endfunction
 
-  function automatic logic [127:0] post_word(int xid, logic [7:0] status);
+  function automatic logic [127:0] post_word(int xid, logic [7:0] status, logic [6:0] status_upper = '0,
+                                             logic [15:0] command_id = '0, logic [15:0] sq_head = '0);
     logic [127:0] word;
     word        = command_word(OP_POST, xid);
     word[47:40] = status;
+    word[54:48] = status_upper;
+    word[79:64] = command_id;
+    word[95:80] = sq_head;
     return word;
   endfunction
 
@@ -220,21 +228,49 @@ package xae_ref_pkg;
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
-  function automatic int frame_beats(int kind);
+  // An FCP_RSP with error set carries FCP_RSP_INFO and has eight beats
+  function automatic int frame_beats(int kind, bit error = 1'b0);
     case (kind)
       KIND_XFER: return 5;
-      KIND_RSP:  return 7;
+      KIND_RSP:  return error ? 8 : 7;
       default:   return 8;
     endcase
   endfunction
 
   // header and payload bytes ahead of the CRC word
-  function automatic int frame_crc_bytes(int kind);
-    case (kind)
-      KIND_XFER: return 36;
-      KIND_RSP:  return 48;
-      default:   return 56;
-    endcase
+  function automatic int frame_crc_bytes(int beats);
+    return (beats == 5) ? 36 : 8 * (beats - 1);
+  endfunction
+
+  // Kind of a whole frame from its length, R_CTL and first payload beat,
+  // or -1. The ERSP's first payload word is its length of 8 words, where an
+  // FCP_RSP has 0.
+  function automatic int frame_kind_of(const ref beat_t seen[$]);
+    if (seen.size() == 5 && seen[0].data[63:56] == 8'h05)
+      return KIND_XFER;
+    if (seen.size() == 7 && seen[0].data[63:56] == 8'h07)
+      return KIND_RSP;
+    if (seen.size() == 8 && seen[0].data[63:56] == 8'h07)
+      return (seen[3].data == 64'h0000_0008_0000_0000) ? KIND_ERSP : KIND_RSP;
+    return -1;
+  endfunction
+
+  function automatic bit is_response(int kind);
+    return kind == KIND_RSP || kind == KIND_ERSP;
+  endfunction
+
+  // Transfer-ready entries give transfer-readies, response entries either response
+  function automatic bit same_class(int entry_kind, int frame_kind);
+    return (entry_kind == KIND_XFER) == (frame_kind == KIND_XFER);
+  endfunction
+
+  // NVMe completion status word, phase tag 0
+  function automatic logic [15:0] nvme_status(context_t c);
+    return {c.status_dnr, c.status_high, c.status, 1'b0};
+  endfunction
+
+  function automatic logic [15:0] low_first(logic [15:0] value);
+    return {value[7:0], value[15:8]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -250,7 +286,7 @@ package xae_ref_pkg;
     int          count;
 
     beats.delete();
-    count = frame_beats(kind);
+    count = frame_beats(kind, c.error);
     for (int i = 0; i < count; i++) begin
       beat.data  = '0;
       beat.sof   = (i == 0);
@@ -270,20 +306,24 @@ package xae_ref_pkg;
     flags = {4'b0, (c.residual != 0), 2'b0, c.error};
     case (kind)
       KIND_XFER: begin
-        beats[3].data = {c.next_offset, c.burst_remaining};
+        beats[3].data = {c.bytes_received, c.burst_remaining};
       end
       KIND_RSP: begin
         beats[4].data = {16'h0, flags, c.status, c.residual};
+        if (c.error) begin
+          beats[5].data = {32'h0, 32'd8};
+          beats[6].data = {24'h0, c.offset_error ? 8'h03 : 8'h01, 32'h0};
+        end
       end
       default: begin
-        beats[3].data = {16'h0, 16'd8, 32'h0};
+        beats[3].data = {32'h8, 32'h0};
         beats[4].data = {c.bytes_received, 32'h0};
-        beats[6].data = {32'h0, c.status, 7'h0, c.error, 16'h0};
+        beats[6].data = {low_first(c.sq_head), 16'h0, low_first(c.command_id), low_first(nvme_status(c))};
       end
     endcase
 
     // CRC
-    crc = crc32_frame(beats, frame_crc_bytes(kind));
+    crc = crc32_frame(beats, frame_crc_bytes(count));
     if (kind == KIND_XFER)
       beats[count - 1].data[31:0] = crc_field(crc);
     else
@@ -421,9 +461,10 @@ package xae_ref_pkg;
     string       alarms[$];
 
     // A directed case may take entries past the bound on purpose. The tag
-    // then aliases, and a transfer-ready entry belongs to the incarnation
-    // whose tag it meets again.
+    // then aliases, and an entry belongs to the incarnation whose tag it
+    // meets again.
     bit          alias_allowed;
+    int          matched_kind;
 
     // memory test registers, and the cells of the memory under test
     logic [9:0]    mbist_select;
@@ -525,10 +566,12 @@ package xae_ref_pkg;
       counter[CNT_STALE]++;
     endfunction
 
-    // With the transmit bus idle, every entry of a replaced incarnation was dropped
+    // With the transmit bus idle, every entry of a replaced incarnation was
+    // dropped, and so was a response entry whose context has no response queued
     function void drop_replaced();
       for (int i = owed.size() - 1; i >= 0; i--)
-        if (replaced(i) && !(alias_allowed && owed[i].kind == KIND_XFER))
+        if ((replaced(i) && !(alias_allowed && owed[i].kind == KIND_XFER)) ||
+            (is_response(owed[i].kind) && !replaced(i) && !ctx[owed[i].xid].rsp_queued))
           drop(i);
     endfunction
 
@@ -544,7 +587,7 @@ package xae_ref_pkg;
       foreach (owed[i]) begin
         if (owed[i].xid != xid)
           continue;
-        if (owed[i].kind == kind && frame_matches(i, seen, now, 1'b0)) begin
+        if (same_class(owed[i].kind, kind) && frame_matches(i, seen, now, 1'b0)) begin
           found = i;
           break;
         end
@@ -616,7 +659,9 @@ package xae_ref_pkg;
       end
 
       // rule 3
-      if (offset != ctx[xid].next_offset || length > ctx[xid].burst_remaining) begin
+      if (offset != ctx[xid].bytes_received || length > ctx[xid].burst_remaining) begin
+        if (!ctx[xid].nvme && !ctx[xid].error && offset != ctx[xid].bytes_received)
+          ctx[xid].offset_error = 1'b1;
         ctx[xid].error = 1'b1;
         counter[CNT_ERRORS]++;
         record(xid);
@@ -625,9 +670,9 @@ package xae_ref_pkg;
 
       // rule 2
       ctx[xid].bytes_received  = (ctx[xid].bytes_received + length) & COUNT_MASK;
-      ctx[xid].next_offset     = (ctx[xid].next_offset + length) & COUNT_MASK;
       ctx[xid].burst_remaining = ctx[xid].burst_remaining - length;
-      ctx[xid].residual        = ctx[xid].residual - length;
+      if (!(ctx[xid].nvme && ctx[xid].status_posted))
+        ctx[xid].residual = ctx[xid].residual - length;
       if (last && ctx[xid].burst_remaining != 0)
         ctx[xid].error = 1'b1;
       counter[CNT_MERGED]++;
@@ -692,7 +737,7 @@ package xae_ref_pkg;
             record(xid);
             if (alias_allowed)
               foreach (owed[i])
-                if (owed[i].xid == xid && owed[i].kind == KIND_XFER && owed[i].incarnation != incarnation &&
+                if (owed[i].xid == xid && owed[i].incarnation != incarnation &&
                     (incarnation - owed[i].incarnation) % TAG_SPAN == 0) begin
                   owed[i].incarnation = incarnation;
                   owed[i].version     = version(xid);
@@ -705,6 +750,12 @@ package xae_ref_pkg;
           end else begin
             ctx[xid].status        = word[47:40];
             ctx[xid].status_posted = 1'b1;
+            if (ctx[xid].nvme) begin
+              ctx[xid].command_id  = word[79:64];
+              ctx[xid].status_high = word[53:48];
+              ctx[xid].status_dnr  = word[54];
+              ctx[xid].sq_head     = word[95:80];
+            end
             post_time[xid]         = $realtime;
             if (ctx[xid].burst_remaining == 0) begin
               owe_frame(xid, response_kind(xid),
@@ -1001,11 +1052,14 @@ package xae_ref_pkg;
     // entry was queued with to the latest, because operations accepted later
     // may pass D4 before the frame read. A template written less than
     // template_window before the frame may be seen old or new.
+    // A response entry gives the response of the context that the builder
+    // reads, and only from a context with its response queued.
     function bit frame_matches(int index, const ref beat_t seen[$], input realtime now,
                                input bit prefix);
       owed_frame_t entry;
       beat_t       build[$];
       int          rport;
+      int          kind;
       bit          same;
       logic [3:0]  recent;
       entry = owed[index];
@@ -1015,8 +1069,11 @@ package xae_ref_pkg;
           continue;
         c     = history[entry.xid][v - history_base[entry.xid]];
         rport = int'(c.rport);
+        kind  = entry_frame_kind(entry.kind, c);
         if (c.incarnation != entry.incarnation)
           break;
+        if (is_response(entry.kind) && !c.rsp_queued)
+          continue;
 
         // each template word written lately may be seen old or new
         recent = '0;
@@ -1028,16 +1085,24 @@ package xae_ref_pkg;
             continue;
           for (int w = 0; w < 4; w++)
             t[w] = mask[w] ? template_before[4 * rport + w] : template_word[4 * rport + w];
-          build_frame(entry.kind, entry.xid, c, t[0], t[1], t[2], t[3], build);
+          build_frame(kind, entry.xid, c, t[0], t[1], t[2], t[3], build);
           same = prefix ? (seen.size() <= build.size()) : (seen.size() == build.size());
           for (int i = 0; same && i < seen.size(); i++)
             if (seen[i] != build[i])
               same = 1'b0;
-          if (same)
+          if (same) begin
+            matched_kind = kind;
             return 1'b1;
+          end
         end
       end
       return 1'b0;
+    endfunction
+
+    function int entry_frame_kind(int entry_kind, context_t c);
+      if (!is_response(entry_kind))
+        return entry_kind;
+      return c.nvme ? KIND_ERSP : KIND_RSP;
     endfunction
 
     function string owed_diff(int index, const ref beat_t seen[$]);
@@ -1047,8 +1112,13 @@ package xae_ref_pkg;
       int          r;
       entry = owed[index];
       c     = history[entry.xid][entry.version - history_base[entry.xid]];
+      if (is_response(entry.kind))
+        for (int v = version(entry.xid); v > entry.version; v--)
+          if (history[entry.xid][v - history_base[entry.xid]].rsp_queued &&
+              history[entry.xid][v - history_base[entry.xid]].incarnation == entry.incarnation)
+            c = history[entry.xid][v - history_base[entry.xid]];
       r     = 4 * int'(c.rport);
-      build_frame(entry.kind, entry.xid, c, template_word[r], template_word[r + 1],
+      build_frame(entry_frame_kind(entry.kind, c), entry.xid, c, template_word[r], template_word[r + 1],
                   template_word[r + 2], template_word[r + 3], build);
       return frame_diff(seen, build);
     endfunction
@@ -1079,19 +1149,13 @@ package xae_ref_pkg;
       string       text;
 
       xid  = -1;
-      kind = -1;
-      if (seen.size() == 5 && seen[0].data[63:56] == 8'h05)
-        kind = KIND_XFER;
-      else if (seen.size() == 7 && seen[0].data[63:56] == 8'h07)
-        kind = KIND_RSP;
-      else if (seen.size() == 8 && seen[0].data[63:56] == 8'h07)
-        kind = KIND_ERSP;
-      else
+      kind = frame_kind_of(seen);
+      if (kind < 0)
         return $sformatf("frame of %0d beats with R_CTL %02h fits no frame format",
                          seen.size(), seen[0].data[63:56]);
 
       // a frame that fails is still taken off the owed list, to avoid a cascade
-      residue = ~crc32_frame(seen, frame_crc_bytes(kind) + 4);
+      residue = ~crc32_frame(seen, frame_crc_bytes(seen.size()) + 4);
       text    = "";
       if (residue != CRC_RESIDUE)
         text = $sformatf("CRC residue %08h, not %08h; ", residue, CRC_RESIDUE);
@@ -1100,7 +1164,7 @@ package xae_ref_pkg;
       index = resolve(seen, xid, kind, now);
       if (index < 0)
         return {text, $sformatf("frame kind %0d for xid %0d is not owed", kind, xid)};
-      if (owed[index].kind != kind)
+      if (!same_class(owed[index].kind, kind))
         return {text, $sformatf("frame kind %0d for xid %0d, but kind %0d is owed first", kind, xid,
                                 owed[index].kind)};
       text = {text, check_order(index)};
@@ -1137,12 +1201,15 @@ package xae_ref_pkg;
       index = first_owed(xid);
       if (index < 0)
         return $sformatf("cut completion for a frame not owed: %s", completion_text(record_word));
-      if (owed[index].kind != kind)
+      if (!same_class(owed[index].kind, kind))
         return $sformatf("cut completion kind %0d, but kind %0d is owed first for xid %0d", kind,
                          owed[index].kind, xid);
       if (!frame_matches(index, seen, $realtime, 1'b1))
         return $sformatf("cut frame of %0d beats is no prefix of the frame owed to xid %0d:%s",
                          seen.size(), xid, owed_diff(index, seen));
+      if (matched_kind != kind)
+        return $sformatf("cut completion kind %0d, the frame is of kind %0d from the context read: %s",
+                         kind, matched_kind, completion_text(record_word));
       if (record_word[18] != seen[0].port)
         return $sformatf("cut completion port %0d, frame port %0d", record_word[18], seen[0].port);
       if (record_word[21:19] != 3'(owed[index].incarnation % 8))
@@ -1230,7 +1297,8 @@ package xae_ref_pkg;
     outcome = outcome * 4 + model.apply_desc(desc_word(5, 0, 1'b1, 10, 1000, 16'hBEEE));
     outcome = outcome * 4 + model.apply_desc(desc_word(5, 0, 1'b0, 10, 1000, 16'hBEEF));
     outcome = outcome * 4 + model.apply_desc(desc_word(5, 2, 1'b1, 10, 1000, 16'hBEEF));
-    if (outcome != 'b00_00_10_01_01_01 || model.ctx[5].next_offset != 1000 ||
+    if (outcome != 'b00_00_10_01_01_01 || model.ctx[5].bytes_received != 1000 ||
+        !model.ctx[5].offset_error ||
         !model.ctx[5].error || model.counter[CNT_MERGED] != 2 ||
         model.counter[CNT_DROPPED] != 3 || model.counter[CNT_ERRORS] != 1) begin
       $display("ERROR model self-test: rules 1 to 3, outcome %b", outcome);
@@ -1280,9 +1348,39 @@ package xae_ref_pkg;
       $display("ERROR model self-test: response accepted ahead of the second FCP_XFER_RDY");
       failures++;
     end
-    if (beats[4].data != {16'h0, 8'h01, 8'h02, 32'h0}) begin
-      $display("ERROR model self-test: FCP_RSP payload %016h", beats[4].data);
+    if (beats.size() != 8 || beats[4].data != {16'h0, 8'h01, 8'h02, 32'h0} ||
+        beats[5].data != {32'h0, 32'd8} || beats[6].data != {24'h0, 8'h03, 32'h0} || !beats[7].half ||
+        ~crc32_frame(beats, 60) != CRC_RESIDUE) begin
+      $display("ERROR model self-test: FCP_RSP with error, %0d beats, payload %016h %016h %016h",
+               beats.size(), beats[4].data, beats[5].data, beats[6].data);
       failures++;
+    end
+
+    // FCP_RSP_INFO codes, and the ERSP's completion entry
+    begin
+      context_t c;
+      c                = '{default: '0};
+      c.error          = 1'b1;
+      c.residual       = 12;
+      build_frame(KIND_RSP, 7, c, t0, t1, t2, t3, beats);
+      if (beats.size() != 8 || frame_kind_of(beats) != KIND_RSP || beats[4].data[47:40] != 8'h09 ||
+          beats[6].data != {24'h0, 8'h01, 32'h0}) begin
+        $display("ERROR model self-test: FCP_RSP with a length error");
+        failures++;
+      end
+      c             = '{default: '0};
+      c.nvme        = 1'b1;
+      c.status      = 8'h02;
+      c.status_high = 6'h0B;
+      c.status_dnr  = 1'b1;
+      c.command_id  = 16'h3A5C;
+      c.sq_head     = 16'h91E7;
+      build_frame(KIND_ERSP, 7, c, t0, t1, t2, t3, beats);
+      if (beats.size() != 8 || frame_kind_of(beats) != KIND_ERSP ||
+          beats[6].data != 64'hE791_0000_5C3A_0496 || beats[1].data != t3) begin
+        $display("ERROR model self-test: ERSP completion entry %016h", beats[6].data);
+        failures++;
+      end
     end
     build_frame(KIND_XFER, 5, model.history[5][model.owed[0].version - model.history_base[5]],
                 model.template_word[12], model.template_word[13], model.template_word[14],
