@@ -722,7 +722,7 @@ Core reset alone
    ``cmd_ready`` stay 0 until the walk has ended. A frame whose start beat
    is offered is in flight. A beat offered on the transmit bus stays there
    until it is taken, and a frame in flight is then ended with an abort
-   beat. No completion is returned and nothing is counted for a frame in
+   beat, unless the beat taken was its last. No completion is returned and nothing is counted for a frame in
    flight, even one whose last beat is taken during the reset. Queued frames
    and completions are lost. MAX_BURST and the counters return to their
    reset values. AHB transfers that reach the core domain end with ERROR

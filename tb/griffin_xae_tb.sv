@@ -1024,7 +1024,7 @@ module griffin_xae_tb;
       end
 
       // the frame on the bus when a core reset takes effect ends with the abort beat
-      if (link_low_link > 4 || (taken && tx_eof && tx_abort))
+      if (link_low_link > 4 || (taken && tx_eof))
         abort_due = 1'b0;
       else if (core_low_link == 5)
         abort_due = in_frame || (tx_valid && !taken);
@@ -3569,7 +3569,7 @@ module griffin_xae_tb;
   // tx_ready at 0. Three link cycles later core_rst_n falls for 20 ns, and
   // tx_ready rises again release_after link cycles after the hold began. The held
   // beat must stay on the bus unchanged until it is taken, and the next beat
-  // taken must be the abort beat.
+  // taken must be the abort beat, unless the held beat ended its frame.
   task automatic held_beat_case(int kind, int position, int release_after);
     int      x;
     int      samples;
@@ -3630,6 +3630,11 @@ module griffin_xae_tb;
                                label, samples, beat_text(held), tx_valid, beat_text(beat)));
             end
             taken = (tx_valid === 1'b1 && tx_ready === 1'b1 && beat == held);
+          end else if (held.eof) begin
+            if (tx_valid === 1'b1 && tx_eof && tx_abort)
+              fail($sformatf("%s: an abort beat followed the held beat that ended its frame (IS 6)",
+                             label));
+            ended = samples >= release_after + 40;
           end else if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
             ended = 1'b1;
             if (!(tx_eof && tx_abort && tx_data == 64'h0))
