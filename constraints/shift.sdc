@@ -57,3 +57,10 @@ set_output_delay {*}$outside -min 0.0    [all_outputs]
 # the tester changes it 6.0 ns after a scan_clk edge, which leaves four
 # core_clk cycles to that clock's next rising edge.
 set_input_delay  {*}$outside -max 6000.0 [get_ports scan_en]
+# The tester strobes scan_out only in scan_clk cycles that begin with
+# scan_en at 1 (Interface Specification 5), so the port gate's path from
+# scan_en to scan_out has two cycles. The bench's scan flush asserts the
+# rule at every strobe.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+# The hold check stays at the launch edge.
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]

@@ -674,6 +674,10 @@ must keep to the rules below.
    and are held until ``scan_en`` has risen again. Earlier in shift they may
    change at any time, because shift holds both controllers cleared.
 #. ``scan_en`` stays low across at least two rising edges of ``scan_clk``.
+#. ``scan_out`` is strobed only in ``scan_clk`` cycles that begin with
+   ``scan_en`` at 1, so after a capture ``scan_clk`` has no rising edge in
+   the cycle in which ``scan_en`` rises, and the first bit is strobed in the
+   next cycle.
 
 Each controller reads its enable at the third edge of its own clock after
 the retimed ``scan_en`` has fallen. The core enable also holds back the link

@@ -4415,6 +4415,13 @@ module griffin_xae_tb;
   int chain_length[16];
   bit chain_inverts[16];
 
+  // scan_out is strobed only in scan_clk cycles that begin with scan_en at 1,
+  // the rule that the shift SDC's multicycle from scan_en to scan_out rests on.
+  logic scan_en_at_edge = 1'b0;
+
+  always @(posedge scan_clk)
+    scan_en_at_edge = scan_en;
+
   // Random bits on every scan_in for FLUSH_CYCLES scan_clk cycles. scan_out
   // is sampled in the low phase before each new input, so a chain of n flops
   // gives back the input of n cycles before, or its inverse. The RTL has no
@@ -4427,6 +4434,8 @@ module griffin_xae_tb;
     for (int cycle = 0; cycle < FLUSH_CYCLES; cycle++) begin
       @(negedge scan_clk);
       #(1.0);
+      if (scan_en_at_edge !== 1'b1)
+        fail("scan flush: scan_out strobed in the scan_clk cycle in which scan_en rose (IS 5)");
       seen.push_back(scan_out);
       sent.push_back(16'($urandom()));
       scan_in = sent[$];
