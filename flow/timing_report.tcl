@@ -32,11 +32,6 @@ foreach lib $libs {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# In shift OpenSTA passes no rising edge through the clock gates, whose
-# test enable is held at 1, so this report leaves the gated registers out
-# there. The shift repair lifts the case analysis to reach them; a report
-# with it lifted also times scan_out from the falling edge, which the SDC
-# never meant, so the report keeps the SDC as it is.
 source $rc_script
 set_wire_rc -clock -layer M5
 

@@ -22,21 +22,6 @@ source $rc_script
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# In shift the mode holds scan_en at 1, and with its test enable held at 1
-# an ICG passes no rising edge in OpenSTA, so the registers behind the
-# clock gates would have no rising arrival. In the circuit the gate is then
-# open and passes the rising edge. scan_en reaches only the gates' test
-# enables and the scan multiplexers' selects, and the clock selects are
-# held by their latches' own case analysis, so lifting the case on scan_en
-# for this measurement leaves every clock path as the mode has it and lets
-# OpenSTA time the rising edge through the gates. Until run r10 the check
-# read those registers by their falling edge less half a period, which at
-# SS put the gated registers up to 33 ps later than their rising edge (rise
-# and fall delays of the tree differ); on r10e the ungated sinks' arrivals
-# are the same either way.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
