@@ -33,9 +33,6 @@ step function signoff run $config --only lock,design,bench,coverage,mutants -j "
 # a constraint that matches nothing, an illegal macro or an open supply
 step global_place make global_place NUM_THREADS="$cores"
 
-# Constraints and taps of the placed database in every mode and corner
-step early signoff run $config --early ${BUILD:-build}/flow/5_1_global_place.odb -j "$cores" --out ${BUILD:-build}/signoff/ci_early
-
 # Floorplan and scan targets, and the same check seen to fail on a bad copy
 step check_floorplan make check_floorplan NUM_THREADS="$cores"
 step check_floorplan_bad make check_floorplan_bad NUM_THREADS="$cores"
@@ -44,6 +41,12 @@ step check_floorplan_bad make check_floorplan_bad NUM_THREADS="$cores"
 # around the merge pipeline
 step place make ${BUILD:-build}/flow/5_place.odb NUM_THREADS="$cores"
 step check_spares_bad make check-spares-bad CHECK_DB=${BUILD:-build}/flow/5_place.odb
+
+# Constraints and taps of the placed database in every mode and corner. It
+# is judged once the chains are stitched, since the shift SDC's multicycle
+# from scan_en to scan_out needs the port gates that stitching connects.
+step stitch make ${BUILD:-build}/flow/5_2_stitch.odb NUM_THREADS="$cores"
+step early signoff run $config --early ${BUILD:-build}/flow/5_2_stitch.odb -j "$cores" --out ${BUILD:-build}/signoff/ci_early
 
 # The port-arc check of the hand-off views, seen to fail on hand-written models
 step check_ports_bad make check-ports-bad

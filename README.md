@@ -292,7 +292,7 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, the early sign-off run on the placed database, the floorplan check with its bad-input case, the placement stage with the spare cells and the spare check's bad-input case, and the port-arc check's bad-input case |
+| `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, the early sign-off run on the placed database once its scan chains are stitched, the floorplan check with its bad-input case, the placement stage with the spare cells and the spare check's bad-input case, and the port-arc check's bad-input case |
 | `make test` | the bench alone through `signoff run --only lock,design,bench` |
 | `make place` | synthesis, scan replacement, floorplan, power grid and placement, with timing reports of each mode |
 | `make cts` | scan stitching, clock trees and post-tree repair, with timing of every mode and corner |
