@@ -317,9 +317,11 @@ set hold_margin  [dict get {func 5 shift 10 capture 5} $mode]
 
 global_route -start_incremental
 
-# Shift runs at 100 MHz and has no setup to repair.
+# Shift runs at 100 MHz and has no setup to repair. Buffer removal is left
+# out, because it moves a removed buffer's loads off its output net, and on
+# a held net odb refuses that and stops the session (ODB-0372 in run r24).
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
