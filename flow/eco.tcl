@@ -317,11 +317,13 @@ set hold_margin  [dict get {func 5 shift 10 capture 5} $mode]
 
 global_route -start_incremental
 
-# Shift runs at 100 MHz and has no setup to repair. Buffer removal is left
-# out, because it moves a removed buffer's loads off its output net, and on
-# a held net odb refuses that and stops the session (ODB-0372 in run r24).
+# Shift runs at 100 MHz and has no setup to repair. The setup repair only
+# resizes and swaps Vt: its moves that take a load off a net (buffering,
+# buffer removal, pin swaps, cloning) ignore that the net is held, and odb
+# then refuses the change and stops the session (ODB-0372 in run r24).
 if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 

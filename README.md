@@ -237,13 +237,11 @@ power and IR drop (the SRAM power is that of the views plus the specified
 figures). The hand-off views, their limits and the integration figures are
 in `doc/integration.rst`.
 
-Since commit `c208b1e` the own clock check reads the registers behind the
-clock gates in shift by their rising edge, with the case on `scan_en`
-lifted for the measurement alone. Until then it read them by their falling
-edge less half a period, which at SS put them up to 33 ps late (run r11).
-The shift skew target was met by the ECO's placement of the scan_clk legs
-as well, not by the change of measurement alone: on run r10e's layout the
-rising-edge reading was 91.2 ps.
+The own clock check reads shift as its SDC gives it. Since commit
+`979b814` shift leaves `scan_en` free, so OpenSTA passes the rising edge
+through the clock gates and the registers behind them are read by it.
+Until then the check lifted the case on `scan_en` for its measurement
+(commit `c208b1e`).
 
 The project's own checks cover what `signoff` does not measure. A miss of
 one of them stands in `signoff/pending` under a key without a colon:
