@@ -42,4 +42,8 @@ r17  placement    18      n/a    n/a    n/a    n/a      n/a n/a     r16_release.
 r18  release      18      +0.010 0.000  +0.003 0        0   7,456.6 r18_release.rst
 r19  routed       18      +0.012 0.000  +0.006 0        0   8,771.5 r19_mbist.rst
 r20  ECO, func    18      +0.005 n/a    +0.006 0        0   n/a     r20_placement.rst
+r21  bench        18      n/a    n/a    n/a    n/a      n/a n/a     r21_bench_defects.rst
+r22  routed       18      +0.049 0.000  +0.009 0        0   n/a     r24_defects.rst
+r23  ECO, func    18      +0.010 n/a    +0.005 0        0   n/a     r24_defects.rst
+@@R24ROW@@
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

@@ -148,9 +148,7 @@ names  = [
           "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]",
           "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]",
           "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]",
-          "cmd_data[127]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]",
-          "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]",
-          "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]",
+          "cmd_data[127]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]",
           "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]",
           "cmd_data[63]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "reserved bits of the descriptor and command, and the AHB address bits below a word and the SEQ/NONSEQ bit, which a 32-bit slave does not need"

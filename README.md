@@ -22,12 +22,63 @@ clusters (magenta).
 
 ## Status
 
-**Release 1.2 is the signed-off release.** Release 1.3, which adds a
-built-in self-test of the ten SRAMs, is in progress and **not signed off**:
-its first layout, run r19, ended with `SIGNOFF FAIL` on three checks, and
-the fixes of two of them have not yet been through a sign-off run.
+**Release 1.2 is the signed-off release.** The current commit holds
+release 1.3's memory test, whose release is deferred, and the mends of
+five defects found on release 1.3's candidate (commit `57936df`), with
+three sign-off gaps closed. Run r24, `make signoff` from a clean checkout
+of commit `11a5c7b`, @@VERDICT@@
 
-### Release 1.3, in progress
+### Defects of commit 57936df and their mends
+
+Each defect breaks a rule of the Interface Specification or of a standard
+that its section 3.3 names. The bench of commit `f98fc65` checks each one
+at the ports (runs `reset_core` and `review`), every case fails on the RTL
+of `57936df`, and all twelve runs pass on the mended RTL
+(`runs/r21_bench_defects.rst`).
+
+| Defect | Mend | Commit |
+|---|---|---|
+| A transmit beat offered at a core reset was withdrawn | the beat stays with its controls until taken, then the abort beat ends the frame unless that beat was its last | `e2f6073` |
+| An AHB write caught by a core reset ended with ERROR after taking effect | a transfer whose access was made ends OKAY, one that ends with ERROR has had no effect, for every register | `ed3e719` |
+| An FCP_RSP with `error` set broke FCP-4 | FCP_RSP_LEN_VALID, FCP_RSP_LEN 8 and FCP_RSP_INFO with RSP_CODE 03h (offset) or 01h (length); eight beats | `223b7e7` |
+| The ERSP's completion entry held the status in the command identifier | POST_STATUS carries the command identifier, the status field and the SQ head pointer of an FC-NVMe exchange, kept in context bits that its status no longer needs, and the ERSP sends them as the NVMe completion entry | `223b7e7` |
+| A response entry meeting its own tag after eight OPENs was sent in the entry's kind | the frame's kind, W and the record's kind follow the `nvme` of the context it reads | `223b7e7` |
+
+The ERSP sends the response sequence number and the submission queue
+identifier as 0: the 128-bit context of an exchange has no room for them,
+so this part of FC-NVMe's Extended Response IU is a **miss**. A host that
+checks either field sees a wrong value. The ERSP of an FC-NVMe read
+reports a transferred length of 0, since the block sees no read data.
+
+Sign-off gaps closed in the same run:
+
+- The final extraction sets the cut layers' resistance from the
+  platform's RC script before `final.spef` is written (`979b814`), so the
+  hand-off SPEF, the timing views, the reference clock arrivals and `make
+  check-clocks` and `make check-ports` carry via resistance.
+- `scan_en` is timed in shift with a 4.0 ns budget from the port to every
+  scan flop and clock gate (input delay 6.0 ns of the 10 ns scan_clk,
+  `979b814`). Its path to `scan_out` through the port gate has two cycles
+  (`8a8f31e`), because the tester strobes `scan_out` only in cycles that
+  begin with `scan_en` at 1 (Interface Specification 5), which the bench's
+  scan flush asserts; a bench that breaks the rule fails it.
+- `signoff/pending` holds only what fails in run r24, each with its
+  figure.
+
+@@RESULTS@@
+
+Scripts and requests that the new layout no longer uses stay in the tree,
+outside the build and CI. `make metal-eco` with the requests in
+`tests/cases/eco_requests/` runs on release 1.2's build at commit
+`5284edb` (`spare_logic` applies there only, and the base layers are
+`signoff/release_1_2.base_layers`); the `revision_1` request's patch
+applies to the current files, but the stage has not been qualified on
+this layout. `make equiv-release` proved release 1.3's memory test
+confined at commit `aceaf2c` (6,087 of 6,087 partitions); the mends
+change the merge, the frame builder, the transmit port and the AHB
+bridge, so it does not hold at the current commit and was not run there.
+
+### Release 1.3, deferred
 
 Release 1.3 adds a memory test (MBIST, specification section 16 and
 Interface Specification 4.4), so that the chip's production test can screen
@@ -36,72 +87,16 @@ with a solid and a checkerboard background over every word of the selected
 memories, one memory at a time, at speed on core_clk in functional mode,
 and is started and read through new registers at 0x040 to 0x05C of the
 AHB-Lite slave. Ports, pins, pin order and outline stay those of release
-1.0. REVISION reads 0x00001300.
+1.0. REVISION reads 0x00001300. Its release run, `signoff run --release`,
+the base layers of release 1.3 and the metal-only ECO qualification on it
+have not been done.
 
-What stands, by commit:
-
-- Plan and review: `9ec1bc7` (specification section 16, registers,
-  design review section 5 with findings MR-1 to MR-8).
-- Bench, written from the specification before the RTL: `378d1c4`. The
-  expected REVISION is one define in `design.json` (`XAE_REVISION`). On
-  release 1.2's RTL all twelve runs fail; with a wrong REVISION every run
-  fails. Faults are injected into the project's own SRAM models in all
-  three geometries.
-- RTL: `00776e8`, and `aceaf2c` for the busy flag's synchronizer. `make
-  equiv-release` proves it equal to release 1.2 (`5284edb`) with the test
-  held idle (`MBIST` = 0) and REVISION's read off, 6,087 of 6,087
-  partitions; both bad cases still fail.
-- Flow: `c1698aa` (one GDS procedure for finish and the metal-only ECO,
-  shift hold repaired to 10 ps, the memory test's power sign-off
-  `signoff/griffin_xae_mbist.toml`), `c8cd621` (`make signoff-mbist`) and
-  `b68e790` (collars held at their SRAMs, the frame builder's compare path
-  shortened, payload port inverters at INVx2).
-
-Run r19 (`runs/r19_mbist.rst`, commit `c8cd621`) passed 26 checks, every
-own check and the gate-level memory-test run, and failed three:
-
-- `crossings`: the ingress's accepting synchronizer joined the memory
-  test's busy register with the reset and walk registers. Commit `aceaf2c`
-  gives the busy flag a synchronizer of its own at the top, which masks
-  `desc_valid` and `desc_ready`; the bench passes, `make equiv-release`
-  proves 6,087 of 6,087 partitions, and the crossings check passes 17 of 17
-  items on its floorplan. It has not yet been through a layout.
-- `electrical`: eight payload port inverters over the slew limit, fixed in
-  `b68e790` and not yet signed off.
-- `record`: the figures that the memory test changes are to be recorded
-  from the release candidate.
-
-Run r20 (`runs/r20_placement.rst`, commit `b68e790`, stopped by the end
-of the session after the func ECO) had every collar within 18.7 um of its
-SRAM's read pins, no slew miss and setup +4.5 ps at the func ECO's
-estimate; it has no sign-off figures.
-
-`signoff/pending` lists these and one own item, `utilization`: release
-1.0's frozen outline gives 0.498 at global placement with the memory
-test's cells, against the specification's starting 0.46. The release asks
-for both the frozen outline and the limits, so the item stays open with
-that reason.
-
-| Target | Specification | Run r19 | Source |
-|---|---|---|---|
-| Memory test run time | 20N cycles a memory of N words, plus 4 | 47,364 core cycles for all ten (47.4 us), 47,622 from start to DONE on an idle block | bench run mbist, RTL and routed netlist |
-| Memories and schedule | all ten, one at a time | banks 0 to 7, template store, ready queue, in that order | bench run mbist |
-| Fault classes | stuck-at, transition, address decoder, coupling between words, coupling within a word (odd distance) | 24 single faults, each reported with its memory, row, element, background and failing bits | bench run mbist |
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup WNS +11.8 ps (func and capture), +800.2 ps (shift), SS | sign-off, run r19 |
-| Hold | clean at every corner | +6.5 ps (capture), +7.5 ps (shift), +10.0 ps (func), FF | sign-off, run r19 |
-| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.81% | sign-off, run r19 |
-| Static IR drop, memory test | 3% per rail | all ten memories 2.71% and 2.76%, bank 7 alone 2.73% and 2.76%, restore walk 2.71% and 2.81% (VDD and VSS; 83.3, 83.4 and 92.4 mW) | `make signoff-mbist`, run r19 |
-| Cells | about 48,000 placed | 46,232 at synthesis, 59,442 routed (1,204 spares) | run r19 |
-| Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.07%, farthest register 22.1 um | run r19, `make check-spares` |
-| Scan chains | 16 of at most 800 | longest 705 flops, shift simulation passes | run r19, `make check-scan` |
-
-The mutant run of run r19 caught 28 of 30 and 19 of 20, above the bars,
-with two survivors in the memory test's hand-over of the banks: one a guard
-that no legal sequence reaches, and one (bank 0's write-backs waiting while
-no frame read is pending) that no test catches yet (specification section
-12). It is an open item.
-
-Release 1.2 stays the release to integrate until release 1.3 is signed off.
+What stands, by commit: plan and review `9ec1bc7` (specification section
+16, design review section 5, findings MR-1 to MR-8), bench `378d1c4`
+(written before the RTL; all twelve runs fail on release 1.2's RTL), RTL
+`00776e8` and `aceaf2c`, flow `c1698aa`, `c8cd621` and `b68e790`. Run r19
+(`runs/r19_mbist.rst`, commit `c8cd621`) was its first layout, and run
+r20 (`runs/r20_placement.rst`) a partial one.
 
 ### Release 1.2, signed off
 
