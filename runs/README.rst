@@ -45,5 +45,5 @@ r20  ECO, func    18      +0.005 n/a    +0.006 0        0   n/a     r20_placemen
 r21  bench        18      n/a    n/a    n/a    n/a      n/a n/a     r21_bench_defects.rst
 r22  routed       18      +0.049 0.000  +0.009 0        0   n/a     r24_defects.rst
 r23  ECO, func    18      +0.010 n/a    +0.005 0        0   n/a     r24_defects.rst
-@@R24ROW@@
+r24  routed       18      +0.007 0.000  +0.008 0        0   8,839.6 r24_defects.rst
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

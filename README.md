@@ -26,7 +26,12 @@ clusters (magenta).
 release 1.3's memory test, whose release is deferred, and the mends of
 five defects found on release 1.3's candidate (commit `57936df`), with
 three sign-off gaps closed. Run r24, `make signoff` from a clean checkout
-of commit `11a5c7b`, @@VERDICT@@
+of commit `11a5c7b`, ended with `SIGNOFF FAIL griffin_xae: 26 passed; failed: structure; open:
+electrical, record`, so **the block at this commit is not signed off**.
+The structure failure was a stale allowance (the command bits that
+POST_STATUS now reads), fixed in commit `845025d` and passing `signoff run
+--only structure` on run r24's build; electrical (three slew pins at SS)
+and record stay in `signoff/pending` with their figures.
 
 ### Defects of commit 57936df and their mends
 
@@ -65,7 +70,32 @@ Sign-off gaps closed in the same run:
 - `signoff/pending` holds only what fails in run r24, each with its
   figure.
 
-@@RESULTS@@
+The table gives run r24's figures (`runs/r24_defects.rst`), and `runs/r24_route.png` is its routed layout, with the memory test's logic in cyan.
+
+| Target | Specification | Run r24 | Source |
+|---|---|---|---|
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup +6.6 ps (func and capture, SS), shift 0.0 ps (time borrowed at the clock controllers' `scan_en` latches) | sign-off, run r24 |
+| Hold | clean at every corner | +8.3 ps (capture), +9.8 ps (shift), +10.0 ps (func), FF | sign-off, run r24 |
+| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.83%; 88.6 mW at SS | sign-off, run r24 |
+| `scan_en` in shift | 4.0 ns from the port to every scan flop and clock gate | met (setup 0.0 ps at the latches, by borrowing) | sign-off, run r24 |
+| Slew | 320 ps | three pins over at SS, worst 327.0 ps (**miss**, pending) | sign-off, run r24 |
+| Static IR drop, memory test | 3% per rail | all ten 2.71% and 2.79%, bank 7 2.73% and 2.78%, restore walk 2.71% and 2.83% (VDD and VSS; 82.8, 82.9 and 92.9 mW) | `signoff/griffin_xae_mbist.toml`, three windows, run r24 |
+| Skew, insertion | 80 ps, 350 ps | skew at most 79.1 ps (core_clk and scan_clk, SS), insertion at most 343.0 ps (core_clk, capture, SS), from `final.spef` with via resistance | run r24, `make check-clocks` |
+| Port arcs of the timing models | within the port budgets | every port within; worst setup margin 20.6 ps (`ahb_hsel` to `ahb_hreadyout`), worst hold margin 21.0 ps (`cmd_data[54]`) | run r24, `make check-ports` |
+| Cells | about 48,000 placed | 46,417 at synthesis, 59,966 routed, taps and fill aside; cell area 8,839.6 um2, wire 918 mm | run r24 |
+| Spare cells | about 2%, 25 um | 1,218 cells in 87 units, 2.07%, farthest register 22.3 um | run r24, `make check-spares` |
+| Scan chains | 16 of at most 800 | longest 709 flops, shift simulation passes | run r24, `make check-scan` |
+| SLVT share | at most 25% | 1.6% | run r24, `make check-vt` |
+
+Every other check of the sign-off run passed, among them slack (54 of 54),
+clocks, crossings, equivalence, gate-level simulation, coverage, mutants,
+DRC, LVS, IR and frozen (ports, pins and outline of release 1.0). The
+mutant survivors are those of run r19 (specification section 12), one of
+which, `frame_read_valid` stuck at 1 in bank 0's `frame_here`, no test
+catches yet. The memory test's own power run (`make signoff-mbist`'s three
+windows) was run by hand beside the sign-off run, since the run's own
+`make signoff-mbist` was stopped to land.
+
 
 Scripts and requests that the new layout no longer uses stay in the tree,
 outside the build and CI. `make metal-eco` with the requests in
