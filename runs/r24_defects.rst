@@ -51,12 +51,15 @@ after detailed routing:
   [ERROR ODB-0372] Attempt to disconnect iterm _67186_/B of dont_touch net net5935
   Error: eco.tcl, 323 ODB-0372
 
-The ECO holds every net longer than 50 um, and the setup repair's buffer
-removal tried to take a placement buffer off such a net. Commit
-``10916ce`` runs the ECO's setup repair without buffer removal. The clone
-was moved to that commit and ``make signoff`` resumed: the stage stamps
-kept every stage up to detailed routing and its extraction, whose inputs
-had not changed, and reran the ECO and everything after it.
+The ECO holds every net longer than 50 um, and a move of the setup repair
+tried to take a load off such a net. Commit ``10916ce`` left out buffer
+removal, and the resumed session stopped on the same pin. Commit
+``af8ee77`` lets the setup repair only resize and swap Vt. Each time the
+clone was moved to the new commit and ``make signoff`` resumed: the stage
+stamps kept every stage up to detailed routing and its extraction, whose
+inputs had not changed, and reran the ECO and everything after it. The
+setup repair then met its 5 ps margin with 21 cells resized (8 up, 13 Vt
+swaps).
 
 2. Run r24
 ==========

@@ -26,7 +26,8 @@ clusters (magenta).
 release 1.3's memory test, whose release is deferred, and the mends of
 five defects found on release 1.3's candidate (commit `57936df`), with
 three sign-off gaps closed. Run r24, `make signoff` from a clean checkout
-of commit `11a5c7b`, ended with `SIGNOFF FAIL griffin_xae: 26 passed; failed: structure; open:
+of commit `11a5c7b`, resumed from the timing ECO at commit `af8ee77` after
+the ECO stopped twice on an odb refusal (`runs/r24_defects.rst`), ended with `SIGNOFF FAIL griffin_xae: 26 passed; failed: structure; open:
 electrical, record`, so **the block at this commit is not signed off**.
 The structure failure was a stale allowance (the command bits that
 POST_STATUS now reads), fixed in commit `845025d` and passing `signoff run
