@@ -696,8 +696,11 @@ and the items below remain for the chip.
   response queued, and is dropped otherwise.
 - The ERSP sends the response sequence number and the submission queue
   identifier as 0, because the 128-bit context has no room for them. A
-  host that checks either sees a wrong value. The ERSP of a read reports a
-  transferred length of 0, because the block sees no read data.
+  host that checks either sees a wrong value.
+- The ERSP of an FC-NVMe read reports as its transferred length the OPEN's
+  ``length``, which the command processor sets to the read data bytes that
+  it sends to the host for the command (Interface Specification 2.3). The
+  block sees no read data and cannot check that number.
 - A stale entry costs the frame builder four core cycles. The
   transfer-ready rate with stale entries in the stream was not measured.
 - A used spare flop is in no scan chain, so the pattern generator must

@@ -196,7 +196,9 @@ so one field serves as both.
 Bits        Field                Meaning
 ========== ==================== ==================================================
 [21:0]      ``bytes_received``   payload bytes merged so far, and the relative
-                                 offset that the next frame must carry
+                                 offset that the next frame must carry; for an
+                                 FC-NVMe read, the read's transferred length
+                                 from OPEN (section 3.2)
 [22]        ``offset_error``     FCP: the first error was a frame whose offset
                                  was not ``bytes_received``
 [43:23]     reserved             0
@@ -253,9 +255,12 @@ Bits        Field              Meaning
 [54:48]     ``status_upper``   POST_STATUS, FC-NVMe: bits [14:8] of the status
                                field (SCT, CRD, M, DNR)
 [63:55]     reserved
-[95:64]     ``length``         OPEN: transfer length in bytes, at most 4,194,303,
-                               which for a read (``write`` 0) is the residual that
-                               the response reports
+[95:64]     ``length``         OPEN: transfer length in bytes, at most 4,194,303.
+                               For an FCP read (``nvme`` 0, ``write`` 0) it is the
+                               residual that the FCP_RSP reports. For an FC-NVMe
+                               read (``nvme`` 1, ``write`` 0) it is the number of
+                               read data bytes sent to the host for the command,
+                               which the ERSP reports as its transferred length
 [79:64]     ``command_id``     POST_STATUS, FC-NVMe: command identifier
 [95:80]     ``sq_head``        POST_STATUS, FC-NVMe: submission queue head pointer
 [96]        ``frame``          REQUEUE: 0 the transfer-ready, 1 the response
@@ -353,9 +358,10 @@ The commands act on the context as follows.
 OPEN
    Rejected when ``length`` is over 4,194,303. Otherwise the whole context is
    written: ``open`` set, ``ox_id``, ``rport``, ``port``, ``nvme`` and
-   ``write`` from the command, ``bytes_received`` zero,
-   ``residual`` = ``length``, every flag and ``status`` zero, and ``tag``
-   one more than before, modulo 8. When
+   ``write`` from the command, ``bytes_received`` zero, or ``length``
+   for an FC-NVMe read (``nvme`` 1, ``write`` 0), ``residual`` =
+   ``length``, every flag and ``status`` zero, and ``tag`` one more than
+   before, modulo 8. When
    ``write`` is 1 and ``length`` is not zero, the first burst of
    min(MAX_BURST, ``length``) bytes is written to ``burst_remaining`` and
    the first FCP_XFER_RDY is queued. Otherwise ``burst_remaining`` is zero.
@@ -459,8 +465,11 @@ The ERSP's bytes 16 to 31 are the NVMe completion queue entry, which is
 little-endian. Its command-specific dwords are zero. SQHD is ``sq_head``,
 CID is ``command_id``, each with its low byte first, and STATUS is the
 16-bit status word {``status_dnr``, ``status_high``, ``status``, 1'b0} with
-its low byte first, so the phase tag is 0. The ERSP reports an exchange's
-``error`` by its transferred length alone (bytes 8 to 11). The response
+its low byte first, so the phase tag is 0. Bytes 8 to 11, the
+transferred data length, are ``bytes_received``: for a write, the data
+merged; for a read, whose data pass outside the block and merge nothing
+(section 3.1, rule 1), the length that OPEN gave. The ERSP reports an
+exchange's ``error`` by its transferred length alone. The response
 sequence number (bytes 4 to 7) and the submission queue identifier (bytes
 26 and 27) are sent as zero, because the context has no room for them.
 

@@ -337,6 +337,10 @@ module xae_merge #(
             result.write           = open_write;
             result.residual        = open_length;
             result.burst_remaining = push ? open_burst : 22'd0;
+            // An FC-NVMe read merges no data, so its bytes_received holds
+            // the read's transferred length, which the ERSP reports.
+            if (s3_op.offset[6] && !open_write)
+              result.bytes_received = open_length;
           end
         end
         OP_POST_STATUS: begin

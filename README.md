@@ -53,8 +53,7 @@ of `57936df`, and all twelve runs pass on the mended RTL
 The ERSP sends the response sequence number and the submission queue
 identifier as 0: the 128-bit context of an exchange has no room for them,
 so this part of FC-NVMe's Extended Response IU is a **miss**. A host that
-checks either field sees a wrong value. The ERSP of an FC-NVMe read
-reports a transferred length of 0, since the block sees no read data.
+checks either field sees a wrong value.
 
 Sign-off gaps closed in the same run:
 
