@@ -137,6 +137,73 @@ if {$mode eq "func"} {
   }
 }
 
+# Slew at the far end of a long net is repaired here, on the routed and
+# extracted block, since the flow's repair_design judged it on estimated
+# wires: in run r24 three pins of two nets of 100 and 123 um that a BUFx3
+# drove saw up to 327 ps at SS against the 320 ps limit. Every net with a
+# pin within the margin of the limit gets a stronger driver. A buffer is
+# swapped to BUFx12f of its Vt, and any other driver gets a BUFx12f behind
+# it, beside it.
+set slew_limit   320
+set slew_margin  20
+set slew_drivers {}
+if {$mode eq "func"} {
+  set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+  set slew_pins [sta::max_slew_violation_count]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition $slew_limit [current_design]
+  set slew_nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set slash [string last / $name]
+      set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "slew report names an unknown pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      dict set slew_nets [$net getName] $net
+      incr slew_pins -1
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  if {$slew_pins != 0} {
+    error "the slew report and the violation count differ by $slew_pins pins"
+  }
+  dict for {name net} $slew_nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "no driver on net $name, whose loads miss the slew margin"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(\S+)$} $master -> vt
+    if {[string match BUFx* $master]} {
+      if {$master ne "BUFx12f_ASAP7_75t_$vt"} {
+        $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_$vt]
+        lappend slew_drivers "[$inst getName] $master"
+      }
+    } else {
+      set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -load_pins $loads \
+        -buffer_name eco_slew_[llength $slew_drivers] -location $location
+      lappend slew_drivers "[$inst getName] $master"
+    }
+  }
+  puts "slew drivers strengthened: $slew_drivers"
+}
+
 # In shift the core, link and hclk trees all run on scan_clk and must meet
 # within one skew budget. cts.tcl brings the link and hclk trees to the
 # core tree's mean register arrival with delay buffers on their scan_clk
@@ -505,6 +572,7 @@ set report [open $report_dir/$::env(REPORT) w]
 puts $report [format "%-24s %s" mode $mode]
 puts $report [format "%-24s %d" hold_buffers_at_pins $mended]
 puts $report [format "%-24s %d" occ_clock_buffers $occ_buffers]
+puts $report [format "%-24s %d" slew_drivers [llength $slew_drivers]]
 if {$mode eq "shift"} {
   foreach {tree change} $leg_changes {
     puts $report [format "%-24s %+d" scan_leg_buffers_$tree $change]
