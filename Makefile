@@ -6,6 +6,7 @@ SHELL        := /bin/bash
 BUILD        ?= build
 NUM_THREADS  ?= 4
 SIGNOFF_CFG  := signoff/griffin_xae.toml
+SIGNOFF_ARGS ?=
 
 export BUILD NUM_THREADS
 
@@ -154,7 +155,7 @@ signoff: finish views release-1.0-floorplan
 	@misses=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/flow/final.odb CHECK_SPEF=$(BUILD)/flow/final.spef \
 	    CHECK_NETLIST=$(BUILD)/flow/final.v || misses=$$((misses + 1)); done; \
-	signoff run $(SIGNOFF_CFG) -j $(NUM_THREADS) || misses=$$((misses + 1)); \
+	signoff run $(SIGNOFF_CFG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || misses=$$((misses + 1)); \
 	$(MAKE) --no-print-directory signoff-mbist || misses=$$((misses + 1)); \
 	echo "make signoff: $$misses of the own checks and the sign-off runs failed"; [ $$misses -eq 0 ]
 

@@ -325,6 +325,7 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make views` | the hand-off views in `build/views`: timing models at the slow and fast corners, abstract LEF, the SDC of each mode, the reference registers' clock arrivals, and copies of the GDS, netlist, DEF and SPEF |
 | `make open-views` | reads the abstract and both timing models in OpenROAD and the GDS in KLayout |
 | `make signoff` | everything from a clean checkout to the GDS and the views, then the own checks on the routed netlist, the whole `signoff run` and `make signoff-mbist`; it runs outside CI |
+| `make signoff SIGNOFF_ARGS=--record` | the same, with the sign-off run writing its figures to `runs/signoff.csv` |
 | `make signoff-mbist` | the power and IR sign-off of the memory test (`signoff/griffin_xae_mbist.toml`) over three windows of its bench run: all ten memories, bank 7's test and the restore walk |
 | `make picture PICTURE_DB=...` | the layout picture of a database, fill left out |
 | `make check-clocks`, `check-vt`, `check-x`, `check-occ`, `check-scan`, `check-ports`, `check-spares` | the project's own checks of targets that `signoff` does not measure, each with a `-bad` target that must fail |
