@@ -2023,6 +2023,7 @@ module griffin_xae_tb;
     p_bad_desc     = 0;
     p_early_post   = 0;
     frame_rule_cases();
+    read_length_cases();
 
     // open, first FCP_XFER_RDY, data: FCP and FC-NVMe, one and several bursts
     note("first transfer-ready of FCP and FC-NVMe writes");
@@ -2222,6 +2223,8 @@ module griffin_xae_tb;
     c.nvme     = word[38];
     c.write    = word[39];
     c.residual = word[95:64];
+    if (c.nvme && !c.write)
+      c.bytes_received = c.residual;
     if (c.write && c.residual != 0)
       c.burst_remaining = min_u(model.max_burst, c.residual);
     return c;
@@ -2688,6 +2691,189 @@ module griffin_xae_tb;
     // response kind from the context read
     for (int i = 0; i < 2; i++)
       tag_kind_case(40 + i, 1'(i == 0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Transferred length in the ERSP of FC-NVMe reads
+  // --------------------------------------------------------------------------
+
+  // Beat 4 of every response logged for an exchange, which for an ERSP
+  // holds bytes 8 to 11, the transferred length
+  function automatic void check_transferred(int xid, int unsigned transferred, string rule, string label);
+    beat_t seen[$];
+    int    found;
+    found = 0;
+    foreach (log_xid[i]) begin
+      if (log_xid[i] != xid)
+        continue;
+      logged_frame(i, seen);
+      if (seen[0].data[63:56] != 8'h07)
+        continue;
+      found++;
+      if (seen.size() != 8 || frame_kind(seen) != KIND_ERSP)
+        fail($sformatf("%s: response %0d of xid %0d is %s of %0d beats, an ERSP expected", label, found,
+                       xid, frame_name(frame_kind(seen)), seen.size()));
+      else if (seen[4].data !== {transferred, 32'h0})
+        fail($sformatf("%s: ERSP %0d of xid %0d has beat 4 %016h, %016h expected. IS 3.3, ERSP bytes 8 to 11: the transferred length is bytes_received, %s, so %0d and not %0d",
+                       label, found, xid, seen[4].data, {transferred, 32'h0}, rule, transferred,
+                       seen[4].data[63:32]));
+    end
+  endfunction
+
+  // ERSP of one exchange, whole payload, transferred length and records
+  function automatic void check_ersp(int xid, int count, int unsigned transferred, string rule,
+                                     logic [7:0] status, logic [6:0] upper, logic [15:0] command_id,
+                                     logic [15:0] sq_head, string label);
+    logic [63:0] payload[$];
+    check_transferred(xid, transferred, rule, label);
+    ersp_payload(transferred, status, upper, command_id, sq_head, payload);
+    check_responses(xid, count, payload, KIND_ERSP, label);
+    check_records(xid, count, KIND_ERSP, model.ctx[xid].incarnation % 8, label);
+  endfunction
+
+  task automatic read_desc_counters(output logic [31:0] values[3]);
+    logic [11:0] addresses[3];
+    addresses = '{REG_DESC_MERGED, REG_DESC_DROPPED, REG_DESC_ERRORS};
+    for (int k = 0; k < 3; k++)
+      read_counter(addresses[k], values[k]);
+  endtask
+
+  task automatic read_length_cases();
+    string       read_rule;
+    string       write_rule;
+    string       label;
+    int unsigned lengths[4];
+    int unsigned fcp_lengths[2];
+    logic [63:0] payload[$];
+    logic [31:0] counts_before[3];
+    logic [31:0] counts_after[3];
+
+    read_rule   = "which OPEN of an FC-NVMe read sets to its length (IS 3.2)";
+    write_rule  = "the data merged since the OPEN of the write (IS 3.1 rule 2, IS 3.2)";
+    tx_stall    = 1'b0;
+    tx_budget   = -1;
+    tx_percent  = 100;
+    cpl_stall   = 1'b0;
+    cpl_percent = 100;
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+    settle();
+
+    // reads of 4,096 and 0 bytes, both opened before either is posted
+    label = "ERSP of FC-NVMe reads of 4,096 and 0 bytes";
+    note(label);
+    log_start();
+    cmd_queue.push_back(open_word(60, 1'b0, 16'h0060, 1, 1'b1, 1'b0, 4096));
+    cmd_queue.push_back(open_word(61, 1'b0, 16'h0061, 1, 1'b1, 1'b0, 0));
+    cmd_queue.push_back(post_word(60, 8'h00));
+    cmd_queue.push_back(post_word(61, 8'h00));
+    settle();
+    check_ersp(60, 1, 4096, read_rule, 8'h00, 7'h00, 16'h0000, 16'h0000, label);
+    check_ersp(61, 1, 0, read_rule, 8'h00, 7'h00, 16'h0000, 16'h0000, label);
+    reopen_logging = 1'b0;
+
+    // the edges of the 22-bit count, one response sent again
+    label = "ERSP of FC-NVMe reads of 1, 65,536, 2,097,152 and 4,194,303 bytes, the second sent again";
+    note(label);
+    lengths = '{1, 65536, 2097152, LENGTH_MAX};
+    log_start();
+    for (int i = 0; i < 4; i++) begin
+      cmd_queue.push_back(open_word(62 + i, 1'(i % 2), 16'(16'h0062 + i), 2 + i, 1'b1, 1'b0, lengths[i]));
+      cmd_queue.push_back(post_word(62 + i, 8'(8'h10 + i), 7'(7'h21 + i), 16'(16'hA062 + i),
+                                    16'(16'hB062 + i)));
+    end
+    settle();
+    cmd_queue.push_back(requeue_word(63, 1'b1));
+    settle();
+    for (int i = 0; i < 4; i++)
+      check_ersp(62 + i, (i == 1) ? 2 : 1, lengths[i], read_rule, 8'(8'h10 + i), 7'(7'h21 + i),
+                 16'(16'hA062 + i), 16'(16'hB062 + i), label);
+    reopen_logging = 1'b0;
+
+    // a write of 2,000 bytes, then a read of 3,000 on the same exchange
+    label = "FC-NVMe write of 2,000 bytes reopened as a read of 3,000";
+    note(label);
+    log_start();
+    cmd_queue.push_back(open_word(66, 1'b1, 16'h0066, 3, 1'b1, 1'b1, 2000));
+    settle();
+    desc_direct.push_back(desc_word(66, 0, 1'b1, 1500, 0, 16'h0066));
+    desc_direct.push_back(desc_word(66, 1, 1'b1, 500, 1500, 16'h0066));
+    wait_desc_sent();
+    settle();
+    cmd_queue.push_back(post_word(66, 8'h00, 7'h00, 16'h0166, 16'h0266));
+    settle();
+    check_ersp(66, 1, 2000, write_rule, 8'h00, 7'h00, 16'h0166, 16'h0266, {label, ", the write"});
+    log_start();
+    cmd_queue.push_back(open_word(66, 1'b1, 16'h1066, 3, 1'b1, 1'b0, 3000));
+    cmd_queue.push_back(post_word(66, 8'h00, 7'h00, 16'h0366, 16'h0466));
+    settle();
+    check_ersp(66, 1, 3000, read_rule, 8'h00, 7'h00, 16'h0366, 16'h0466, {label, ", the read"});
+    reopen_logging = 1'b0;
+
+    // A read of 5,000 bytes, then a write of 3,000 posted inside its first
+    // burst of 1,024. The write's ERSP reports the 1,024 merged bytes alone.
+    label = "FC-NVMe read of 5,000 bytes reopened as a write that merges 1,024";
+    note(label);
+    log_start();
+    cmd_queue.push_back(open_word(67, 1'b0, 16'h0067, 4, 1'b1, 1'b0, 5000));
+    cmd_queue.push_back(post_word(67, 8'h00, 7'h00, 16'h0167, 16'h0267));
+    settle();
+    check_ersp(67, 1, 5000, read_rule, 8'h00, 7'h00, 16'h0167, 16'h0267, {label, ", the read"});
+    reg_write(REG_MAX_BURST, 1024);
+    log_start();
+    cmd_queue.push_back(open_word(67, 1'b0, 16'h1067, 4, 1'b1, 1'b1, 3000));
+    settle();
+    cmd_queue.push_back(post_word(67, 8'h00, 7'h00, 16'h0367, 16'h0467));
+    settle();
+    desc_direct.push_back(desc_word(67, 1, 1'b0, 1024, 0, 16'h1067));
+    wait_desc_sent();
+    settle();
+    check_ersp(67, 1, 1024, write_rule, 8'h00, 7'h00, 16'h0367, 16'h0467, {label, ", the write"});
+    reopen_logging = 1'b0;
+    reg_write(REG_MAX_BURST, MAX_BURST_RESET);
+
+    // FCP reads keep bytes_received 0 and report their length as residual
+    label = "FCP_RSP of FCP reads of 4,096 and 4,194,303 bytes";
+    note(label);
+    fcp_lengths = '{4096, LENGTH_MAX};
+    log_start();
+    for (int i = 0; i < 2; i++) begin
+      cmd_queue.push_back(open_word(68 + i, 1'(i), 16'(16'h0068 + i), 5 + i, 1'b0, 1'b0, fcp_lengths[i]));
+      cmd_queue.push_back(post_word(68 + i, 8'(8'h02 + 8'h20 * i), 7'h55, 16'hA1B2, 16'hC3D4));
+    end
+    settle();
+    for (int i = 0; i < 2; i++) begin
+      payload.delete();
+      payload.push_back(64'h0);
+      payload.push_back({16'h0, 8'h08, 8'(8'h02 + 8'h20 * i), fcp_lengths[i]});
+      payload.push_back(64'h0);
+      check_responses(68 + i, 1, payload, KIND_RSP,
+                      {label, ": residual = length with FCP_RESID_UNDER (IS 2.3, IS 3.3)"});
+      check_records(68 + i, 1, KIND_RSP, model.ctx[68 + i].incarnation % 8, label);
+    end
+    reopen_logging = 1'b0;
+
+    // Data for an FC-NVMe read, one frame at offset 0 and one at the
+    // length, which the context's bytes_received now equals
+    label = "descriptors for an FC-NVMe read of 2,048 bytes";
+    note(label);
+    log_start();
+    cmd_queue.push_back(open_word(70, 1'b0, 16'h0070, 6, 1'b1, 1'b0, 2048));
+    settle();
+    read_desc_counters(counts_before);
+    desc_direct.push_back(desc_word(70, 0, 1'b0, 512, 0, 16'h0070));
+    desc_direct.push_back(desc_word(70, 1, 1'b0, 100, 2048, 16'h0070));
+    wait_desc_sent();
+    settle();
+    read_desc_counters(counts_after);
+    if (counts_after[0] != counts_before[0] || counts_after[1] - counts_before[1] != 2 ||
+        counts_after[2] != counts_before[2])
+      fail($sformatf("%s: DESC_MERGED %0d to %0d, DESC_DROPPED %0d to %0d, DESC_ERRORS %0d to %0d; both dropped expected (IS 3.1 rule 1)",
+                     label, counts_before[0], counts_after[0], counts_before[1], counts_after[1],
+                     counts_before[2], counts_after[2]));
+    cmd_queue.push_back(post_word(70, 8'h00, 7'h00, 16'h0170, 16'h0270));
+    settle();
+    check_ersp(70, 1, 2048, read_rule, 8'h00, 7'h00, 16'h0170, 16'h0270, label);
+    reopen_logging = 1'b0;
   endtask
 
   task automatic test_reopen();

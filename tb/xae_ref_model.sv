@@ -730,6 +730,10 @@ package xae_ref_pkg;
             ctx[xid].nvme     = word[38];
             ctx[xid].write    = word[39];
             ctx[xid].residual = length;
+            // An FC-NVMe read merges no data, so its bytes_received holds
+            // the length, which the ERSP reports as transferred.
+            if (ctx[xid].nvme && !ctx[xid].write)
+              ctx[xid].bytes_received = length;
             if (ctx[xid].write && length != 0) begin
               ctx[xid].burst_remaining = min_u(max_burst, length);
               owe_frame(xid, KIND_XFER, STREAM_CMD);
@@ -1389,6 +1393,19 @@ package xae_ref_pkg;
     text = model.check_frame(beats, 0.0, xid, kind);
     if (text == "") begin
       $display("ERROR model self-test: corrupted frame accepted");
+      failures++;
+    end
+
+    // OPEN of reads and a write: the FC-NVMe read alone reports its length
+    model = new(expected_revision);
+    void'(model.apply_command(open_word(7, 1'b0, 16'h0007, 3, 1'b1, 1'b0, 4096)));
+    void'(model.apply_command(open_word(8, 1'b0, 16'h0008, 3, 1'b0, 1'b0, 4096)));
+    void'(model.apply_command(open_word(9, 1'b0, 16'h0009, 3, 1'b1, 1'b1, 4096)));
+    build_frame(KIND_ERSP, 7, model.ctx[7], t0, t1, t2, t3, beats);
+    if (model.ctx[7].bytes_received != 4096 || model.ctx[7].residual != 4096 ||
+        model.ctx[8].bytes_received != 0 || model.ctx[8].residual != 4096 ||
+        model.ctx[9].bytes_received != 0 || beats[4].data != {32'd4096, 32'h0}) begin
+      $display("ERROR model self-test: bytes_received after OPEN, ERSP beat 4 %016h", beats[4].data);
       failures++;
     end
 
