@@ -6,6 +6,7 @@ source flow/settings.tcl
 
 set start     [clock seconds]
 set mode      $::env(MODE)
+set step      [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set source_db $::env(SOURCE_DB)
 set target_db $::env(TARGET_DB)
 
@@ -111,7 +112,7 @@ foreach net [$block getNets] {
 # their own beside them; the select and the capture gate stay on the wire,
 # so the trees keep their insertion.
 set occ_buffers 0
-if {$mode eq "func"} {
+if {$mode eq "func" && $step eq "repair"} {
   foreach port {core_clk link_clk} {
     set net   [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
     set net   [[[$net getInst] findITerm Y] getNet]
@@ -147,7 +148,7 @@ if {$mode eq "func"} {
 set slew_limit   320
 set slew_margin  20
 set slew_drivers {}
-if {$mode eq "func"} {
+if {$mode eq "func" && $step eq "repair"} {
   set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
   set slew_pins [sta::max_slew_violation_count]
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -291,6 +292,71 @@ proc tree_ranges {} {
   return $ranges
 }
 
+# The clock step runs ahead of the func session. The tree builder's
+# relocation of buffers can carry the core tree's root buffer away from
+# the AO222 select, which then drives the long wire: in run r25 the root
+# sat 45 um from the select, which added about 25 ps to every core_clk
+# sink and took insertion to 366.7 ps at SS against 350. The root is
+# moved back beside the select. An SRAM whose clock arrives more than
+# 10 ps ahead of the earliest register of its tree gets a clock buffer at
+# its pin, since it alone sets the skew: bank 0 arrived 15.6 ps ahead in
+# run r25, and the skew was 83.0 ps against 80.
+set moved_cells  [dict create]
+set roots_moved  0
+set sram_buffers 0
+set sram_lead    10.0
+if {$step eq "clock"} {
+  set select    [$block findInst u_occ_core.u_clock_select.u_select]
+  set registers {}
+  set srams     {}
+  foreach name [tree_sinks [$select getName]] {
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      error "no rising core_clk arrival at $name"
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [list $name $value $inst]
+    } else {
+      lappend registers $value
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$registers]
+  foreach sram $srams {
+    lassign $sram name value inst
+    if {$value < $earliest - $sram_lead} {
+      lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "no pin shape for $name"
+      }
+      set location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name] \
+        -buffer_name eco_sram_clock_[incr sram_buffers] -location $location
+      puts [format "%s arrives %.1f ps ahead of the earliest register: clock buffer added" \
+        $name [expr {$earliest - [lindex $sram 1]}]]
+    }
+  }
+
+  set loads {}
+  foreach iterm [[[$select findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  lassign [$select getLocation] select_x select_y
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    set root [lindex $loads 0]
+    lassign [$root getLocation] root_x root_y
+    if {abs($root_x - $select_x) + abs($root_y - $select_y) > 5 * $dbu} {
+      puts [format "core root %s moved from %.1f %.1f to the select" [$root getName] \
+        [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+      $root setLocation $select_x $select_y
+      dict set moved_cells [$root getName] 1
+      incr roots_moved
+    }
+  }
+}
+
 if {$mode eq "shift"} {
   set ranges [tree_ranges]
   set leg_before [spread [dict values $ranges]]
@@ -388,11 +454,14 @@ global_route -start_incremental
 # resizes and swaps Vt: its moves that take a load off a net (buffering,
 # buffer removal, pin swaps, cloning) ignore that the net is held, and odb
 # then refuses the change and stops the session (ODB-0372 in run r24).
-if {$mode ne "shift"} {
+# The clock step repairs nothing.
+if {$step eq "repair" && $mode ne "shift"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {$step eq "repair"} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
 
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -403,7 +472,7 @@ foreach net $held_nets {
 # in-flight scan input). Each gets a hold buffer right at its pin, and its
 # net is rerouted with the others below.
 set mended 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$step eq "repair" && $round < 3} {incr round} {
   set short [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 1.0] {
     set pin [get_property $path endpoint]
@@ -435,9 +504,15 @@ set changed_cells [dict create]
 set added         0
 set resized       0
 set swapped       0
+set moved         0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [$inst getMaster]
+  if {[dict exists $moved_cells $name]} {
+    incr moved
+    dict set changed_cells $name 1
+    continue
+  }
   if {![dict exists $old_masters $name]} {
     incr added
     dict set changed_cells $name 1
@@ -465,7 +540,7 @@ foreach name [dict keys $old_masters] {
   }
 }
 
-if {$added + $resized > 0} {
+if {$added + $resized + $moved > 0} {
   detailed_placement
 }
 foreach inst $locked {
@@ -573,6 +648,8 @@ puts $report [format "%-24s %s" mode $mode]
 puts $report [format "%-24s %d" hold_buffers_at_pins $mended]
 puts $report [format "%-24s %d" occ_clock_buffers $occ_buffers]
 puts $report [format "%-24s %d" slew_drivers [llength $slew_drivers]]
+puts $report [format "%-24s %d" core_roots_moved $roots_moved]
+puts $report [format "%-24s %d" sram_clock_buffers $sram_buffers]
 if {$mode eq "shift"} {
   foreach {tree change} $leg_changes {
     puts $report [format "%-24s %+d" scan_leg_buffers_$tree $change]

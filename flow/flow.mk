@@ -170,16 +170,20 @@ $(eval $(call stamp,7_2_drt,$(FLOW_DIR)/7_1_grt.odb flow/settings.tcl flow/detai
 $(FLOW_DIR)/7_2_drt.odb: $(FLOW_DIR)/7_2_drt.inputs
 	$(call run_stage,flow/detail_route.tcl,,7_2_drt)
 
-# Timing ECO on the routed database, one mode a session in the order of the
-# post-tree repair. Each session extracts its result for the next, and the
-# first reads the routed database's parasitics.
+# Timing ECO on the routed database: a clock step, then one mode a session
+# in the order of the post-tree repair. Each session extracts its result
+# for the next, and the clock step reads the routed database's parasitics.
 $(eval $(call stamp,7_2_drt_spef,$(FLOW_DIR)/7_2_drt.odb flow/settings.tcl flow/eco_extract.tcl))
 $(FLOW_DIR)/7_2_drt.spef: $(FLOW_DIR)/7_2_drt_spef.inputs
 	$(call run_stage,flow/eco_extract.tcl,SOURCE_DB=7_2_drt.odb,7_2_drt_spef)
 
-$(eval $(call stamp,7_3_eco_func,$(FLOW_DIR)/7_2_drt.odb $(FLOW_DIR)/7_2_drt.spef flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
+$(eval $(call stamp,7_3_eco_clock,$(FLOW_DIR)/7_2_drt.odb $(FLOW_DIR)/7_2_drt.spef flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
+$(FLOW_DIR)/7_3_eco_clock.odb: $(FLOW_DIR)/7_3_eco_clock.inputs
+	$(call run_stage,flow/eco.tcl,MODE=func ECO_STEP=clock SOURCE_DB=7_2_drt.odb TARGET_DB=7_3_eco_clock.odb REPORT=7_3_eco_clock.rpt,7_3_eco_clock)
+
+$(eval $(call stamp,7_3_eco_func,$(FLOW_DIR)/7_3_eco_clock.odb flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
 $(FLOW_DIR)/7_3_eco_func.odb: $(FLOW_DIR)/7_3_eco_func.inputs
-	$(call run_stage,flow/eco.tcl,MODE=func SOURCE_DB=7_2_drt.odb TARGET_DB=7_3_eco_func.odb REPORT=7_3_eco_func.rpt,7_3_eco_func)
+	$(call run_stage,flow/eco.tcl,MODE=func SOURCE_DB=7_3_eco_clock.odb TARGET_DB=7_3_eco_func.odb REPORT=7_3_eco_func.rpt,7_3_eco_func)
 
 $(eval $(call stamp,7_3_eco_shift,$(FLOW_DIR)/7_3_eco_func.odb flow/settings.tcl flow/eco.tcl $(SDC_FILES)))
 $(FLOW_DIR)/7_3_eco_shift.odb: $(FLOW_DIR)/7_3_eco_shift.inputs
