@@ -6,7 +6,7 @@ source flow/settings.tcl
 
 set start     [clock seconds]
 set mode      $::env(MODE)
-set step      [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set eco_step  [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set source_db $::env(SOURCE_DB)
 set target_db $::env(TARGET_DB)
 
@@ -112,7 +112,7 @@ foreach net [$block getNets] {
 # their own beside them; the select and the capture gate stay on the wire,
 # so the trees keep their insertion.
 set occ_buffers 0
-if {$mode eq "func" && $step eq "repair"} {
+if {$mode eq "func" && $eco_step eq "repair"} {
   foreach port {core_clk link_clk} {
     set net   [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
     set net   [[[$net getInst] findITerm Y] getNet]
@@ -148,7 +148,7 @@ if {$mode eq "func" && $step eq "repair"} {
 set slew_limit   320
 set slew_margin  20
 set slew_drivers {}
-if {$mode eq "func" && $step eq "repair"} {
+if {$mode eq "func" && $eco_step eq "repair"} {
   set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
   set slew_pins [sta::max_slew_violation_count]
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -305,7 +305,7 @@ set moved_cells  [dict create]
 set roots_moved  0
 set sram_buffers 0
 set sram_lead    10.0
-if {$step eq "clock"} {
+if {$eco_step eq "clock"} {
   set select    [$block findInst u_occ_core.u_clock_select.u_select]
   set registers {}
   set srams     {}
@@ -455,11 +455,11 @@ global_route -start_incremental
 # buffer removal, pin swaps, cloning) ignore that the net is held, and odb
 # then refuses the change and stops the session (ODB-0372 in run r24).
 # The clock step repairs nothing.
-if {$step eq "repair" && $mode ne "shift"} {
+if {$eco_step eq "repair" && $mode ne "shift"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
 }
-if {$step eq "repair"} {
+if {$eco_step eq "repair"} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 }
 
@@ -472,7 +472,7 @@ foreach net $held_nets {
 # in-flight scan input). Each gets a hold buffer right at its pin, and its
 # net is rerouted with the others below.
 set mended 0
-for {set round 0} {$step eq "repair" && $round < 3} {incr round} {
+for {set round 0} {$eco_step eq "repair" && $round < 3} {incr round} {
   set short [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 1.0] {
     set pin [get_property $path endpoint]
