@@ -46,4 +46,6 @@ r21  bench        18      n/a    n/a    n/a    n/a      n/a n/a     r21_bench_de
 r22  routed       18      +0.049 0.000  +0.009 0        0   n/a     r24_defects.rst
 r23  ECO, func    18      +0.010 n/a    +0.005 0        0   n/a     r24_defects.rst
 r24  routed       18      +0.007 0.000  +0.008 0        0   8,839.6 r24_defects.rst
+r25  ECO          18      +0.005 0.000  +0.006 0        0   n/a     r25_read_length.rst
+r26  routed       18      +0.006 0.000  +0.010 0        0   8,922.9 r25_read_length.rst
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

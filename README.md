@@ -23,24 +23,29 @@ clusters (magenta).
 ## Status
 
 **Release 1.2 is the signed-off release.** The current commit holds
-release 1.3's memory test, whose release is deferred, and the mends of
-five defects found on release 1.3's candidate (commit `57936df`), with
-three sign-off gaps closed. Run r24, `make signoff` from a clean checkout
-of commit `11a5c7b`, resumed from the timing ECO at commit `af8ee77` after
-the ECO stopped twice on an odb refusal (`runs/r24_defects.rst`), ended with `SIGNOFF FAIL griffin_xae: 26 passed; failed: structure; open:
-electrical, record`, so **the block at this commit is not signed off**.
-The structure failure was a stale allowance (the command bits that
-POST_STATUS now reads), fixed in commit `845025d` and passing `signoff run
---only structure` on run r24's build; electrical (three slew pins at SS)
-and record stay in `signoff/pending` with their figures.
+release 1.3's memory test, whose release is deferred, and the mends of six
+defects found on release 1.3's candidates (commits `57936df` and
+`586baea`). Run r26 (`runs/r25_read_length.rst`), `make signoff
+SIGNOFF_ARGS=--record` of commit `08a948a` on run r25's stages up to
+detailed routing, ended with `SIGNOFF FAIL griffin_xae: 25 passed; failed: routing, lvs,
+parasitics`, so **the block at this commit is not signed off**. Two nets
+that the timing ECO's new buffers drive were left unrouted: `flow/eco.tcl`
+inserts those buffers before `global_route -start_incremental`, so the
+incremental router gives the new nets no guides. The three failures are
+those two nets, and they stand in `signoff/pending` with the cause. The
+sign-off run wrote run r26's figures to `runs/signoff.csv`.
 
-### Defects of commit 57936df and their mends
+### Defects and their mends
 
 Each defect breaks a rule of the Interface Specification or of a standard
-that its section 3.3 names. The bench of commit `f98fc65` checks each one
-at the ports (runs `reset_core` and `review`), every case fails on the RTL
-of `57936df`, and all twelve runs pass on the mended RTL
-(`runs/r21_bench_defects.rst`).
+that its section 3.3 names. The first five were found on commit `57936df`:
+the bench of commit `f98fc65` checks each one at the ports (runs
+`reset_core` and `review`), every case fails on the RTL of `57936df`, and
+all twelve runs pass on the mended RTL (`runs/r21_bench_defects.rst`). The
+sixth was found on commit `586baea`: the bench of commit `1bc810a` checks it
+in run `review` and through the reference model in every run, ten of the
+twelve runs fail on the RTL of `586baea`, and all twelve pass on the mended
+RTL (`runs/r25_read_length.rst`).
 
 | Defect | Mend | Commit |
 |---|---|---|
@@ -49,13 +54,15 @@ of `57936df`, and all twelve runs pass on the mended RTL
 | An FCP_RSP with `error` set broke FCP-4 | FCP_RSP_LEN_VALID, FCP_RSP_LEN 8 and FCP_RSP_INFO with RSP_CODE 03h (offset) or 01h (length); eight beats | `223b7e7` |
 | The ERSP's completion entry held the status in the command identifier | POST_STATUS carries the command identifier, the status field and the SQ head pointer of an FC-NVMe exchange, kept in context bits that its status no longer needs, and the ERSP sends them as the NVMe completion entry | `223b7e7` |
 | A response entry meeting its own tag after eight OPENs was sent in the entry's kind | the frame's kind, W and the record's kind follow the `nvme` of the context it reads | `223b7e7` |
+| The ERSP of an FC-NVMe read reported a transferred length of 0 | OPEN of an FC-NVMe read writes its `length`, the read data bytes that the command processor sends to the host, to `bytes_received`, which a read never merges into and which the ERSP sends in bytes 8 to 11 | `76e2a75` |
 
 The ERSP sends the response sequence number and the submission queue
 identifier as 0: the 128-bit context of an exchange has no room for them,
 so this part of FC-NVMe's Extended Response IU is a **miss**. A host that
 checks either field sees a wrong value.
 
-Sign-off gaps closed in the same run:
+Sign-off gaps closed with the first five mends (run r24,
+`runs/r24_defects.rst`):
 
 - The final extraction sets the cut layers' resistance from the
   platform's RC script before `final.spef` is written (`979b814`), so the
@@ -67,35 +74,46 @@ Sign-off gaps closed in the same run:
   (`8a8f31e`), because the tester strobes `scan_out` only in cycles that
   begin with `scan_en` at 1 (Interface Specification 5), which the bench's
   scan flush asserts; a bench that breaks the rule fails it.
-- `signoff/pending` holds only what fails in run r24, each with its
-  figure.
 
-The table gives run r24's figures (`runs/r24_defects.rst`), and `runs/r24_route.png` is its routed layout, with the memory test's logic in cyan.
+Layout changes with the sixth mend (runs r25 and r26):
 
-| Target | Specification | Run r24 | Source |
+- The timing ECO's func session gives a stronger driver to every net with
+  a pin within 20 ps of the 320 ps slew limit (`a9a66ba`), which took run
+  r24's slew misses at SS to none.
+- A clock step ahead of the ECO's func session (`c40c24f`, `08a948a`)
+  moves the core tree's root buffer back beside its AO222 select where the
+  clock tree stage's buffer relocation has carried it away, and gives an
+  SRAM clocked more than 10 ps ahead of its tree's earliest register a
+  clock buffer at its pin. In run r25 the root stood 45 um from the select
+  and core_clk read 366.7 ps of insertion and 83.0 ps of skew at SS; the
+  step brought run r26 to 333.2 ps (func), 343.0 ps (shift) and 342.0 ps (capture) and 71.7 ps.
+
+The table gives run r26's figures, and `runs/r26_route.png` is its routed
+layout, with the memory test's logic in cyan.
+
+| Target | Specification | Run r26 | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup +6.6 ps (func and capture, SS), shift 0.0 ps (time borrowed at the clock controllers' `scan_en` latches) | sign-off, run r24 |
-| Hold | clean at every corner | +8.3 ps (capture), +9.8 ps (shift), +10.0 ps (func), FF | sign-off, run r24 |
-| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.83%; 88.6 mW at SS | sign-off, run r24 |
-| `scan_en` in shift | 4.0 ns from the port to every scan flop and clock gate | met (setup 0.0 ps at the latches, by borrowing) | sign-off, run r24 |
-| Slew | 320 ps | three pins over at SS, worst 327.0 ps (**miss**, pending) | sign-off, run r24 |
-| Static IR drop, memory test | 3% per rail | all ten 2.71% and 2.79%, bank 7 2.73% and 2.78%, restore walk 2.71% and 2.83% (VDD and VSS; 82.8, 82.9 and 92.9 mW) | `signoff/griffin_xae_mbist.toml`, three windows, run r24 |
-| Skew, insertion | 80 ps, 350 ps | skew at most 79.1 ps (core_clk and scan_clk, SS), insertion at most 343.0 ps (core_clk, capture, SS), from `final.spef` with via resistance | run r24, `make check-clocks` |
-| Port arcs of the timing models | within the port budgets | every port within; worst setup margin 20.6 ps (`ahb_hsel` to `ahb_hreadyout`), worst hold margin 21.0 ps (`cmd_data[54]`) | run r24, `make check-ports` |
-| Cells | about 48,000 placed | 46,417 at synthesis, 59,966 routed, taps and fill aside; cell area 8,839.6 um2, wire 918 mm | run r24 |
-| Spare cells | about 2%, 25 um | 1,218 cells in 87 units, 2.07%, farthest register 22.3 um | run r24, `make check-spares` |
-| Scan chains | 16 of at most 800 | longest 709 flops, shift simulation passes | run r24, `make check-scan` |
-| SLVT share | at most 25% | 1.6% | run r24, `make check-vt` |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup +5.8 ps (func and capture, SS), shift 0.0 ps (time borrowed at the clock controllers' `scan_en` latches) | sign-off, run r26 |
+| Hold | clean at every corner | +9.7 ps at FF in every mode | sign-off, run r26 |
+| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.82%; 89.2 mW at SS | sign-off, run r26 |
+| Slew | 320 ps | met at every corner (electrical, 19 of 19) | sign-off, run r26 |
+| Layout versus netlist | no open, no short | **two nets open** (`net19497`, bank 0's SRAM clock pin to its ECO clock buffer; `net19500`, an ECO slew buffer to `place5959/A`), so their parasitics are missing too (**miss**, pending) | sign-off, run r26 |
+| Static IR drop, memory test | 3% per rail | all ten 2.71% and 2.78%, bank 7 2.73% and 2.78%, restore walk 2.71% and 2.81% (VDD and VSS; 83.4, 83.5 and 93.2 mW) | `signoff/griffin_xae_mbist.toml`, three windows, run r26 |
+| Skew, insertion | 80 ps, 350 ps | skew at most 71.7 ps (core_clk and scan_clk, SS), insertion at most 343.0 ps (scan_clk, shift, SS) | run r26, `make check-clocks` |
+| Port arcs of the timing models | within the port budgets | every port within; worst setup margin 23.6 ps (`cmd_ready`), worst hold margin 18.3 ps (`cmd_data[10]`) | run r26, `make check-ports` |
+| Cells | about 48,000 placed | 46,379 at synthesis, 60,910 routed, taps and fill aside; cell area 8,922.9 um2, wire 916 mm | run r26 |
+| Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.02%, farthest register 22.2 um | run r26, `make check-spares` |
+| Scan chains | 16 of at most 800 | longest 709 flops, shift simulation passes | run r26, `make check-scan` |
+| SLVT share | at most 25% | 2.6% | run r26, `make check-vt` |
 
-Every other check of the sign-off run passed, among them slack (54 of 54),
-clocks, crossings, equivalence, gate-level simulation, coverage, mutants,
-DRC, LVS, IR and frozen (ports, pins and outline of release 1.0). The
-mutant survivors are those of run r19 (specification section 12), one of
-which, `frame_read_valid` stuck at 1 in bank 0's `frame_here`, no test
-catches yet. The memory test's own power run (`make signoff-mbist`'s three
-windows) was run by hand beside the sign-off run, since the run's own
-`make signoff-mbist` was stopped to land.
-
+Every other check of the sign-off run passed, among them slack (54 of
+54), electrical, clocks, crossings, equivalence, gate-level simulation,
+coverage, mutants, DRC, IR and frozen (ports, pins and outline of release
+1.0). The mutant survivors are those of run r19 (specification section
+12), one of which, `frame_read_valid` stuck at 1 in bank 0's `frame_here`,
+no test catches yet. The memory test's power runs (`make signoff-mbist`'s
+three windows) were run by hand on run r26's final database beside the
+sign-off run, and the run's own `make signoff-mbist` was stopped.
 
 Scripts and requests that the new layout no longer uses stay in the tree,
 outside the build and CI. `make metal-eco` with the requests in
