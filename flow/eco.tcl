@@ -106,6 +106,13 @@ foreach net [$block getNets] {
 # Repair
 # -----------------------------------------------------------------------------
 
+# The incremental global router starts ahead of the first edit. It takes
+# the netlist at its start as routed, and gives new guides only to a net
+# that an edit touches after the start: a new net, or one with a pin that
+# has since moved to another GCell. Every cell that a session adds, moves
+# or swaps is therefore changed after the start.
+global_route -start_incremental
+
 # The clock controllers' own flops hang on the port buffers' 80 um wire
 # from the north edge, and in run r09 two of them saw 60.4 ps of clock slew
 # at TT against 60. In the first session they are moved behind a buffer of
@@ -447,8 +454,6 @@ foreach net [$block getNets] {
 # spare, repairs to 10 ps.
 set setup_margin [dict get {func 5 shift 0 capture 5} $mode]
 set hold_margin  [dict get {func 5 shift 10 capture 5} $mode]
-
-global_route -start_incremental
 
 # Shift runs at 100 MHz and has no setup to repair. The setup repair only
 # resizes and swaps Vt: its moves that take a load off a net (buffering,
