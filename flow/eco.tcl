@@ -503,7 +503,7 @@ set estimated [figures]
 
 # Only new and resized cells move. Every other placed cell is locked for
 # the legaliser and placed again afterwards. A cell swapped to another Vt
-# has the same pins, so it stays in place and keeps its wires.
+# has the same pins, so it stays in place.
 set locked        {}
 set changed_cells [dict create]
 set added         0
@@ -557,8 +557,11 @@ check_placement -verbose
 # Routing of the changed nets
 # -----------------------------------------------------------------------------
 
-# A net is rerouted when it is new, its pins changed, or one of its cells
-# is new or resized.
+# A net is rerouted when it is new, its pins changed, one of its cells is
+# new or resized, or it has lost its wire: the repair's parasitics updates
+# can go through the incremental global router, which takes the wire off
+# each net that it marks, the nets of a cell swapped to another Vt among
+# them.
 set rerouted [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -566,6 +569,9 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [connections $net]}]
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    set changed 1
+  }
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set changed 1
