@@ -48,4 +48,6 @@ r23  ECO, func    18      +0.010 n/a    +0.005 0        0   n/a     r24_defects.
 r24  routed       18      +0.007 0.000  +0.008 0        0   8,839.6 r24_defects.rst
 r25  ECO          18      +0.005 0.000  +0.006 0        0   n/a     r25_read_length.rst
 r26  routed       18      +0.006 0.000  +0.010 0        0   8,922.9 r25_read_length.rst
+r27p ECO          18      +0.005 n/a    +0.009 0        n/a n/a     r27_eco_routing.rst
+r27  routed       18      +0.005 0.000  +0.009 0        0   8,924.4 r27_eco_routing.rst
 ==== ============ ======= ====== ====== ====== ======== === ======= ======================

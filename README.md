@@ -25,15 +25,16 @@ clusters (magenta).
 **Release 1.2 is the signed-off release.** The current commit holds
 release 1.3's memory test, whose release is deferred, and the mends of six
 defects found on release 1.3's candidates (commits `57936df` and
-`586baea`). Run r26 (`runs/r25_read_length.rst`), `make signoff
-SIGNOFF_ARGS=--record` of commit `08a948a` on run r25's stages up to
-detailed routing, ended with `SIGNOFF FAIL griffin_xae: 25 passed; failed: routing, lvs,
-parasitics`, so **the block at this commit is not signed off**. Two nets
-that the timing ECO's new buffers drive were left unrouted: `flow/eco.tcl`
-inserts those buffers before `global_route -start_incremental`, so the
-incremental router gives the new nets no guides. The three failures are
-those two nets, and they stand in `signoff/pending` with the cause. The
-sign-off run wrote run r26's figures to `runs/signoff.csv`.
+`586baea`). Run r27 (`runs/r27_eco_routing.rst`) is `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of commit `b884ad6`.
+The clone was moved to `e38fcb2` ahead of its timing ECO and to `c126613`
+ahead of its sign-off run; neither move changed an input of a stage that
+had already run. It ended with `SIGNOFF PASS griffin_xae: 29 passed`, and
+all seven of the project's own checks and the memory test's three power
+windows passed. **The block at this commit is signed off** except for the
+starting utilization, an own check that stands in `signoff/pending`: 0.499
+against 0.46, which release 1.0's frozen outline keeps. The sign-off run
+wrote run r27's figures to `runs/signoff.csv`.
 
 ### Defects and their mends
 
@@ -75,7 +76,7 @@ Sign-off gaps closed with the first five mends (run r24,
   begin with `scan_en` at 1 (Interface Specification 5), which the bench's
   scan flush asserts; a bench that breaks the rule fails it.
 
-Layout changes with the sixth mend (runs r25 and r26):
+Layout changes with the sixth mend (runs r25 to r27):
 
 - The timing ECO's func session gives a stronger driver to every net with
   a pin within 20 ps of the 320 ps slew limit (`a9a66ba`), which took run
@@ -84,36 +85,41 @@ Layout changes with the sixth mend (runs r25 and r26):
   moves the core tree's root buffer back beside its AO222 select where the
   clock tree stage's buffer relocation has carried it away, and gives an
   SRAM clocked more than 10 ps ahead of its tree's earliest register a
-  clock buffer at its pin. In run r25 the root stood 45 um from the select
-  and core_clk read 366.7 ps of insertion and 83.0 ps of skew at SS; the
-  step brought run r26 to 333.2 ps (func), 343.0 ps (shift) and 342.0 ps (capture) and 71.7 ps.
+  clock buffer at its pin. The relocation itself is unchanged: in run r27,
+  as in r25, it left the root 45 um from the select, and the step moved it
+  back.
+- Every ECO session starts the incremental global router ahead of its
+  first edit (`b884ad6`), so that each net it creates, reconnects, or
+  moves or swaps a cell of is given guides. Each session also routes again
+  every net left without a wire (`e38fcb2`), since the repair's parasitics
+  updates can take the wires off the nets of a cell swapped to another Vt.
 
-The table gives run r26's figures, and `runs/r26_route.png` is its routed
+The table gives run r27's figures, and `runs/r27_route.png` is its routed
 layout, with the memory test's logic in cyan.
 
-| Target | Specification | Run r26 | Source |
+| Target | Specification | Run r27 | Source |
 |---|---|---|---|
-| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup +5.8 ps (func and capture, SS), shift 0.0 ps (time borrowed at the clock controllers' `scan_en` latches) | sign-off, run r26 |
-| Hold | clean at every corner | +9.7 ps at FF in every mode | sign-off, run r26 |
-| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.82%; 89.2 mW at SS | sign-off, run r26 |
-| Slew | 320 ps | met at every corner (electrical, 19 of 19) | sign-off, run r26 |
-| Layout versus netlist | no open, no short | **two nets open** (`net19497`, bank 0's SRAM clock pin to its ECO clock buffer; `net19500`, an ECO slew buffer to `place5959/A`), so their parasitics are missing too (**miss**, pending) | sign-off, run r26 |
-| Static IR drop, memory test | 3% per rail | all ten 2.71% and 2.78%, bank 7 2.73% and 2.78%, restore walk 2.71% and 2.81% (VDD and VSS; 83.4, 83.5 and 93.2 mW) | `signoff/griffin_xae_mbist.toml`, three windows, run r26 |
-| Skew, insertion | 80 ps, 350 ps | skew at most 71.7 ps (core_clk and scan_clk, SS), insertion at most 343.0 ps (scan_clk, shift, SS) | run r26, `make check-clocks` |
-| Port arcs of the timing models | within the port budgets | every port within; worst setup margin 23.6 ps (`cmd_ready`), worst hold margin 18.3 ps (`cmd_data[10]`) | run r26, `make check-ports` |
-| Cells | about 48,000 placed | 46,379 at synthesis, 60,910 routed, taps and fill aside; cell area 8,922.9 um2, wire 916 mm | run r26 |
-| Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.02%, farthest register 22.2 um | run r26, `make check-spares` |
-| Scan chains | 16 of at most 800 | longest 709 flops, shift simulation passes | run r26, `make check-scan` |
-| SLVT share | at most 25% | 2.6% | run r26, `make check-vt` |
+| core_clk, link_clk, hclk | 1.0 GHz, 900 MHz, 400 MHz | setup +5.4 ps (func and capture, SS), shift 0.0 ps (time borrowed at the clock controllers' `scan_en` latches) | sign-off, run r27 |
+| Hold | clean at every corner | +9.5 ps at FF in every mode | sign-off, run r27 |
+| Static IR drop, workload | 3% per rail | VDD 2.71%, VSS 2.82%; 89.2 mW at SS | sign-off, run r27 |
+| Slew | 320 ps | met at every corner, worst 307.6 ps (electrical, 19 of 19) | sign-off, run r27 |
+| Layout versus netlist | no open, no short | 0 of 61,815 nets open, no short; 0 of 61,813 signal nets open in routing | sign-off, run r27 |
+| Static IR drop, memory test | 3% per rail | all ten 2.71% and 2.78%, bank 7 2.73% and 2.78%, restore walk 2.71% and 2.81% (VDD and VSS; 83.4, 83.5 and 93.2 mW) | `make signoff-mbist`, three windows, run r27 |
+| Skew, insertion | 80 ps, 350 ps | skew at most 71.4 ps (core_clk and scan_clk, SS), insertion at most 345.1 ps (scan_clk, shift, SS) | run r27, `make check-clocks` |
+| Port arcs of the timing models | within the port budgets | every port within; worst setup margin 23.7 ps (`cmd_ready`), worst hold margin 18.6 ps (`cmd_data[10]`) | run r27, `make check-ports` |
+| Cells | about 48,000 placed | 46,379 at synthesis, 60,931 routed, taps and fill aside; cell area 8,924.4 um2, wire 916 mm | run r27 |
+| Spare cells | about 2%, 25 um | 1,204 cells in 86 units, 2.02%, farthest register 22.2 um | run r27, `make check-spares` |
+| Scan chains | 16 of at most 800 | longest 709 flops, shift simulation passes | run r27, `make check-scan` |
+| SLVT share | at most 25% | 2.6% | run r27, `make check-vt` |
+| Starting utilization | 0.46 +- 0.01 | 0.499 at global placement (**miss**, pending; the frozen outline keeps it) | run r27, `scripts/check_floorplan.tcl` |
 
-Every other check of the sign-off run passed, among them slack (54 of
-54), electrical, clocks, crossings, equivalence, gate-level simulation,
-coverage, mutants, DRC, IR and frozen (ports, pins and outline of release
-1.0). The mutant survivors are those of run r19 (specification section
-12), one of which, `frame_read_valid` stuck at 1 in bank 0's `frame_here`,
-no test catches yet. The memory test's power runs (`make signoff-mbist`'s
-three windows) were run by hand on run r26's final database beside the
-sign-off run, and the run's own `make signoff-mbist` was stopped.
+Every group of the sign-off run that applies passed, 29 in all (antenna,
+rebuilt, levels, faults and record do not apply), among them slack (54 of 54),
+electrical, clocks, crossings, equivalence, gate-level simulation,
+coverage, mutants, DRC, routing, LVS, parasitics, IR and frozen (ports,
+pins and outline of release 1.0). The mutant survivors are those of run
+r19 (specification section 12). One of them, `frame_read_valid` stuck at
+1 in bank 0's `frame_here`, is caught by no test yet.
 
 Scripts and requests that the new layout no longer uses stay in the tree,
 outside the build and CI. `make metal-eco` with the requests in
